@@ -1,0 +1,214 @@
+.. ==========================================================================
+.. design_review.rst
+.. Sorsogon-ACQ design review findings and their cover
+.. ==========================================================================
+
+================================
+Sorsogon-ACQ design review
+================================
+
+1 Findings on the plan
+======================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below was shown with a failing
+case. The table gives the case, its severity, the fix that the
+specification now holds, and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Row 1 held 611 um of logic and two 479.78 um macros in a 1,571 um
+       core, so a used pin edge of ``u_delay`` or ``u_codespec`` faced
+       the other macro or the core edge.
+     - critical
+     - About 500 um of logic, ``u_delay``, a 60 um channel, then
+       ``u_codespec`` 20 um from the east edge.
+     - Floorplan check (used-pin edges face 20 um or more); global route
+       overflow.
+   * - R2
+     - Threshold 0 qualifies 4,096 cells, and the search overruns 8,192
+       cycles. A long ``res_ready`` low overruns at any count.
+     - major
+     - Per-lane cap (at most 255), largest cell first, the report drains
+       during the next capture, and the next Doppler phase waits.
+     - Bench runs ``cap`` and ``backpressure``; ``search_cycles`` of the
+       workload.
+   * - R3
+     - The result group's root gate stops the clock with a record on the
+       bus, and the record is taken again on every cycle.
+     - critical
+     - The result path is not gated at the root.
+     - In-order record compare of every run (a repeated record fails);
+       ``backpressure`` run ends a dwell with ``res_ready`` low.
+   * - R4
+     - A register-port reset after the main domain sampled a write lands
+       the write without an acknowledge, and a stale acknowledge can
+       answer the next request.
+     - major
+     - A sampled request completes in the main domain. The front end
+       accepts no request until the synchronized acknowledge is low,
+       and its acknowledge synchronizer resets to 1.
+     - Bench run ``reg_reset``.
+   * - R5
+     - A replica load during capture feeds replica samples into a
+       pipeline holding sample blocks and rewrites the code memory while
+       later blocks read it.
+     - major
+     - The command is accepted only in idle, and is otherwise refused and
+       flagged. The load flushes the pipeline before it writes.
+     - Bench run ``replica``.
+   * - R6
+     - A leaf clock gate with a write-strobe enable holds its registers
+       while the chain shifts.
+     - major
+     - Leaf gates are ``sdlclkp`` too, and every gate takes ``scan_en``.
+     - Scan shift simulation of the final netlist (not yet run).
+   * - R7
+     - SRAM address and mask pins cannot meet 0.04 ns of transition at the
+       slow corner.
+     - major
+     - A strong buffer beside each pin, an SDC limit of 0.10 ns, and
+       ``[[timing.macro_pin]]`` entries with the reason.
+     - Electrical check of the sign-off run (not yet run).
+   * - R8
+     - Moving result registers from rows 4 and 5 to the north edge in the
+       ECO leaves them on a frozen clock leaf with 200 to 340 ps of slew.
+     - major
+     - Result pins and registers stand within 100 um of the north-east
+       corner in the first revision.
+     - Floorplan check (pin edge and corner distance); the ECO sign-off
+       run (not yet run).
+   * - R9
+     - About 0.2 mm2 of transform cells in a 0.26 mm2 region gives 75% to
+       89% before the tree and repair.
+     - major
+     - Density is planned per region, at most 60% before the tree. The
+       transform also takes the channel between rows 1 and 2.
+     - Floorplan check (region density); placement congestion map.
+   * - R10
+     - In capture the pipeline advances once every four cycles, so row 7
+       reaches its bank about 1,000 cycles into the search.
+     - minor
+     - The search begins with a flush at one sample a cycle, which the
+       replica load also uses.
+     - ``search_cycles`` of the workload.
+   * - R11
+     - The unit estimates summed to 40,400 cells against 39,000.
+     - minor
+     - The table sums to 39,000 with two lanes. The count at first
+       synthesis decides ``LANES``.
+     - First synthesis run record.
+
+2 Points settled by the specification
+=====================================
+
+The following points were raised without a failing case. The table gives
+the rule that the specification settles and the test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Point
+     - Rule
+     - Covered by
+   * - Keystone taps outside rows 0 to 7
+     - Taken as zero, and the bank is not read (specification 3.7).
+     - Keystone unit test; every bench case with a non-zero slope.
+   * - Per-word and per-row exponents
+     - Each word carries the exponent in force, each row keeps its final
+       exponent, and readers align to the largest (3.5, 3.6).
+     - Row writer unit test; bench case ``scale``.
+   * - Surface power on one fixed scale
+     - Power is shifted by ``2 R - POWER_SHIFT`` with saturation (3.8).
+     - Lane unit test; every bench case.
+   * - Shadowed configuration
+     - Copied to the active set at the start of a dwell, and to report
+       copies at its end (2.3).
+     - Bench case ``workload`` (threshold written during dwell 0).
+   * - Interval alignment after a main reset
+     - The sample count restarts with the reset (6.2).
+     - Bench run ``main_reset``.
+   * - Root gate enable one cycle early
+     - Group enables are registered and set one cycle before the group's
+       first cycle (7.2, 9).
+     - Every bench run (a late enable loses the first word of a phase).
+   * - ``scan_en`` between shift and capture
+     - Clock gates pass the clock while ``scan_en`` is high. Capture
+       cycles use the functional enables.
+     - Scan shift simulation (not yet run).
+   * - Insertion delay of the longest trunk
+     - Planned at 3.2 ns against the 3.5 ns limit (9).
+     - Clock insertion script after the clock tree (not yet run).
+   * - Channel between rows 3 and 4
+     - About 94 horizontal wires against about 106 tracks, so the channel
+       height is set from the congestion map.
+     - Global route overflow (not yet run).
+   * - Macro edges on the routing grid
+     - Macro edges are placed 0.8 um above a multiple of 6.9 um.
+     - Floorplan script; global route.
+
+3 Findings of the second review
+===============================
+
+A second review of the plan gave the following cases. Each held for the
+plan and is fixed in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Rows 0 to 3 at exponent 5 and rows 4 to 7 at exponent 6 give a DFT
+       bin 0 of 2,400 in place of 102,400, and a step between rows puts
+       false power into the odd bins.
+     - major
+     - Every reader aligns all words to the largest final exponent of the
+       eight rows, before the interpolator and before the DFT, and the
+       results carry that one exponent (3.6).
+     - Bench case ``scale``.
+   * - S2
+     - A threshold written for dwell N + 1 is applied to the report of
+       dwell N, which runs during the first capture of dwell N + 1.
+     - major
+     - Threshold and caps are copied into report registers when the
+       dwell's last Doppler phase ends (2.3).
+     - Bench case ``workload``.
+   * - S3
+     - An exponent step inside an inverse row mixes scales in the delay
+       lines, and 70,000 and -10,000 come out as 50,000 and 10,000.
+     - major
+     - Stage shifts are chosen per block from the input format and held
+       for the block. The running exponent acts only in the row writer,
+       after the last butterfly (3.3, 3.5).
+     - Transform unit test at full-scale inverse input; bench case
+       ``scale``.
+   * - S4
+     - A report that drains 100 cycles before the next capture leaves it
+       open whether the waiting interval or the next one is lost.
+     - major
+     - A waiting Doppler phase must start before the next capture begins.
+       Otherwise the interval is lost, counted, and not counted towards
+       the dwell (2.4).
+     - Bench case ``backpressure``.
+   * - S5
+     - A register-port reset between the two synchronizer stages clears
+       the address and data of a write that the main domain then
+       performs.
+     - major
+     - The front end's address, direction and write-data registers have
+       no reset (6.2).
+     - Bench run ``reg_reset``.

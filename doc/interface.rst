@@ -1,0 +1,213 @@
+.. ==========================================================================
+.. interface.rst
+.. Sorsogon-ACQ ports, registers and results
+.. ==========================================================================
+
+==============================
+Sorsogon-ACQ interface
+==============================
+
+1 Ports
+=======
+
+The block has the ports of the following table. Every port is timed by
+the clock in its row. Budgets are shares of that clock's period, counted
+from the mean clock arrival at the block's registers.
+
+==================  =====  =====  ========  ======  =====================================
+Port                Dir    Width  Clock     Budget  Function
+==================  =====  =====  ========  ======  =====================================
+``clk``             in     1                        main clock, 81.84 MHz
+``rst_n``           in     1                        main reset, active low
+``reg_clk``         in     1                        register port clock, 50 MHz
+``reg_rst_n``       in     1                        register port reset, active low
+``smp_valid``       in     1      clk       40%     sample strobe
+``smp_i``           in     4      clk       40%     sample in-phase part
+``smp_q``           in     4      clk       40%     sample quadrature part
+``rep_valid``       in     1      clk       40%     replica strobe
+``rep_data``        in     2      clk       40%     replica sample
+``res_valid``       out    1      clk       45%     record valid
+``res_data``        out    32     clk       45%     record
+``res_ready``       in     1      clk       45%     record accepted
+``reg_req``         in     1      reg_clk   45%     register request
+``reg_we``          in     1      reg_clk   45%     write when high, read when low
+``reg_addr``        in     8      reg_clk   45%     register word address
+``reg_wdata``       in     32     reg_clk   45%     write data
+``reg_ack``         out    1      reg_clk   45%     register acknowledge
+``reg_rdata``       out    32     reg_clk   45%     read data
+``scan_en``         in     1                        scan shift enable
+``scan_mode``       in     1                        scan mode, reset bypass
+``scan_in``         in     8                        scan chain inputs
+``scan_out``        out    8                        scan chain outputs
+==================  =====  =====  ========  ======  =====================================
+
+In scan shift every port but the clocks is timed at 40% of the 50 ns
+shift period. Every input is driven by ``sky130_fd_sc_hd__buf_2`` and
+every output is loaded with 20 fF.
+
+2 Sample and replica inputs
+===========================
+
+``smp_valid`` is high for one cycle with each sample, and ``smp_i`` and
+``smp_q`` are sampled in that cycle as two's-complement values. The
+nominal rate is one sample every four cycles, which the search budget
+assumes. The engine accepts up to one sample a cycle. Every valid sample
+advances the sample counter, whether it is captured or not.
+
+``rep_valid`` and ``rep_data`` follow the same rules. ``rep_data`` is a
+two's-complement value from -2 to 1. Replica samples are used only during
+a replica load and are otherwise dropped and counted.
+
+3 Result bus
+============
+
+A record is transferred on each rising edge of ``clk`` at which
+``res_valid`` and ``res_ready`` are both high. While ``res_valid`` is high
+and ``res_ready`` is low, ``res_data`` holds its value. ``res_valid`` may
+rise whatever the value of ``res_ready``, and does not fall until the
+record is taken, except at a main reset. Every record is transferred
+exactly once. ``res_ready`` may stay low for any time. The record format
+is given in the following table.
+
+=======  ========  ========================================================
+Bits     Field     Meaning
+=======  ========  ========================================================
+31       peak      1 for the largest cell of a lane, 0 for a threshold cell
+30       lane      rate lane
+29:27    bin       Doppler bin
+26:19    phase     code phase
+18:16    dwell     number of the dwell, modulo 8
+15:0     power     accumulated power of the cell
+=======  ========  ========================================================
+
+The dwell number counts completed dwells from 0 after a main reset, so
+the records of the first dwell carry 0. The order of the records is
+given in the specification (section 3.9).
+
+4 Register port
+===============
+
+4.1 Transfers
+-------------
+
+A transfer is a four-phase handshake on ``reg_clk``. The requester raises
+``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` valid and holds
+all four until ``reg_ack`` is high. It then lowers ``reg_req``, and
+``reg_ack`` falls. A new request may be raised once ``reg_ack`` is low.
+``reg_rdata`` is valid while ``reg_ack`` is high. It holds the value of
+the addressed register before the access, for a write as for a read. With
+both domains out of reset, ``reg_ack`` rises within 12 ``reg_clk`` cycles
+of ``reg_req``.
+
+Accesses are word accesses. ``reg_addr`` is a word address. An address
+not listed in section 5 reads 0 and ignores writes.
+
+4.2 Resets and the register port
+--------------------------------
+
+The outcome of each reset for a transfer is given in the following table.
+
+=================================  ==============================================
+Case                               Outcome
+=================================  ==============================================
+``rst_n`` low                      ``reg_ack`` is low within 3 ``reg_clk`` cycles
+                                   and stays low until the main domain is out of
+                                   reset. A request held across the reset is
+                                   performed after it.
+``reg_rst_n`` low, request not     The request is lost, with no effect.
+yet sampled by ``clk``
+``reg_rst_n`` low, request         The access completes in the main domain with
+sampled by ``clk``                 its own address and data. Its acknowledge is
+                                   lost.
+First request after ``reg_rst_n``  Accepted once the synchronized acknowledge is
+                                   low, at most 6 ``reg_clk`` cycles after the
+                                   reset ends. It is never answered by an
+                                   acknowledge of an earlier request.
+=================================  ==============================================
+
+5 Registers
+===========
+
+5.1 Register map
+----------------
+
+The registers are listed in the following table. RW registers read back
+the written value. RO registers ignore writes. W1C bits are cleared by
+writing 1. Registers marked shadowed take effect at the start of the next
+dwell (specification, section 2.3).
+
+=======  ==================  ======  =============  ==============================================
+Address  Name                Access  Reset          Fields
+=======  ==================  ======  =============  ==============================================
+0x00     ``CTRL``            RW      0x0000_0000    [0] ``ENABLE``; [1] ``REPLICA_LOAD``, write 1
+                                                    to issue the command, reads 0
+0x01     ``STATUS``          RO      0x0000_0000    [3:0] ``STATE``; [4] ``REPORT_BUSY``;
+                                                    [5] ``CODE_LOADED``; [11:8] ``DWELL_INDEX``
+0x02     ``FLAGS``           W1C     0x0000_0000    [0] ``REPLICA_REFUSED``
+0x03     ``DWELL_LEN``       RW      0x0000_0001    [3:0] accumulated intervals a dwell, shadowed
+0x04     ``THRESHOLD``       RW      0x0000_FFFF    [15:0] report threshold, shadowed
+0x05     ``CAP``             RW      0x0000_1010    [7:0] lane 0 cap; [15:8] lane 1 cap, shadowed
+0x06     ``KS_SLOPE``        RW      0x0000_0000    [11:0] keystone slope, signed, shadowed
+0x07     ``RATE``            RW      0x0000_0000    [5:0] lane 0 rate; [13:8] lane 1 rate, shadowed
+0x08     ``POWER_SHIFT``     RW      0x0000_0020    [6:0] power scale shift, shadowed
+0x09     ``LOST``            RO      0x0000_0000    [15:0] lost intervals, saturating
+0x0A     ``CAPPED``          RO      0x0000_0000    [15:0] records over a cap, saturating
+0x0B     ``REP_DROPPED``     RO      0x0000_0000    [15:0] dropped replica samples, saturating
+0x0C     ``DWELLS``          RO      0x0000_0000    [15:0] completed dwells, wrapping
+0x0D     ``SEARCH_CYCLES``   RO      0x0000_0000    [15:0] cycles of the last search, saturating
+0x0E     ``ID``              RO      0x534F_000L    [3:0] ``LANES``; [31:16] 0x534F
+=======  ==================  ======  =============  ==============================================
+
+Bits not listed read 0. With one lane, the lane 1 fields of ``CAP`` and
+``RATE`` read 0 and ignore writes. A ``DWELL_LEN`` of 0 acts as 1.
+
+5.2 States
+----------
+
+``STATUS.STATE`` takes the values of the following table.
+
+=====  ==================  ===================================================
+Code   State               Meaning
+=====  ==================  ===================================================
+0      idle                no capture or search
+1      replica             replica load, samples and flush
+2      armed               ``ENABLE`` set, waiting for a count of 0
+3      capture             capture of an interval
+4      flush               flush of row 7
+5      keystone            keystone phase
+6      inverse             inverse phase with its flush
+7      Doppler wait        waiting for a report to drain
+8      Doppler             Doppler phase
+=====  ==================  ===================================================
+
+5.3 Requests that meet
+----------------------
+
+The outcome of requests that meet on one register, memory or resource is
+given in the following table.
+
+==============================================  ==================================================
+Case                                            Outcome
+==============================================  ==================================================
+Configuration write during a dwell              Shadow value changes. The dwell in progress and
+                                                its report keep the active values.
+Configuration write in the cycle that a         The copy takes the value before the write.
+dwell starts
+``REPLICA_LOAD`` outside idle                   Refused, ``FLAGS.REPLICA_REFUSED`` set, nothing
+                                                else changes.
+``REPLICA_LOAD`` and ``ENABLE`` in one write    In idle, the load runs first, then the engine
+                                                arms.
+``FLAGS`` write of 1 in the cycle a refusal     The flag stays set.
+sets it
+Counter write                                   Ignored, counters are read-only.
+Report while ``res_ready`` is low               Records wait in order. The next Doppler phase
+                                                waits, and an interval whose Doppler phase has
+                                                not started at the next capture is lost
+                                                (``LOST`` incremented).
+``ENABLE`` cleared during a dwell               The interval in progress completes its search
+                                                and, if last of its dwell, its report. No new
+                                                capture.
+Read and write of one macro address in          Never occurs (specification, section 5.3). Each
+one cycle                                       memory wrapper asserts it.
+Counter at 65,535                               Stays at 65,535, except ``DWELLS``, which wraps.
+==============================================  ==================================================

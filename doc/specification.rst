@@ -1,0 +1,674 @@
+.. ==========================================================================
+.. specification.rst
+.. Sorsogon-ACQ acquisition engine specification
+.. ==========================================================================
+
+=====================================
+Sorsogon-ACQ acquisition engine
+=====================================
+
+1 Design
+========
+
+Sorsogon-ACQ is the signal-acquisition engine of the LEO navigation
+receiver. It takes 4-bit complex samples at 20.46 Msps, forms coherent
+intervals of eight blocks of 256 samples, correlates each block with the
+code spectrum in the frequency domain, corrects range migration with a
+keystone resampler, and accumulates code-phase by Doppler power surfaces
+for up to two Doppler-rate hypotheses. Peaks leave on a 32-bit valid/ready
+result bus. Ports and registers are specified in the interface document
+(*Sorsogon-ACQ interface*), which this document does not repeat.
+
+The block is hardened flat as one level, ``sorsogon_acq``, in sky130 with
+the ``sky130hd`` cells and the kit's SRAM macros. Its main figures are
+given in the following table.
+
+===================================  ==========================================
+Item                                 Value
+===================================  ==========================================
+Main clock ``clk``                   81.84 MHz, 12.218 ns, four cycles a sample
+Register clock ``reg_clk``           50 MHz, 20.000 ns, asynchronous to ``clk``
+Scan shift clock                     20 MHz, 50.000 ns, on both clock ports
+Transform                            256 points, forward and inverse
+Coherent interval                    8 blocks, 2,048 samples, 8,192 cycles
+Search of one interval               at most 8,192 cycles
+Rate lanes (``LANES``)               2 (parameter, 1 or 2)
+Macros                               8 of 512x32, 2 of 256x32
+Setup corner                         ss_100C_1v60
+Hold corners                         ff_n40C_1v95 and ss_100C_1v60
+Uncertainty                          370 ps setup, 50 ps hold, 5% OCV
+===================================  ==========================================
+
+2 Operation
+===========
+
+2.1 Intervals
+-------------
+
+The sample counter counts every valid sample (``smp_valid`` high) modulo
+4,096 and restarts at 0 after a main reset. A count of 0 to 2,047 is the
+first interval of a pair and 2,048 to 4,095 the second. A capture always
+begins with the sample whose count is 0, so interval boundaries stay
+aligned to the stream whatever the engine does. Block ``b`` of a captured
+interval holds the samples with counts ``256 b`` to ``256 b + 255``.
+
+An interval is processed in two halves of the pair. The first interval is
+captured. During the second, which is not captured, the captured interval
+is searched. Every second interval of the stream is therefore accumulated.
+
+2.2 Sequence
+------------
+
+The sequencer runs the following phases. Each phase needs the whole result
+of the one before, so they run one after another.
+
+1. Capture. Each block passes the forward transform, is multiplied by the
+   conjugate code spectrum, and is written as one row of the corner-turn
+   buffer (row ``b`` for block ``b``) with its exponents (section 3.5).
+2. Flush. The transform is fed zeros at one sample a cycle until the eighth
+   row has been written.
+3. Keystone. For each range-frequency bin the resampler computes eight
+   output slow-time samples at the bin's own scale, one a cycle, and writes
+   the bin back once all its taps have been read (section 3.7).
+4. Inverse. Rows 0 to 7 are read one after another at one word a cycle and
+   pass the transform in inverse mode. The outputs are written back in
+   place. A flush follows, as in phase 2.
+5. Doppler. Each lane reads the eight slow-time samples of every code
+   phase, removes its quadratic phase, takes an 8-point DFT, scales the
+   power to the fixed scale and adds it into its surface (section 3.8).
+   The phase waits while a report is in progress (section 2.4).
+6. Report. After the last interval of a dwell the largest cell of each
+   lane is reported, then the cells at or above the threshold, up to a
+   per-lane cap (section 3.9). The report runs alongside the next capture.
+
+After the Doppler phase the sequencer waits for the next count of 0, and
+captures again if ``ENABLE`` is set. A capture that is due while the
+sequencer is in any phase but the Doppler wait is not made, and the
+interval counts as lost.
+
+2.3 Dwells and configuration
+----------------------------
+
+A dwell is ``DWELL_LEN`` accumulated intervals. The first interval of a
+dwell writes the surfaces and the others add to them. During the last
+interval each lane also tracks its largest cell.
+
+The configuration registers (``DWELL_LEN``, ``THRESHOLD``, ``CAP``,
+``KS_SLOPE``, ``RATE`` and ``POWER_SHIFT``) are shadowed. A write changes
+the shadow value only. The shadow values are copied to the active set at
+the start of every capture that would give the first interval of a dwell,
+so a write during a dwell takes effect at the next dwell. When the last
+Doppler phase of a dwell ends, the active threshold and caps are copied
+again into report registers, and the report uses only these copies. A
+report therefore always applies the threshold and caps of its own dwell,
+even when software has written new values for the next one.
+
+Clearing ``ENABLE`` lets the interval in progress finish its search, and
+its report if it was the last of a dwell. No further capture is made, and
+the dwell index returns to 0, so a later ``ENABLE`` starts a new dwell.
+
+2.4 Back-pressure and lost intervals
+------------------------------------
+
+A report drains while ``res_ready`` allows. The Doppler phase of the next
+interval reads the surfaces that the report is reading, so it waits until
+the report has drained. A waiting Doppler phase must start before the next
+capture begins, because the capture rewrites the corner-turn buffer and
+its row exponents. The rule is exact. If the sample with count 0 arrives
+while the Doppler phase still waits, the held interval is discarded,
+``LOST`` is incremented, the dwell index is unchanged, and the new capture
+starts on time. A lost interval never counts towards its dwell.
+
+With ``res_ready`` high, a report of at most 2 x 256 records drains in
+about 2,100 cycles, well within the capture that it overlaps, so no
+interval is lost.
+
+2.5 Replica load
+----------------
+
+The local replica is loaded once per code. A write of 1 to
+``CTRL.REPLICA_LOAD`` is accepted only in idle, that is with ``ENABLE``
+clear, the sequencer idle and no report in progress. Otherwise the command
+is refused, ``FLAGS.REPLICA_REFUSED`` is set, and nothing else changes. An
+accepted command starts the replica load. The next 256 replica samples
+(``rep_valid`` high) pass the forward transform, a flush follows, and the
+conjugate spectrum is written to the code memory. The sequencer then
+returns to idle and sets ``STATUS.CODE_LOADED``. Replica samples that
+arrive outside the replica load, or after its 256th, are dropped and
+counted in ``REP_DROPPED``. A set ``ENABLE`` takes effect after the load.
+
+2.6 Idle
+--------
+
+In idle the clock runs, but no capture, search or report takes place, and
+every group clock is stopped at its root gate (section 9). Only the
+sequencer, register bank, sample counter and result path keep a running
+clock.
+
+3 Arithmetic
+============
+
+3.1 Notation
+------------
+
+All values are two's-complement integers. The following operations define
+every rounding, shift and saturation of the engine.
+
+=====================  ====================================================
+Operation              Definition
+=====================  ====================================================
+``asr(x, n)``          ``floor(x / 2^n)``, an arithmetic shift right
+``rnd(x, n)``          ``floor((x + 2^(n-1)) / 2^n)`` for n of 1 or more
+``sat(x, w)``          ``x`` limited to ``-2^(w-1)`` .. ``2^(w-1) - 1``
+``usat16(x)``          ``x`` limited to 0 .. 65,535
+``bits(x)``            least n of 1 or more with ``-2^(n-1) <= x < 2^(n-1)``
+``round(v)``           ``floor(v + 0.5)`` for a real ``v``
+``rev8(j)``            the 8-bit index ``j`` with its bits reversed
+=====================  ====================================================
+
+``bits(x)`` is the width that holds ``x``, so ``bits(0) = bits(-1) = 1``
+and ``bits(511) = bits(-512) = 10``. A complex value ``z`` has parts
+``z.re`` and ``z.im``, and an operation on ``z`` applies to both parts.
+
+3.2 Inputs
+----------
+
+A sample enters the transform as ``re = smp_i`` and ``im = smp_q``, each
+-8 to 7. A replica sample enters as ``re = rep_data`` (two's complement,
+-2 to 1) and ``im = 0``. A flush feeds zeros. A corner-turn word enters
+the inverse transform as its aligned 10-bit parts (section 3.6).
+
+3.3 Transform
+-------------
+
+The transform is the radix-2^2 form of the radix-4 pipeline described in
+the thesis on system-gate equivalents with an FFT processor as reference
+(section 2.2.1 for the radix algorithm and section 2.3 for the pipeline).
+Its result is defined here on an array ``a[0..255]``, which first holds
+the 256 inputs of a block in arrival order. Four stages ``s = 1 .. 4``
+follow, with ``M = 256, 64, 16, 4`` and ``Q = M / 4``. Each stage takes
+every group of ``M`` elements starting at ``g``, and for ``i = 0 .. Q-1``
+computes, with ``x_r = a[g + i + r Q]``::
+
+    t0 = x0 + x2        t2 = x0 - x2
+    t1 = x1 + x3        t3 = x1 - x3
+    u  = -j t3 (forward)    u = +j t3 (inverse)
+    y0 = t0 + t1        y1 = t0 - t1
+    y2 = t2 + u         y3 = t2 - u
+
+In inverse mode each ``y`` is then replaced by ``rnd(y, 1)``. In forward
+mode it is unchanged. The stage writes::
+
+    a[g + i]       = y0
+    a[g + i + Q]   = tw(y1, 2 i)
+    a[g + i + 2 Q] = tw(y2, i)
+    a[g + i + 3 Q] = tw(y3, 3 i)
+
+where ``-j (p + j q) = q - j p``. For stages 1 to 3, ``tw(z, e)``
+multiplies by the stage's twiddle ``w = W_M^e``. Stage 4 has no
+multiplier, and there ``tw(z, e) = z``. The multiply is::
+
+    tw.re = rnd(z.re w.re - z.im w.im, 14)
+    tw.im = rnd(z.re w.im + z.im w.re, 14)
+
+The twiddles come from one table of 256 entries, ``c(n) =
+round(16384 cos(2 pi n / 256))`` and ``s(n) = round(16384 sin(2 pi n /
+256))``. For stage ``s`` the entry is ``n = e 4^(s-1)``, so each stage's
+table takes every fourth entry of the one before, as in section 2.3.4 of
+the same thesis. The forward twiddle is ``(c(n), -s(n))`` and the inverse
+twiddle ``(c(n), +s(n))``. Stage 1 uses ``n`` up to 189, stage 2 up to
+180 and stage 3 up to 144.
+
+After stage 4, ``a[j]`` holds bin ``rev8(j)``. The pipeline emits
+``a[0]`` to ``a[255]`` in that order, and every writer places output ``j``
+at bin or time index ``k = rev8(j)``.
+
+The stage shifts are chosen for each block before it enters, from the
+headroom of its input format, and are held for the whole block. No scale
+changes inside a block, so every butterfly adds values of one scale.
+Forward blocks take no shift. Their inputs hold at most 8 in each part,
+and the bound after stage 4 is 5,908. Inverse blocks take one shift in
+each stage, four in all, which adds 4 to the block exponent. Their inputs
+hold at most 512 in each part, and the bound after each stage is 1,024,
+2,898, 8,198 and 23,188 (before each stage's shift the second butterfly
+reaches 46,376, so it is computed on 17 bits). Every value therefore fits
+the 16-bit words of the pipeline, and no saturation is needed.
+
+3.4 Code spectrum and code multiply
+-----------------------------------
+
+The replica load computes ``C = transform(replica, forward)`` and writes
+``conj(C[k])`` to code memory address ``k``. During capture each
+transform output ``X[k]`` is multiplied by the stored ``cc = conj(C[k])``
+without rounding::
+
+    P.re = X.re cc.re - X.im cc.im
+    P.im = X.re cc.im + X.im cc.re
+
+The parts of ``C`` are at most 1,477 in size, so ``P`` fits 26 bits.
+
+3.5 Row writer
+--------------
+
+Capture and inverse outputs are written to the corner-turn buffer as
+10-bit mantissas with a 6-bit exponent. The writer keeps a running
+exponent ``e`` for the row. At the first word of a row, ``e = e0``, with
+``e0 = 0`` for a capture row and ``e0 = R + 4`` for an inverse row
+(``R`` is the reference exponent of the inverse phase, section 3.6). For
+each value ``v`` in output order::
+
+    need = max(0, max(bits(v.re), bits(v.im)) - 10)
+    e    = max(e, e0 + need)
+    m    = asr(v, e - e0)
+
+The word ``(m.re, m.im, e)`` is written at bin or time index ``k``. The
+row's final exponent ``f[r]`` is the value of ``e`` after its 256th word.
+The running exponent never falls within a row, so every word's exponent
+is at most its row's final exponent. Each word carries the exponent in
+force when it was written, because the row's exponent is known only when
+the row is complete.
+
+3.6 Alignment of reads
+----------------------
+
+At the start of each reading phase (keystone, inverse and Doppler) the
+reference exponent ``R`` is set to the largest of the eight final
+exponents ``f[0..7]``, and it is held for the whole phase. Every word that
+is read, with mantissa ``m`` and exponent ``e``, is aligned to ``R``::
+
+    x = asr(m, min(R - e, 15))
+
+All samples that a phase combines, across rows and within a row, are
+therefore on one scale, ``2^R``, and every result of that phase carries
+that one exponent. The alignment before the interpolator and before the
+DFT puts all eight slow-time samples on the scale of the largest row.
+
+3.7 Keystone
+------------
+
+The slope ``a`` is ``KS_SLOPE`` as a signed 12-bit value. For bin ``k``,
+with ``k' = k`` below 128 and ``k - 256`` from 128 on, the scale is::
+
+    scale = 4096 + asr(a k', 8)          (unsigned, 12 fraction bits)
+
+and for the outputs ``m = 0 .. 7`` the position is ``p = m scale``,
+formed by adding ``scale`` once per output. With ``n0 = floor(p / 4096)``
+and ``mu = floor(p / 64) mod 64``, the four taps are the aligned samples
+of rows ``n0 - 1 + t``, ``t = 0 .. 3``, at bin ``k``. A tap outside rows
+0 to 7 is zero, and its bank is not read. The output is::
+
+    y = sat(rnd(h0 x0 + h1 x1 + h2 x2 + h3 x3, 8), 10)
+
+with the coefficients ``h_t = round(256 L_t(mu / 64))`` of cubic Lagrange
+interpolation on the nodes -1, 0, 1 and 2::
+
+    L0(u) = -u (u - 1) (u - 2) / 6
+    L1(u) = (u + 1) (u - 1) (u - 2) / 2
+    L2(u) = -(u + 1) u (u - 2) / 2
+    L3(u) = (u + 1) u (u - 1) / 6
+
+Output ``m`` of bin ``k`` is written to row ``m`` at bin ``k`` with
+exponent ``R``. The eight outputs of a bin are held until its last output
+has been computed, and are written while the next bin is read, so no tap
+is overwritten before it is read. After the keystone phase every row's
+final exponent is ``R``. A slope of 0 gives a scale of exactly 1, ``mu =
+0`` and ``h = (0, 256, 0, 0)``, so the rows pass unchanged.
+
+3.8 Doppler lanes
+-----------------
+
+For each code phase ``c = 0 .. 255``, the slow-time samples ``x_m`` are
+the aligned words of rows ``m = 0 .. 7`` at time index ``c``. Lane ``l``
+has the rate ``rho = RATE.LANEl`` (0 to 63) and removes the phase
+``2 pi q / 64`` with ``q = (rho m^2) mod 64``::
+
+    cr = round(512 cos(2 pi q / 64))    sr = round(512 sin(2 pi q / 64))
+    x'.re = rnd(x.re cr + x.im sr, 9)
+    x'.im = rnd(x.im cr - x.re sr, 9)
+
+It then takes the 8-point DFT with ``d(n) = round(256 e^(-j 2 pi n / 8))``,
+that is 256, 181 - 181j, -256j, -181 - 181j, -256, -181 + 181j, 256j and
+181 + 181j::
+
+    X_b = rnd(sum over m of x'_m d((m b) mod 8), 8)     for b = 0 .. 7
+
+The sum is exact, and is rounded once. The power ``w_b = X_b.re^2 +
+X_b.im^2`` is scaled from ``2^(2R)`` to the fixed scale with the shift
+``h = 2 R - POWER_SHIFT``::
+
+    v_b = usat16(w_b 2^h)          when h >= 0
+    v_b = floor(w_b / 2^(-h))      when h < 0
+
+Cell ``(c, b)`` of the lane's surface becomes ``v_b`` in the first
+interval of a dwell and ``usat16(S + v_b)`` in the others.
+
+During the last interval of a dwell the lane tracks its largest cell, in
+the order of code phase, then bin. A cell replaces the one held only when
+it is strictly larger, so the first of equal cells is kept. Cell (0, 0)
+is always a candidate, even when it is 0.
+
+3.9 Report
+----------
+
+The report sends, in this order:
+
+1. the largest cell of each lane, lane 0 first (a peak record);
+2. for each lane in turn, every other cell at or above the report's
+   threshold, in the order of code phase, then bin, while the lane's count
+   of such records is below its cap.
+
+Cells beyond a lane's cap are not sent and each one increments
+``CAPPED``. A cap of 0 sends peaks only. The record format is given in the
+interface document.
+
+4 Cycle budget
+==============
+
+The cycle budget of the search is given in the following table, for one
+sample every four cycles in capture. The fixed latencies are those of the
+RTL and are measured by the testbench's workload.
+
+=========================================  =============================
+Phase                                      Cycles
+=========================================  =============================
+Flush of row 7, one sample a cycle         256 + transform latency
+Keystone, 256 bins x 8 outputs             2,048 + pipeline
+Inverse, 8 rows x 256, then flush          2,304 + transform latency
+Doppler, 256 code phases x 2 cycles        512 + pipeline
+Total, planned                             about 5,300
+Limit                                      8,192
+=========================================  =============================
+
+A Doppler phase that waits for a report adds its wait to the search. The
+register ``SEARCH_CYCLES`` holds the cycles from the end of capture to the
+end of the Doppler phase of the last search.
+
+5 Memories
+==========
+
+5.1 Instances
+-------------
+
+Every SRAM stands behind one wrapper per macro type (``acq_sram_512x32``
+and ``acq_sram_256x32``). Port 0 is the read/write port and port 1 the
+read port. The instances are listed in the following table.
+
+===============  ===============================  ==================  ============
+Instance         Macro                            Content             Ports used
+===============  ===============================  ==================  ============
+``u_delay``      sky130_sram_1kbyte_1rw1r_32x256  first-stage line    0 write, 1 read
+``u_codespec``   sky130_sram_1kbyte_1rw1r_32x256  conjugate spectrum  0 only
+``u_bank0..3``   sky130_sram_2kbyte_1rw1r_32x512  corner-turn rows    0 write, 1 read
+``u_surfa``      sky130_sram_2kbyte_1rw1r_32x512  lane bins 0 to 3    0 write, 1 read
+``u_surfb``      sky130_sram_2kbyte_1rw1r_32x512  lane bins 4 to 7    0 write, 1 read
+===============  ===============================  ==================  ============
+
+Each lane has its own ``u_surfa`` and ``u_surfb``. Read data leaves a
+macro after the falling clock edge, so every read has half a cycle
+(6.109 ns) to its capture register. Address, data and enables are driven
+from registers for a whole cycle. The write mask is always all ones.
+
+5.2 Word formats and address maps
+---------------------------------
+
+The word formats and address maps are given in the following table.
+
+==============  =====================================  =================================
+Memory          Address                                Word
+==============  =====================================  =================================
+delay line      ``n mod 128``                          [31:16] re, [15:0] im
+code spectrum   bin ``k``                              [31:16] cc.re, [15:0] cc.im
+bank ``r % 4``  ``256 (r / 4) + k`` for row ``r``      [25:20] exponent, [19:10] re,
+                                                       [9:0] im, [31:26] zero
+surface a       ``2 c + b / 2`` for bins 0 to 3        [15:0] even bin, [31:16] odd bin
+surface b       ``2 c + (b - 4) / 2`` for bins 4 to 7  [15:0] even bin, [31:16] odd bin
+==============  =====================================  =================================
+
+5.3 Reads and writes of one address
+-----------------------------------
+
+No macro reads and writes one address in the same cycle. The reason for
+each memory is given below, and an assertion in each wrapper fails on any
+such cycle.
+
+- Delay line. At the ``n``-th advance the line writes address ``n mod
+  128`` and reads address ``(n + 1) mod 128``, which holds the word written
+  128 advances earlier. The two addresses always differ.
+- Code spectrum. Only port 0 is used, for reads in capture and writes in
+  replica load, which never overlap.
+- Banks. Capture and flush only write. The keystone reads bin ``k + 1``
+  while it writes bin ``k``. The inverse phase reads row ``r`` while it
+  writes an earlier row, which lies in another bank or was finished at
+  least 500 cycles before. The Doppler phase only reads.
+- Surfaces. The Doppler phase writes code phase ``c`` a fixed number of
+  cycles after it read it, while it reads a later code phase. The report
+  only reads.
+
+6 Clocks, resets and modes
+==========================
+
+6.1 Clocks
+----------
+
+``clk`` times every unit and macro. ``reg_clk`` times only the front end
+of the register port. The two are asynchronous. In scan shift both clock
+ports carry the 20 MHz shift clock.
+
+6.2 Resets
+----------
+
+Both resets assert asynchronously and release through a two-stage
+synchronizer in their own domain. In scan mode the synchronizer is
+bypassed, so the reset port drives the registers directly. A reset of one
+domain alone does the following.
+
+- ``rst_n`` aborts capture, search and report, clears every register of
+  the register bank to its reset value, empties the result path (a record
+  on the bus is dropped and ``res_valid`` falls at once), and restarts the
+  sample count, so interval alignment restarts with it. Memory contents
+  are kept, but ``STATUS.CODE_LOADED`` is cleared. The acknowledge of the
+  register port is held low until the main domain is out of reset, so no
+  register transfer is accepted while the logic behind it is in reset. A
+  request that is pending across the reset is performed after it.
+- ``reg_rst_n`` resets only the front end. It loses the acknowledge of a
+  transfer in flight. A request that the main domain has already sampled
+  completes there with the address and data of that request, because the
+  front end's address, direction and write-data registers have no reset.
+  The main-domain registers keep their values. After its reset the front
+  end accepts no request until the synchronized acknowledge is low.
+
+6.3 Modes
+---------
+
+The sign-off modes are ``func`` and ``shift``. In ``func``, ``scan_en``
+and ``scan_mode`` are 0. In ``shift`` both are 1, and every clock gate
+passes the clock through its scan enable.
+
+6.4 Register port crossing
+--------------------------
+
+The register port crosses to ``clk`` by a four-phase request and
+acknowledge. The request and the acknowledge each pass two synchronizer
+stages. Address, direction and write data are captured in ``reg_clk``
+when a request is accepted and held until the next request is accepted,
+which happens only after the acknowledge has returned low. The main
+domain reads them only while its synchronized request is high, so they
+are stable whenever they are used. Read data is held in ``clk`` from the
+access until the request falls, and is captured in ``reg_clk`` when the
+synchronized acknowledge rises. Every crossing is bounded in the
+constraints by one ``clk`` period with the clock latency ignored.
+
+7 Units
+=======
+
+7.1 Unit table
+--------------
+
+The RTL is organized in the units of the following table, one module per
+file. The group is the root clock gate that clocks the unit.
+
+=================  ================================================  ==========
+Unit               Function                                          Group
+=================  ================================================  ==========
+``acq_fft``        input select, radix-2^2 pipeline, delay line      transform
+``acq_code``       code multiply, code memory, replica write         transform
+``acq_corner``     row writer, banks, read hub, inverse and          corner
+                   Doppler readers, reference exponent
+``acq_keystone``   position accumulators, crossbar, interpolator,    corner
+                   write-back
+``acq_lane``       phase removal, DFT, power, surface, peak          lane ``l``
+``acq_result``     report sequencer, record queue, result bus        free
+``acq_regs``       register bank, shadow and report copies           free
+``acq_reg_port``   request/acknowledge front end                     ``reg_clk``
+``acq_ctrl``       sample counter, sequencer, group enables          free
+=================  ================================================  ==========
+
+Wrappers: ``acq_sram_512x32``, ``acq_sram_256x32``, ``acq_clock_gate``
+(``sky130_fd_sc_hd__sdlclkp_4``), ``acq_sync`` (two-stage synchronizer)
+and ``acq_reset_sync``.
+
+7.2 Phase control
+-----------------
+
+The sequencer starts each phase with a one-cycle pulse to the unit that
+runs it and waits for that unit's one-cycle done pulse. A group clock runs
+from the cycle before a pulse is sent into the group until two cycles
+after the last pulse that the group sends back, so every pulse across a
+group boundary is exactly one cycle long on both sides.
+
+The transform advances once for each input: a captured sample, a replica
+sample, an aligned word from the inverse reader, or a flush zero at one a
+cycle. Every register of the pipeline moves only on an advance, so its
+latency is a fixed number of advances. A clear at the start of each phase
+restarts its block position, and its first valid output comes after that
+latency. The code unit and the row writer are free-running pipelines that
+carry a valid flag with each word.
+
+Reads of the banks follow one timing. A reader presents an address in
+cycle ``t``. The corner unit registers it onto the macro pins, the macro
+samples it at the end of cycle ``t + 1``, the read data is captured beside
+the macro at the end of cycle ``t + 2``, and the aligned value is
+registered at the end of cycle ``t + 3``. The reader receives it in cycle
+``t + 4``.
+
+8 Floorplan
+===========
+
+The floorplan follows the data flow, from the samples at the south-west to
+the result bus at the north-east. It is provisional until RTL freeze, when
+the outline is recomputed from the measured cell area and fixed.
+
+8.1 Outline
+-----------
+
+Utilization is the standard-cell area (cells and taps, no fill or decap)
+over the core area not covered by macros. The macros cover 8 x 683.1 x
+416.54 + 2 x 479.78 x 397.5 = 2.658 mm2. With 0.47 mm2 of cells at 45%,
+the free area is 1.044 mm2, and the core is 3.70 mm2. A 3:2 core of that
+area is 1,571 um wide and 2,357 um tall. The long side is vertical,
+because two 683.1 um macros fit across the short side with a channel of
+about 165 um and two edge strips of 20 um, while a landscape core would
+need 2,530 um of macros in one row.
+
+8.2 Macro rows
+--------------
+
+The macros stand in five rows from south to north, each with a west and
+an east macro, as given in the following table.
+
+=====  ===================  ====================================  ======================
+Row    West                 East                                  Channel below
+=====  ===================  ====================================  ======================
+1      transform logic      ``u_delay``, 60 um, ``u_codespec``    30 um, register port
+2      ``u_bank0``          ``u_bank1``                           45 um, bank writes
+3      ``u_bank2``          ``u_bank3``                           90 um, read hub
+4      lane 0 ``u_surfa``   lane 1 ``u_surfa``                    45 um, writes, surfaces
+5      lane 0 ``u_surfb``   lane 1 ``u_surfb``                    50 um, surface ports
+=====  ===================  ====================================  ======================
+
+The rows take 397.5 + 4 x 416.54 = 2,063.7 um of height, and the channels
+30 + 45 + 90 + 45 + 50 and 30 um at the north edge take 290 um, which
+fills 2,357 um to within a few microns. Banks 0 and 1 face port 1 north,
+and banks 2 and 3 are mirrored to face it south, so all 128 read data
+bits meet in the read hub between rows 2 and 3. East macros are mirrored
+about the vertical axis, so the port 1 address pins of all four banks
+face the central channel. Macros are only turned by R0, MX, MY and R180.
+Every macro edge with used pins faces a channel of at least 20 um.
+Placement blockages keep cells out of the 10 um beside every such edge.
+
+8.3 Regions and pins
+--------------------
+
+The transform, about 0.2 mm2 of cells with its delay-line flip-flops,
+takes the row 1 area west of the small macros, the channel between rows
+1 and 2, and the south end of the central channel. No region is placed
+above 60% before the clock tree. The central channel holds the clock
+trunk, the four position accumulator copies beside their banks, and the
+vertical buses.
+
+Samples and replica enter the west edge at rows 1 and 2, and ``clk``
+enters the west edge at mid-height. The result bus leaves the east edge
+within 100 um of the north-east corner, so that the ECO revision moves
+pins and port buffers, not registers. The register port, scan ports and
+the other clock and reset ports sit on the south edge. Signals route on
+met1 to met4, and met5 carries chip power.
+
+9 Clock tree and gating
+=======================
+
+Four root clock gates (``sdlclkp``) stop whole groups: the transform with
+its two macros, the corner-turn and keystone with the banks, and each lane
+with its surfaces. The sequencer, register bank, sample counter and
+result path are not gated at the root, so a record that waits on
+``res_ready`` is never frozen on the bus. Each root gate stands at the
+centroid of its group on a balanced trunk from ``clk``. Synthesis adds
+leaf gates of the same type for register enables. Every gate takes its
+scan enable from ``scan_en``, so every chain shifts.
+
+The group enables are registered in the sequencer and are set one cycle
+before the first cycle that the group needs. The group clocks run in the
+phases of the following table.
+
+=============  =================================================
+Group          Clock runs in
+=============  =================================================
+transform      capture, flush, inverse, replica load
+corner         capture, flush, keystone, inverse, Doppler
+lane ``l``     Doppler, report
+=============  =================================================
+
+The insertion delay is at most 3.5 ns at the slow corner to every
+register and macro clock pin. The planned split is 1.0 ns of trunk,
+0.6 ns for the root gate and 1.6 ns for the group tree. Gated and ungated
+groups are balanced to within 300 ps, and registers on port paths lie
+within 300 ps of the mean arrival.
+
+10 Power grid
+=============
+
+Standard-cell rows use met1 rails. Vertical met4 straps run in the
+channels, and horizontal met5 straps cross the whole block over the
+macros and join the macros' met4 supply pins. The met5 straps are the
+block's supply pins, fed by the chip grid. Static drop is at most 3% per
+rail, with each macro taken at 5 mW. The block is flat, so the whole
+limit is its own, and no share goes to another level.
+
+11 Scan
+=======
+
+All flip-flops are scan flip-flops in eight chains, chains 0 to 6 in
+``clk`` and chain 7 in ``reg_clk``. Chains are stitched by location after
+the first global placement, and no chain ends on a synchronizer's first
+stage. The scan ports stand in the RTL, with ``scan_out`` tied low until
+the chains are stitched.
+
+12 ECO revision
+===============
+
+The second revision moves the result bus to the north edge, raises its
+output delay and the ``res_ready`` input delay to 55%, and raises the
+sample input delay to 50%. The clock tree, macros and outline stay
+frozen. At most 3% of standard cells are added or moved, and a moved
+register keeps its clock leaf and scan chain. The ECO is a script on the
+routed database of the first revision, and its logic stays equivalent to
+the frozen RTL.
