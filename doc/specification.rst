@@ -336,8 +336,8 @@ The sum is exact, and is rounded once. The power ``w_b = X_b.re^2 +
 X_b.im^2`` is scaled from ``2^(2R)`` to the fixed scale with the shift
 ``h = 2 R - POWER_SHIFT``::
 
-    v_b = usat16(w_b 2^h)          when h >= 0
-    v_b = floor(w_b / 2^(-h))      when h < 0
+    v_b = usat16(w_b 2^h)               when h >= 0
+    v_b = usat16(floor(w_b / 2^(-h)))   when h < 0
 
 Cell ``(c, b)`` of the lane's surface becomes ``v_b`` in the first
 interval of a dwell and ``usat16(S + v_b)`` in the others.
