@@ -1,0 +1,42 @@
+// ==============================================================================
+// acq_sram_512x32.sv  wrapper of the 512x32 SRAM macro
+// ==============================================================================
+
+module acq_sram_512x32 (
+  input  logic        clk,
+  input  logic        p0_en,
+  input  logic        p0_we,
+  input  logic [8:0]  p0_addr,
+  input  logic [31:0] p0_wdata,
+  output logic [31:0] p0_rdata,
+  input  logic        p1_en,
+  input  logic [8:0]  p1_addr,
+  output logic [31:0] p1_rdata
+);
+
+  sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
+    .clk0   (clk),
+    .csb0   (~p0_en),
+    .web0   (~p0_we),
+    .wmask0 (4'hF),
+    .addr0  (p0_addr),
+    .din0   (p0_wdata),
+    .dout0  (p0_rdata),
+    .clk1   (clk),
+    .csb1   (~p1_en),
+    .addr1  (p1_addr),
+    .dout1  (p1_rdata)
+  );
+
+  // ----------------------------------------------------------------------------
+  // Same-address check
+  // ----------------------------------------------------------------------------
+
+  always @(posedge clk) begin
+    if (p0_en && p0_we && p1_en) begin
+      same_address : assert (p0_addr != p1_addr)
+        else $error("%m: read and write of address %0d in one cycle", p0_addr);
+    end
+  end
+
+endmodule
