@@ -421,8 +421,9 @@ class Engine:
     def __init__(self, lanes=2):
         self.lanes = lanes
         self.masks = config_masks(lanes)
-        self.shadow = dict(CONFIG_RESET)
-        self.active = dict(CONFIG_RESET)
+        reset = {name: value & self.masks[name] for name, value in CONFIG_RESET.items()}
+        self.shadow = dict(reset)
+        self.active = dict(reset)
         self.report_threshold = CONFIG_RESET[THRESHOLD]
         self.report_caps = [0x10] * lanes
         self.enable = False
