@@ -432,8 +432,11 @@ each memory is given below, and an assertion in each wrapper fails on any
 such cycle.
 
 - Delay line. At the ``n``-th advance the line writes address ``n mod
-  128`` and reads address ``(n + 1) mod 128``, which holds the word written
-  128 advances earlier. The two addresses always differ.
+  128`` and reads address ``(n + 4) mod 128``, which holds the word that
+  the advance ``n + 4`` needs. Read data arrives three cycles after its
+  advance, and advances can come every cycle, so the line reads four
+  advances ahead and queues the words until they are used. The two
+  addresses always differ.
 - Code spectrum. Only port 0 is used, for reads in capture and writes in
   replica load, which never overlap.
 - Banks. Capture and flush only write. The keystone reads bin ``k + 1``
