@@ -32,8 +32,8 @@ Scan shift clock                     20 MHz, 50.000 ns, on both clock ports
 Transform                            256 points, forward and inverse
 Coherent interval                    8 blocks, 2,048 samples, 8,192 cycles
 Search of one interval               at most 8,192 cycles
-Rate lanes (``LANES``)               2 (parameter, 1 or 2)
-Macros                               8 of 512x32, 2 of 256x32
+Rate lanes (``LANES``)               1 (parameter, 1 or 2)
+Macros                               6 of 512x32, 2 of 256x32
 Setup corner                         ss_100C_1v60
 Hold corners                         ff_n40C_1v95 and ss_100C_1v60
 Uncertainty                          370 ps setup, 50 ps hold, 5% OCV
@@ -119,8 +119,8 @@ while the Doppler phase still waits, the held interval is discarded,
 ``LOST`` is incremented, the dwell index is unchanged, and the new capture
 starts on time. A lost interval never counts towards its dwell.
 
-With ``res_ready`` high, a report of at most 2 x 256 records drains in
-about 2,100 cycles, well within the capture that it overlaps, so no
+With ``res_ready`` high, a report of at most 256 records a lane drains
+in about 1,100 cycles a lane, well within the capture that it overlaps, so no
 interval is lost.
 
 2.5 Replica load
@@ -561,55 +561,72 @@ The floorplan follows the data flow, from the samples at the south-west to
 the result bus at the north-east. It is provisional until RTL freeze, when
 the outline is recomputed from the measured cell area and fixed.
 
-8.1 Outline
+8.1 Size
+--------
+
+The rate lanes set the size. The first synthesis gave the counts of the
+following table, against a planned 39,000 cells. ``LANES`` is 1, the value
+that comes nearest the plan. One lane searches one rate hypothesis per
+interval, and uses two of the ten macros of a two-lane build.
+
+=======  ======  =========  ===========  ===================
+LANES    Cells   Registers  Cell area    Macros
+=======  ======  =========  ===========  ===================
+2        65,356  10,875     0.629 mm2    8 of 512x32, 2 of 256x32
+1        53,956  9,274      0.519 mm2    6 of 512x32, 2 of 256x32
+=======  ======  =========  ===========  ===================
+
+8.2 Outline
 -----------
 
 Utilization is the standard-cell area (cells and taps, no fill or decap)
-over the core area not covered by macros. The macros cover 8 x 683.1 x
-416.54 + 2 x 479.78 x 397.5 = 2.658 mm2. With 0.47 mm2 of cells at 45%,
-the free area is 1.044 mm2, and the core is 3.70 mm2. A 3:2 core of that
-area is 1,571 um wide and 2,357 um tall. The long side is vertical,
-because two 683.1 um macros fit across the short side with a channel of
-about 165 um and two edge strips of 20 um, while a landscape core would
-need 2,530 um of macros in one row.
+over the core area not covered by macros. The macros cover 6 x 683.1 x
+416.54 + 2 x 479.78 x 397.5 = 2.089 mm2. Scan flip-flops, taps and timing
+repair raise the synthesized 0.519 mm2 to about 0.60 mm2 at placement, so
+45% needs 1.33 mm2 of free area and a core of 3.42 mm2. A 3:2 core of that
+area is 1,510 um wide and 2,265 um tall. The long side is vertical,
+because two 683.1 um macros fit across the short side with a central
+channel of about 104 um and two edge strips of 20 um.
 
-8.2 Macro rows
+8.3 Macro rows
 --------------
 
-The macros stand in five rows from south to north, each with a west and
+The macros stand in four rows from south to north, each with a west and
 an east macro, as given in the following table.
 
-=====  ===================  ====================================  ======================
-Row    West                 East                                  Channel below
-=====  ===================  ====================================  ======================
-1      transform logic      ``u_delay``, 60 um, ``u_codespec``    30 um, register port
+=====  ===================  ====================================  ===========================
+Row    West                 East                                  Band or channel below
+=====  ===================  ====================================  ===========================
+1      transform logic      ``u_delay``, 60 um, ``u_codespec``    about 290 um, transform
 2      ``u_bank0``          ``u_bank1``                           45 um, bank writes
 3      ``u_bank2``          ``u_bank3``                           90 um, read hub
-4      lane 0 ``u_surfa``   lane 1 ``u_surfa``                    45 um, writes, surfaces
-5      lane 0 ``u_surfb``   lane 1 ``u_surfb``                    50 um, surface ports
-=====  ===================  ====================================  ======================
+4      ``u_surfa``          ``u_surfb``                           45 um, lane, surface writes
+=====  ===================  ====================================  ===========================
 
-The rows take 397.5 + 4 x 416.54 = 2,063.7 um of height, and the channels
-30 + 45 + 90 + 45 + 50 and 30 um at the north edge take 290 um, which
-fills 2,357 um to within a few microns. Banks 0 and 1 face port 1 north,
-and banks 2 and 3 are mirrored to face it south, so all 128 read data
-bits meet in the read hub between rows 2 and 3. East macros are mirrored
-about the vertical axis, so the port 1 address pins of all four banks
-face the central channel. Macros are only turned by R0, MX, MY and R180.
-Every macro edge with used pins faces a channel of at least 20 um.
-Placement blockages keep cells out of the 10 um beside every such edge.
+The rows take 397.5 + 3 x 416.54 = 1,647.1 um of height, and the channels
+45 + 90 + 45 um take 180 um. The remaining 438 um is split between the
+transform band at the south edge (about 290 um) and the lane band at the
+north edge (about 148 um), which also holds the result path beside the
+north-east corner. Banks 0 and 1 face port 1 north, and banks 2 and 3 are
+mirrored to face it south, so all 128 read data bits meet in the read hub
+between rows 2 and 3. East macros are mirrored about the vertical axis,
+so the port 1 address pins of all four banks and both surfaces face the
+central channel. Macros are only turned by R0, MX, MY and R180. Every
+macro edge with used pins faces a channel of at least 20 um. Placement
+blockages keep cells out of the 10 um beside every such edge.
 
-8.3 Regions and pins
+8.4 Regions and pins
 --------------------
 
-The transform, about 0.2 mm2 of cells with its delay-line flip-flops,
-takes the row 1 area west of the small macros, the channel between rows
-1 and 2, and the south end of the central channel. No region is placed
-above 60% before the clock tree. The central channel holds the clock
-trunk, the four position accumulator copies beside their banks, and the
-vertical buses.
+The transform, about 0.25 mm2 of cells with its delay-line flip-flops,
+takes the south band, the row 1 area west of the small macros, the channel
+between rows 1 and 2 and the south end of the central channel. The lane
+takes the channel between rows 3 and 4, the central channel beside row 4
+and the north band. No region is placed above 60% before the clock tree.
+The central channel holds the clock trunk, the four position accumulator
+copies beside their banks, and the vertical buses.
 
-Samples and replica enter the west edge at rows 1 and 2, and ``clk``
+Samples and replica enter the west edge beside the transform, and ``clk``
 enters the west edge at mid-height. The result bus leaves the east edge
 within 100 um of the north-east corner, so that the ECO revision moves
 pins and port buffers, not registers. The register port, scan ports and
