@@ -1,0 +1,52 @@
+# ==============================================================================
+# place.tcl  port buffers, repair at the slow corner, legal placement
+# ==============================================================================
+
+source [file dirname [info script]]/setup.tcl
+
+load_stage global_place
+read_constraints $func_sdc
+set_wire_values
+set_routing_layers -signal $signal_layers -clock met3-met4
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+set dir [stage_dir place]
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+buffer_ports
+repair_design
+repair_timing -setup
+
+# ------------------------------------------------------------------------------
+# Legal placement
+# ------------------------------------------------------------------------------
+
+detailed_placement
+check_placement -verbose
+check_macros
+global_connect
+check_supply_pins
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 3                               > $dir/worst_slack.txt
+report_tns -digits 3                                           >> $dir/worst_slack.txt
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -digits 3 > $dir/paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/electrical.txt
+report_design_area                                              > $dir/area.txt
+set worst_density [report_densities $dir/density.txt]
+lassign [utilization] used cells free
+set out [open $dir/utilization.txt w]
+puts $out [format "utilization %.2f%% (cells and taps %.0f um2, free core %.0f um2)" $used $cells $free]
+close $out
+puts [format "place: worst setup slack %.3f ns, utilization %.2f%%, worst region density %.1f%%" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] $used [expr {100 * $worst_density}]]
+
+save_stage place
