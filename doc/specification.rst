@@ -582,11 +582,12 @@ LANES    Cells   Registers  Cell area    Macros
 Utilization is the standard-cell area (cells and taps, no fill or decap)
 over the core area not covered by macros. The macros cover 6 x 683.1 x
 416.54 + 2 x 479.78 x 397.5 = 2.089 mm2. Scan flip-flops, taps and timing
-repair raise the synthesized 0.519 mm2 to about 0.60 mm2 at placement, so
-45% needs 1.33 mm2 of free area and a core of 3.42 mm2. A 3:2 core of that
-area is 1,510 um wide and 2,265 um tall. The long side is vertical,
-because two 683.1 um macros fit across the short side with a central
-channel of about 104 um and two edge strips of 20 um.
+repair raise the synthesized 0.519 mm2 to 0.637 mm2 of cells and taps at
+placement (run r03), so 45% needs 1.415 mm2 of free area and a core of
+3.504 mm2. A 3:2 core of that area is 1,528 um wide and 2,293 um tall.
+The long side is vertical, because two 683.1 um macros fit across the
+short side with a central channel of about 122 um and two edge strips of
+20 um.
 
 8.3 Macro rows
 --------------
@@ -597,17 +598,17 @@ an east macro, as given in the following table.
 =====  ===================  ====================================  ===========================
 Row    West                 East                                  Band or channel below
 =====  ===================  ====================================  ===========================
-1      transform logic      ``u_delay``, 60 um, ``u_codespec``    about 290 um, transform
+1      transform logic      ``u_delay``, 60 um, ``u_codespec``    306 um, transform
 2      ``u_bank0``          ``u_bank1``                           45 um, bank writes
 3      ``u_bank2``          ``u_bank3``                           90 um, read hub
 4      ``u_surfa``          ``u_surfb``                           45 um, lane, surface writes
 =====  ===================  ====================================  ===========================
 
 The rows take 397.5 + 3 x 416.54 = 1,647.1 um of height, and the channels
-45 + 90 + 45 um take 180 um. The remaining 438 um is split between the
-transform band at the south edge (about 290 um) and the lane band at the
-north edge (about 148 um), which also holds the result path beside the
-north-east corner. Banks 0 and 1 face port 1 north, and banks 2 and 3 are
+45 + 90 + 45 um take 180 um. The remaining 466 um is split between the
+transform band at the south edge (306 um) and the lane band at the north
+edge (160 um), which also holds the result path beside the north-east
+corner. Banks 0 and 1 face port 1 north, and banks 2 and 3 are
 mirrored to face it south, so all 128 read data bits meet in the read hub
 between rows 2 and 3. East macros are mirrored about the vertical axis,
 so the port 1 address pins of all four banks and both surfaces face the

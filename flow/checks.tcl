@@ -363,9 +363,8 @@ proc pin_span {edge span} {
     switch $span {
         mid    { set middle [expr {($dy0 + $dy1) / 2}]
                  return [list [expr {$middle - 20}] [expr {$middle + 20}]] }
-        rows12 { set first [box_um [[find_macro [lindex $macro_rows 0 0 0]] getBBox]]
-                 set second [box_um [[find_macro [lindex $macro_rows 1 0 0]] getBBox]]
-                 return [list [lindex $first 1] [lindex $second 3]] }
+        row1   { set first [box_um [[find_macro [lindex $macro_rows 0 0 0]] getBBox]]
+                 return [list $cy0 [lindex $first 3]] }
         north  { return [list [expr {$dy1 - $north_pin_span}] $cy1] }
         all    { if {$edge in {top bottom}} { return [list $cx0 $cx1] } else { return [list $cy0 $cy1] } }
     }

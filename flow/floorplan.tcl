@@ -116,10 +116,10 @@ foreach inst [macro_insts] {
 }
 
 # Soft blockages keep the placer out of the mouths where the channels between
-# bank and surface rows meet the spine, since global routing overflowed there
+# bank and surface rows meet the central channel, since global routing overflowed there
 # when logic filled them. The rest of each channel stays open to logic.
 set regions [plan_regions]
-foreach channel {channel2 channel3 channel4} {
+foreach channel {channel2 channel3} {
     lassign [dict get $regions $channel] x0 y0 x1 y1
     lassign [dict get $regions spine2] spine_x0 - spine_x1
     set blockage [odb::dbBlockage_create $block [expr {round($spine_x0 * $dbu)}] [expr {round($y0 * $dbu)}] \

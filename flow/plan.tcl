@@ -8,8 +8,8 @@
 
 # Provisional until RTL freeze, when the core is set from the measured cell
 # area at 45% utilization.
-set core_width        1571.0
-set core_height       2357.0
+set core_width        1528.0
+set core_height       2293.0
 set core_margin       10.0
 
 set utilization_pct        45.0
@@ -19,24 +19,23 @@ set utilization_margin_pct 5.0
 # Macro field
 # ------------------------------------------------------------------------------
 
-# Channels between macro rows, from the south edge to the north edge.
-set row_channels      {30.0 45.0 90.0 45.0 50.0 30.0}
+# Bands and channels between macro rows, from the south edge to the north
+# edge: the transform band, the channels of rows 1 to 4, and the lane band.
+set row_channels      {306.0 45.0 90.0 45.0 160.0}
 set edge_strip        20.0
 set row1_gap          60.0
 set macro_grid        6.9
 set macro_top_offset  0.8
 
-# Five rows, south to north: instance pattern, side and orientation of each
+# Four rows, south to north: instance pattern, side and orientation of each
 # macro. East macros are mirrored about the vertical axis so that the port 1
-# address pins face the central channel; banks 2 and 3 and the b surfaces are
-# mirrored to face port 1 south. The lane 1 surfaces exist only with two lanes
-# (LANES = 2), and their places stay free for logic with one.
+# address pins face the central channel, and banks 2 and 3 are mirrored to
+# face port 1 south, towards the read hub.
 set macro_rows {
     {{*u_delay*      row1_west R0}   {*u_codespec*   row1_east R0}}
     {{*u_bank0*      west      R0}   {*u_bank1*      east      MY}}
     {{*u_bank2*      west      MX}   {*u_bank3*      east      R180}}
-    {{*lane*0*surfa* west      R0}   {*lane*1*surfa* east      MY   optional}}
-    {{*lane*0*surfb* west      MX}   {*lane*1*surfb* east      R180 optional}}
+    {{*u_surfa*      west      R0}   {*u_surfb*      east      MY}}
 }
 set macro_orients     {R0 MX MY R180}
 
@@ -57,7 +56,7 @@ set region_density    0.60
 # the core, "mid" or "north"), and port name patterns.
 set pin_groups {
     {left   mid    {clk}}
-    {left   rows12 {smp_* rep_*}}
+    {left   row1   {smp_* rep_*}}
     {right  north  {res_*}}
     {bottom all    {reg_* scan_* rst_n}}
 }
