@@ -212,3 +212,72 @@ plan and is fixed in the specification.
      - The front end's address, direction and write-data registers have
        no reset (6.2).
      - Bench run ``reg_reset``.
+
+4 Review of the one-lane floorplan
+==================================
+
+The plan was reviewed again after the first synthesis set ``LANES`` to 1
+and moved the macros to four rows. The findings and their fixes are given
+in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The corner-turn unit and keystone had no region. The space left to
+       them, 0.195 mm2, holds 0.117 mm2 at 60% against about 0.15 mm2 of
+       their cells.
+     - major
+     - They take the channels between rows 1 and 2 and rows 2 and 3 and
+       the central channel beside rows 2 and 3 (8.4).
+     - Floorplan check (region density) on run r04: at most 56.9%.
+   * - L2
+     - An outline sized from an estimated 0.60 mm2 gives 45.06% with no
+       margin, and any repair area exceeds 45%.
+     - minor
+     - The outline is sized from the placed area of run r03 and snapped to
+       the site grid (8.2).
+     - Floorplan check (utilization) on run r04: 44.07%.
+   * - L3
+     - Mirrored banks 2 and 3 put their write ports on the channel between
+       rows 3 and 4, not between rows 1 and 2.
+     - minor
+     - The table now gives the bank 2 and 3 write buses to that channel.
+     - Global route overflow (not yet run).
+   * - L4
+     - The inverse bounds omitted the twiddle, and a stage-1 case reaches
+       1,447, over the stated 1,024.
+     - minor
+     - The bounds include the twiddle (1,449, 4,099, 11,594, 23,188). The
+       words are unchanged.
+     - Transform unit test at full-scale inverse input.
+   * - L5
+     - The ``CAP`` reset value contradicted the one-lane rule.
+     - minor
+     - The reset value is given for each lane count.
+     - Bench run ``registers``.
+   * - L6
+     - A count of 0 during a report seemed to block the capture, against
+       the back-pressure rule.
+     - minor
+     - The states that block a capture are listed, and a report blocks
+       none (2.2).
+     - Bench case ``backpressure``.
+   * - L7
+     - Clearing ``ENABLE`` in the Doppler wait had two outcomes.
+     - minor
+     - With ``ENABLE`` clear no capture is due, so the wait runs to the
+       Doppler phase (2.4).
+     - Bench run ``disable`` (clears ``ENABLE`` in capture; the wait case
+       is not run).
+   * - L8
+     - Three cases of a few cycles had no rule.
+     - minor
+     - The outcome is left free within stated windows (2.6).
+     - None; the bench avoids the windows.

@@ -146,7 +146,7 @@ Address  Name                Access  Reset          Fields
 0x02     ``FLAGS``           W1C     0x0000_0000    [0] ``REPLICA_REFUSED``
 0x03     ``DWELL_LEN``       RW      0x0000_0001    [3:0] accumulated intervals a dwell, shadowed
 0x04     ``THRESHOLD``       RW      0x0000_FFFF    [15:0] report threshold, shadowed
-0x05     ``CAP``             RW      0x0000_1010    [7:0] lane 0 cap; [15:8] lane 1 cap, shadowed
+0x05     ``CAP``             RW      0x0000_LL10    [7:0] lane 0 cap; [15:8] lane 1 cap, shadowed
 0x06     ``KS_SLOPE``        RW      0x0000_0000    [11:0] keystone slope, signed, shadowed
 0x07     ``RATE``            RW      0x0000_0000    [5:0] lane 0 rate; [13:8] lane 1 rate, shadowed
 0x08     ``POWER_SHIFT``     RW      0x0000_0020    [6:0] power scale shift, shadowed
@@ -159,7 +159,9 @@ Address  Name                Access  Reset          Fields
 =======  ==================  ======  =============  ==============================================
 
 Bits not listed read 0. With one lane, the lane 1 fields of ``CAP`` and
-``RATE`` read 0 and ignore writes. A ``DWELL_LEN`` of 0 acts as 1.
+``RATE`` read 0 and ignore writes, so ``CAP`` resets to 0x0000_0010 with one
+lane (``LL`` is 00) and to 0x0000_1010 with two (``LL`` is 10). A
+``DWELL_LEN`` of 0 acts as 1.
 
 5.2 States
 ----------

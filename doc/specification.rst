@@ -82,9 +82,12 @@ of the one before, so they run one after another.
    per-lane cap (section 3.9). The report runs alongside the next capture.
 
 After the Doppler phase the sequencer waits for the next count of 0, and
-captures again if ``ENABLE`` is set. A capture that is due while the
-sequencer is in any phase but the Doppler wait is not made, and the
-interval counts as lost.
+captures again if ``ENABLE`` is set. A capture is due at every count of 0
+while ``ENABLE`` is set. It is made in the armed state and in the Doppler
+wait (section 2.4). In the flush, keystone, inverse and Doppler phases it
+is not made, and ``LOST`` is incremented. In idle and in the replica load
+no capture is due and nothing is counted. A report in progress never
+blocks a capture.
 
 2.3 Dwells and configuration
 ----------------------------
@@ -106,6 +109,8 @@ even when software has written new values for the next one.
 Clearing ``ENABLE`` lets the interval in progress finish its search, and
 its report if it was the last of a dwell. No further capture is made, and
 the dwell index returns to 0, so a later ``ENABLE`` starts a new dwell.
+This holds also when ``ENABLE`` is cleared and set again within one
+search.
 
 2.4 Back-pressure and lost intervals
 ------------------------------------
@@ -114,10 +119,12 @@ A report drains while ``res_ready`` allows. The Doppler phase of the next
 interval reads the surfaces that the report is reading, so it waits until
 the report has drained. A waiting Doppler phase must start before the next
 capture begins, because the capture rewrites the corner-turn buffer and
-its row exponents. The rule is exact. If the sample with count 0 arrives
-while the Doppler phase still waits, the held interval is discarded,
-``LOST`` is incremented, the dwell index is unchanged, and the new capture
-starts on time. A lost interval never counts towards its dwell.
+its row exponents. The rule is exact. If a capture is due (a sample with
+count 0 while ``ENABLE`` is set) while the Doppler phase still waits, the
+held interval is discarded, ``LOST`` is incremented, the dwell index is
+unchanged, and the new capture starts on time. With ``ENABLE`` clear no
+capture is due, so the Doppler phase waits until the report has drained
+and then runs. A lost interval never counts towards its dwell.
 
 With ``res_ready`` high, a report of at most 256 records a lane drains
 in about 1,100 cycles a lane, well within the capture that it overlaps, so no
@@ -137,7 +144,23 @@ returns to idle and sets ``STATUS.CODE_LOADED``. Replica samples that
 arrive outside the replica load, or after its 256th, are dropped and
 counted in ``REP_DROPPED``. A set ``ENABLE`` takes effect after the load.
 
-2.6 Idle
+2.6 Outcomes left free
+----------------------
+
+The outcome of the following cases depends on a few cycles of synchronizer
+and pipeline timing and is left free. A testbench must accept either
+outcome.
+
+- The last record of a report is taken within 3 cycles of a count of 0
+  while the Doppler phase waits. Either the held interval is discarded or
+  the Doppler phase runs and the new interval is not captured. ``LOST``
+  is incremented once in both cases.
+- A write that sets ``ENABLE`` lands within 3 cycles of a count of 0.
+  The capture starts with that interval or with the next one.
+- A sample arrives within 4 cycles after ``rst_n`` rises. It may or may
+  not be counted.
+
+2.7 Idle
 --------
 
 In idle the clock runs, but no capture, search or report takes place, and
@@ -229,9 +252,9 @@ changes inside a block, so every butterfly adds values of one scale.
 Forward blocks take no shift. Their inputs hold at most 8 in each part,
 and the bound after stage 4 is 5,908. Inverse blocks take one shift in
 each stage, four in all, which adds 4 to the block exponent. Their inputs
-hold at most 512 in each part, and the bound after each stage is 1,024,
-2,898, 8,198 and 23,188 (before each stage's shift the second butterfly
-reaches 46,376, so it is computed on 17 bits). Every value therefore fits
+hold at most 512 in each part, and the bound after each stage, twiddle
+included, is 1,449, 4,099, 11,594 and 23,188 (before each stage's shift
+the second butterfly reaches 46,376, so it is computed on 17 bits). Every value therefore fits
 the 16-bit words of the pipeline, and no saturation is needed.
 
 3.4 Code spectrum and code multiply
@@ -601,7 +624,7 @@ Row    West                 East                                  Band or channe
 1      transform logic      ``u_delay``, 60 um, ``u_codespec``    306 um, transform
 2      ``u_bank0``          ``u_bank1``                           45 um, bank writes
 3      ``u_bank2``          ``u_bank3``                           90 um, read hub
-4      ``u_surfa``          ``u_surfb``                           45 um, lane, surface writes
+4      ``u_surfa``          ``u_surfb``                           45 um, bank 2 and 3 writes
 =====  ===================  ====================================  ===========================
 
 The rows take 397.5 + 3 x 416.54 = 1,647.1 um of height, and the channels
@@ -620,10 +643,12 @@ blockages keep cells out of the 10 um beside every such edge.
 --------------------
 
 The transform, about 0.25 mm2 of cells with its delay-line flip-flops,
-takes the south band, the row 1 area west of the small macros, the channel
-between rows 1 and 2 and the south end of the central channel. The lane
-takes the channel between rows 3 and 4, the central channel beside row 4
-and the north band. No region is placed above 60% before the clock tree.
+takes the south band, the row 1 area west of the small macros and the
+south end of the central channel. The corner-turn unit and the keystone
+take the channels between rows 1 and 2 and between rows 2 and 3 and the
+central channel beside rows 2 and 3. The lane takes the central channel
+beside row 4 and the north band, and shares the channel between rows 3
+and 4, which also carries the write buses of banks 2 and 3. No region is placed above 60% before the clock tree.
 The central channel holds the clock trunk, the four position accumulator
 copies beside their banks, and the vertical buses.
 
