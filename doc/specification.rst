@@ -672,8 +672,10 @@ leaf gates of the same type for register enables. Every gate takes its
 scan enable from ``scan_en``, so every chain shifts.
 
 The group enables are registered in the sequencer and are set one cycle
-before the first cycle that the group needs. The group clocks run in the
-phases of the following table.
+before the first cycle that the group needs. Every group clock also runs
+while the main reset is held, so that every register of a group takes its
+reset at a clock edge. The group clocks run in the phases of the following
+table.
 
 =============  =================================================
 Group          Clock runs in

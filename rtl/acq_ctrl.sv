@@ -532,11 +532,14 @@ module acq_ctrl #(
 
   assign lane_need = (next_state == DOPPLER) || report_next;
 
+  // The group clocks run while the reset is held, so that every register of
+  // a gated group also takes its reset at a clock edge. A simulator that
+  // starts the synchronized reset low sees no falling edge to act on.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      en_fft      <= 1'b0;
-      en_corner   <= 1'b0;
-      lane_enable <= 1'b0;
+      en_fft      <= 1'b1;
+      en_corner   <= 1'b1;
+      lane_enable <= 1'b1;
       fft_hold    <= '0;
       corner_hold <= '0;
       lane_hold   <= '0;

@@ -513,6 +513,9 @@ module acq_ctrl_tb #(
     en_corner_before <= en_corner;
     en_lane_before   <= en_lane;
     if (!rst_n) begin
+      fft_quiet    <= 0;
+      corner_quiet <= 0;
+      lane_quiet   <= 0;
       fft_tail    <= 0;
       corner_tail <= 0;
       for (int lane = 0; lane < LANES; lane++) begin
@@ -983,8 +986,8 @@ module acq_ctrl_tb #(
     rst_n = 1'b0;
     enable = 1'b0;
     #1;
-    if (en_fft || en_corner || (|en_lane) || (state != IDLE)) begin
-      fail("reset did not stop the groups at once");
+    if (!en_fft || !en_corner || !(&en_lane) || (state != IDLE)) begin
+      fail("reset did not run the groups and return to idle at once");
     end
     step(5);
     rst_n = 1'b1;
