@@ -175,7 +175,7 @@ def write_case(case, folder):
     write_lines(folder / "samples.hex", [f"{((i & 15) << 4) | (q & 15):02x}" for i, q in samples])
     write_lines(folder / "regs.hex",
                 [f"{index:06x}{address:02x}{value:08x}" for index, address, value in writes])
-    ready = [f"{start:06x}{end:06x}" for start, end in case["ready"]] or ["000000000000"]
+    ready = [f"{start:06x}{end:06x}" for start, end in case["ready"]]
     write_lines(folder / "ready.hex", ready)
     write_lines(folder / "records.hex", [f"{record:08x}" for record in records])
 
