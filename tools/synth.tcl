@@ -55,7 +55,7 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # Build
 # ------------------------------------------------------------------------------
 
-synthesize -stages $out_dir/stages
+synthesize -effort high -stages $out_dir/stages
 
 report_results                > $out_dir/results.txt
 report_cell_usage -flat       > $out_dir/cells.txt
