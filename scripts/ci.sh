@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+# ==============================================================================
+# ci.sh  checks run on every landing
+# ==============================================================================
+
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local log=build/ci/$name.log
+    local start=$SECONDS
+    mkdir -p build/ci
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS  $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
+        tail -n 15 "$log" | sed 's/^/      /'
+    fi
+}
+
+# ------------------------------------------------------------------------------
+# Model and generated files
+# ------------------------------------------------------------------------------
+
+step model_self_test   python3 model/acq_model.py --self-test
+step model_tables      python3 model/gen_tables.py --check
+step model_cases       python3 model/gen_cases.py --check
+
+# ------------------------------------------------------------------------------
+# Function
+# ------------------------------------------------------------------------------
+
+step signoff_function  signoff run signoff/sorsogon_acq.toml --only lock,design,bench --out build/signoff/ci_function
+
+# ------------------------------------------------------------------------------
+# Flow through global placement
+# ------------------------------------------------------------------------------
+
+step flow              make ci-flow
+step signoff_early     signoff run signoff/sorsogon_acq.toml --early build/flow/placed.def --out build/signoff/ci_early
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
