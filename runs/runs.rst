@@ -21,6 +21,7 @@ r01    first synthesis, 2 lanes    synthesis        -2.18      -581.5       n/a 
 r02    first synthesis, 1 lane     synthesis        -2.02      -377.1       n/a     n/a       n/a    0.519 mm2
 r03    five rows, lane 1 free      placement        +0.430     0.0          n/a     n/a       n/a    0.637 mm2
 r04    four rows and two bands     placement        -0.408     -3.830       n/a     n/a       n/a    0.624 mm2
+r05    synthesis at high effort    placement        +0.606     0.0          n/a     n/a       n/a    0.625 mm2
 =====  ==========================  ===============  =========  ===========  ======  ========  =====  =============
 
 Cell area is the standard-cell area, with taps from placement on.
