@@ -52,7 +52,7 @@ module acq_record_queue (
     end
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (rst_n) begin
       no_overflow  : assert (filled - 3'(pop) <= 3'd4) else $error("%m: record queue overflow");
       no_underflow : assert (!pop || count != 3'd0) else $error("%m: pop of an empty record queue");

@@ -316,7 +316,7 @@ module acq_result #(
     end
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (rst_n) begin
       start_when_idle : assert (!start || !busy) else $error("%m: report start while busy");
     end
