@@ -39,7 +39,7 @@ step model_cases       python3 model/gen_cases.py --check
 # Function
 # ------------------------------------------------------------------------------
 
-step signoff_function  signoff run signoff/sorsogon_acq.toml --only lock,design,bench,mutants --out build/signoff/ci_function
+step signoff_function  signoff run signoff/sorsogon_acq.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
 # ------------------------------------------------------------------------------
 # Flow through global placement
