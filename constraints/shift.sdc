@@ -10,8 +10,11 @@ set shift_period 50.000
 # Clocks
 # ------------------------------------------------------------------------------
 
-# Both clock ports carry the one shift clock of the tester.
-create_clock -name shift_clk -period $shift_period [get_ports {clk reg_clk}]
+# Both clock ports carry the tester's shift clock. Each port gets a clock of
+# its own, because its tree has its own insertion delay and its ports count
+# from its own mean arrival. No chain crosses between the two trees.
+create_clock -name shift_clk     -period $shift_period [get_ports clk]
+create_clock -name shift_reg_clk -period $shift_period [get_ports reg_clk]
 
 set_clock_uncertainty -setup 0.37 [all_clocks]
 set_clock_uncertainty -hold  0.05 [all_clocks]
@@ -24,6 +27,11 @@ set_clock_uncertainty -hold  0.05 [all_clocks]
 # the clock.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
+
+# The tester holds both resets inactive while it shifts, and in scan mode the
+# reset ports reach the registers directly, past their synchronizers.
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports reg_rst_n]
 
 # ------------------------------------------------------------------------------
 # Drive, load and variation
@@ -46,14 +54,43 @@ foreach macro {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256
 }
 
 # ------------------------------------------------------------------------------
-# Ports
+# shift_clk ports
 # ------------------------------------------------------------------------------
 
 set shift_outside [at_mean_arrival shift_clk]
 
-set data_inputs [all_inputs -no_clocks]
+set main_inputs  [get_ports {smp_valid smp_i[*] smp_q[*] rep_valid rep_data[*] res_ready \
+                             scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set main_outputs [get_ports {res_valid res_data[*] \
+                             scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 
-set_input_delay  {*}$shift_outside -max [expr {0.40 * $shift_period}] $data_inputs
-set_input_delay  {*}$shift_outside -min 0.0                            $data_inputs
-set_output_delay {*}$shift_outside -max [expr {0.40 * $shift_period}] [all_outputs]
-set_output_delay {*}$shift_outside -min 0.0                            [all_outputs]
+set_input_delay  {*}$shift_outside -max [expr {0.40 * $shift_period}] $main_inputs
+set_input_delay  {*}$shift_outside -min 0.0                            $main_inputs
+set_output_delay {*}$shift_outside -max [expr {0.40 * $shift_period}] $main_outputs
+set_output_delay {*}$shift_outside -min 0.0                            $main_outputs
+
+# ------------------------------------------------------------------------------
+# shift_reg_clk ports
+# ------------------------------------------------------------------------------
+
+set shift_reg_outside [at_mean_arrival shift_reg_clk]
+
+set register_inputs  [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*] scan_in[7]}]
+set register_outputs [get_ports {reg_ack reg_rdata[*] scan_out[7]}]
+
+set_input_delay  {*}$shift_reg_outside -max [expr {0.40 * $shift_period}] $register_inputs
+set_input_delay  {*}$shift_reg_outside -min 0.0                            $register_inputs
+set_output_delay {*}$shift_reg_outside -max [expr {0.40 * $shift_period}] $register_outputs
+set_output_delay {*}$shift_reg_outside -min 0.0                            $register_outputs
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+# The register port's crossings carry no data in shift, since every register
+# takes its scan input, and no chain crosses between the trees. They keep the
+# bound of functional mode, and hold has no meaning between the two trees.
+set_max_delay 12.218 -ignore_clock_latency -from [get_clocks shift_clk]     -to [get_clocks shift_reg_clk]
+set_max_delay 12.218 -ignore_clock_latency -from [get_clocks shift_reg_clk] -to [get_clocks shift_clk]
+set_false_path -hold -from [get_clocks shift_clk]     -to [get_clocks shift_reg_clk]
+set_false_path -hold -from [get_clocks shift_reg_clk] -to [get_clocks shift_clk]
