@@ -1,0 +1,99 @@
+.. ==========================================================================
+.. verification.rst
+.. Sorsogon-ACQ testbench, coverage, mutants and known gaps
+.. ==========================================================================
+
+==============================
+Sorsogon-ACQ verification
+==============================
+
+1 Reference model and cases
+===========================
+
+The reference model is bit-exact to the specification's arithmetic and
+sequencing at interval level. Its self-test checks 38 properties with
+exact expectations (an impulse, a single tone, forward then inverse
+transform, keystone identity at slope 0, the DFT of a constant, record
+packing). The case generator writes the testbench's inputs and expected
+records from synthetic code, Doppler, rate, range migration and noise, and
+its check mode fails when a committed case differs from a fresh one.
+
+The cases are given in the following table.
+
+================  =====  =======  ======================================
+Case              Pairs  Records  Purpose
+================  =====  =======  ======================================
+``workload``      4      32       two dwells of two intervals, threshold
+                                  written during dwell 0 for dwell 1
+``single``        1      17       one dwell, default cap reached
+``cap``           1      4        threshold 0 with a cap of 3
+``backpressure``  3      15       ``res_ready`` low across an interval,
+                                  one interval lost
+``scale``         1      5        rows 0 to 3 and 4 to 7 on different
+                                  exponents, strong correlation peak
+================  =====  =======  ======================================
+
+2 Testbench
+===========
+
+The self-checking testbench is written from the specification and the
+interface document alone. It compares every record in order with the
+model's, so a missing, extra, changed or repeated record fails, and it
+asserts that ``res_data`` holds while a record waits. Its runs are given
+in the following table.
+
+=================  ==============================================================
+Run                Content
+=================  ==============================================================
+``workload``       sustained dwells, random ``res_ready``, ``search_cycles`` figure
+``idle``           clock running, registers accessed, no capture
+``registers``      reset values, access types, saturation, scan-mode reset bypass
+``replica``        replica load, dropped samples, refusal in capture and search
+``main_reset``     ``rst_n`` in mid-capture and mid-report, access right after
+``reg_reset``      ``reg_rst_n`` before and after the main domain samples a write
+``cap``            threshold 0 with the cap reached
+``backpressure``   a lost interval
+``scale``          rows on different exponents
+``disable``        ``ENABLE`` cleared mid-dwell, record held while going idle
+=================  ==============================================================
+
+Each memory wrapper asserts that no address is read and written in one
+cycle. Each unit also has a unit testbench under ``tests/unit`` that
+compares it with the model.
+
+3 Coverage and mutants
+======================
+
+All runs together cover 98.9% of the RTL's lines and 98.2% of its
+branches (sign-off run of the coverage check, after the scan-mode test was
+added). Of the drawn mutants, the runs catch all but two. Both survivors
+remove a reset that the design makes redundant, and no test can reach
+them.
+
+- ``u_corner.sampled_valid`` never reset. The group clocks run during a
+  main reset, and the synchronized reset lasts at least two clock edges,
+  so the register is cleared from its reset input within the reset.
+- ``u_ctrl.en_corner`` never reset. The register only keeps the corner
+  group's clock running during reset. A reset that starts while it is
+  low still clears the group through the asynchronous reset, and at power
+  up the simulator starts every register at its reset value of 0.
+
+4 Known gaps
+============
+
+The following cases are not exercised, and are listed so that they are
+not taken as covered.
+
+- The outcomes that the specification leaves free (section 2.6). The
+  testbench avoids their windows.
+- A ``FLAGS`` write in the same cycle as a refusal (covered only by the
+  register unit testbench).
+- ``reg_ack`` falling within 3 cycles of ``rst_n`` is monitored but never
+  provoked.
+- Saturation of ``LOST`` and ``CAPPED``, the wrapping of ``DWELLS``,
+  ``DWELL_LEN`` above 2, samples at one a cycle, and a negative
+  ``KS_SLOPE``.
+- The stale-acknowledge check of ``reg_reset`` finds a fault only while
+  the main domain still holds its acknowledge at the next request.
+- The keystone's interpolator coefficients sum to 255 or 257 at 22 of the
+  64 phases, a gain ripple of about 0.4% that the specification accepts.
