@@ -16,6 +16,13 @@ synth_cmd = $(SYNTHESIS) --run-record $(2)/run.json $(SYNTH_SCRIPT) > $(2)/synth
 export LAYOUT_RUN := $(LAYOUT) -exit
 layout_cmd = $(LAYOUT_RUN) $(1) > $(2) 2>&1
 
+# Options of laypnr's own tree builder. A skew bound of 0.3 ns (default 10% of
+# the period) gave about 0.3 ns less insertion delay than 0.2 ns, and 0.4 and
+# 0.5 ns built the same tree. A register slew aim of 220 ps (-max_slew) took
+# 0.4 ns more off on one placement, but left 37 clock pins over 150 ps at the
+# typical corner on the next, so the library's aim is kept.
+export CTS_ARGS := -max_skew 0.300
+
 # Four-state simulation of file list $(1) with bench top $(2)
 simulate_cmd = $(SIMULATOR) sim -f $(1) --top $(2) --seed 1
 
@@ -27,3 +34,23 @@ tool_versions:
 	@$(LAYOUT) -version
 	@$(SIMULATOR) --version
 	@$(EQUIVALENCE) --version
+
+# ------------------------------------------------------------------------------
+# Project checks
+# ------------------------------------------------------------------------------
+
+# Gate-level simulation of file list $(1) with bench top $(2). The kit's cell
+# models are read without their timing.
+gate_sim_cmd = $(SIMULATOR) sim -nospecify --threads 4 -f $(1) --top $(2) --seed 1
+
+# The same, writing the activity of every net of $(2).dut to $(3)
+activity_sim_cmd = $(call gate_sim_cmd,$(1),$(2)) --activity $(3) --activity-scope $(2).dut
+
+# Reference of RTL files $(3) for the equivalence check, written to $(1) with
+# its findings in $(2). The scan outputs are tied low in the RTL and are
+# compared nowhere, so the reference drops them. Liberty files: $(4)
+reference_cmd = $(SYNTHESIS) ref --top $(DESIGN_TOP) $(foreach lib,$(4),--lib $(lib)) \
+    --remove-port scan_out --findings $(2) -o $(1) $(3)
+
+# Job of the equivalence check, copied into its working folder
+EQUIVALENCE_JOB := tools/equivalence.yaml
