@@ -39,7 +39,7 @@ lef  = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[timing.macro_pin]]
 name   = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
-reason = "the SRAM Liberty is typical only, and its 0.04 ns transition limit on address and mask pins is the edge of its tables, which no cell meets at the slow corner; each pin is driven by a strong buffer beside it and held to 0.10 ns"
+reason = "the SRAM Liberty is typical only, and its 0.04 ns transition limit on address and mask pins is the edge of its tables, which no cell meets at the slow corner; the timer takes no limit on a pin, so these pins are held to the design limit of the constraints, and the flow aims them at 0.10 ns with a strong driver"
 
 # ------------------------------------------------------------------------------
 # Scan
