@@ -9,6 +9,7 @@ include tools/tools.mk
 DESIGN_TOP   ?= sorsogon_acq
 BUILD_DIR    ?= build/flow
 FUNC_SDC     ?= constraints/func.sdc
+SHIFT_SDC    ?= constraints/shift.sdc
 OPENROAD     ?= openroad
 
 RTL_FILES ?= $(shell if [ -f design.json ]; then \
@@ -21,6 +22,7 @@ SCAN_SCRIPT := flow/scan.tcl
 export BUILD_DIR DESIGN_TOP
 export FLOW_DIR := $(CURDIR)/flow
 export FUNC_SDC := $(CURDIR)/$(FUNC_SDC)
+export SHIFT_SDC := $(CURDIR)/$(SHIFT_SDC)
 
 # A stage runs again only when the content of its inputs changes. Each stage
 # keeps the sha256 of its inputs in inputs.sha, which is rewritten, and so
@@ -31,8 +33,9 @@ define hash_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan grid global-place place clock-tree picture check-floorplan \
-        check-flow ci-flow early versions clean FORCE
+.PHONY: all ci synth floorplan grid global-place place clock-tree picture check-floorplan \
+        check-flow ci-flow early versions clean FORCE shift-hold global-route detailed-route route final \
+        gds final-picture check-insertion signoff-timing
 
 all: place
 
@@ -74,6 +77,11 @@ GRID         := $(BUILD_DIR)/grid/grid.def
 GLOBAL_PLACE := $(BUILD_DIR)/global_place/global_place.def
 PLACE        := $(BUILD_DIR)/place/place.def
 CLOCK_TREE   := $(BUILD_DIR)/clock_tree/clock_tree.def
+SHIFT_HOLD   := $(BUILD_DIR)/shift_hold/shift_hold.def
+GLOBAL_ROUTE := $(BUILD_DIR)/global_route/global_route.def
+DETAIL_ROUTE := $(BUILD_DIR)/detailed_route/detailed_route.def
+FINAL_DEF    := $(BUILD_DIR)/final/$(DESIGN_TOP).def
+FINAL_GDS    := $(BUILD_DIR)/final/$(DESIGN_TOP).gds
 
 $(BUILD_DIR)/floorplan/inputs.sha: $(NETLIST) FORCE
 	$(call hash_inputs,$(NETLIST) $(FLOW_COMMON) $(SCAN_SCRIPT) flow/floorplan.tcl $(FUNC_SDC))
@@ -100,16 +108,51 @@ $(PLACE): $(BUILD_DIR)/place/inputs.sha
 	$(call layout_cmd,flow/place.tcl,$(BUILD_DIR)/place/place.log)
 
 $(BUILD_DIR)/clock_tree/inputs.sha: $(PLACE) FORCE
-	$(call hash_inputs,$(PLACE) $(FLOW_COMMON) flow/clock_tree.tcl $(FUNC_SDC))
+	$(call hash_inputs,$(PLACE) $(FLOW_COMMON) flow/clock_groups.tcl flow/macro_pins.tcl flow/clock_tree.tcl tools/tools.mk $(FUNC_SDC))
 
 $(CLOCK_TREE): $(BUILD_DIR)/clock_tree/inputs.sha
 	$(call layout_cmd,flow/clock_tree.tcl,$(BUILD_DIR)/clock_tree/clock_tree.log)
+
+$(BUILD_DIR)/shift_hold/inputs.sha: $(CLOCK_TREE) FORCE
+	$(call hash_inputs,$(CLOCK_TREE) $(FLOW_COMMON) flow/shift_hold.tcl $(SHIFT_SDC))
+
+$(SHIFT_HOLD): $(BUILD_DIR)/shift_hold/inputs.sha
+	$(call layout_cmd,flow/shift_hold.tcl,$(BUILD_DIR)/shift_hold/shift_hold.log)
+
+$(BUILD_DIR)/global_route/inputs.sha: $(SHIFT_HOLD) FORCE
+	$(call hash_inputs,$(SHIFT_HOLD) $(FLOW_COMMON) flow/global_route.tcl $(FUNC_SDC))
+
+$(GLOBAL_ROUTE): $(BUILD_DIR)/global_route/inputs.sha
+	$(call layout_cmd,flow/global_route.tcl,$(BUILD_DIR)/global_route/global_route.log)
+
+$(BUILD_DIR)/detailed_route/inputs.sha: $(GLOBAL_ROUTE) FORCE
+	$(call hash_inputs,$(GLOBAL_ROUTE) $(FLOW_COMMON) flow/detailed_route.tcl)
+
+$(DETAIL_ROUTE): $(BUILD_DIR)/detailed_route/inputs.sha
+	$(call layout_cmd,flow/detailed_route.tcl,$(BUILD_DIR)/detailed_route/detailed_route.log)
+
+$(BUILD_DIR)/final/inputs.sha: $(DETAIL_ROUTE) FORCE
+	$(call hash_inputs,$(DETAIL_ROUTE) $(FLOW_COMMON) flow/final.tcl $(FUNC_SDC))
+
+$(FINAL_DEF): $(BUILD_DIR)/final/inputs.sha
+	$(call layout_cmd,flow/final.tcl,$(BUILD_DIR)/final/final.log)
+
+# The GDS is streamed by KLayout from the final DEF, with the cell and SRAM
+# layouts of the kit merged in.
+$(FINAL_GDS): $(FINAL_DEF) flow/stream_gds.py flow/views.tcl
+	$(PYTHON_EXE) flow/stream_gds.py $(FINAL_DEF) $@ > $(BUILD_DIR)/final/stream_gds.log 2>&1
 
 floorplan:    $(FLOORPLAN)
 grid:         $(GRID)
 global-place: $(GLOBAL_PLACE)
 place:        $(PLACE)
 clock-tree:   $(CLOCK_TREE)
+shift-hold:   $(SHIFT_HOLD)
+global-route: $(GLOBAL_ROUTE)
+detailed-route: $(DETAIL_ROUTE)
+route:        $(DETAIL_ROUTE)
+gds:          $(FINAL_GDS)
+final:        $(FINAL_DEF) $(FINAL_GDS)
 
 # ------------------------------------------------------------------------------
 # Picture, checks and the early sign-off input
@@ -122,6 +165,29 @@ $(PICTURE): $(PLACE) flow/picture.tcl
 	    $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(BUILD_DIR)/place/picture.log 2>&1
 
 picture: $(PICTURE)
+
+FINAL_PICTURE := $(BUILD_DIR)/final/$(DESIGN_TOP).png
+
+$(FINAL_PICTURE): $(FINAL_DEF) flow/picture.tcl
+	PLACED_DEF=$(FINAL_DEF) PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(BUILD_DIR)/final/picture.log 2>&1
+
+final-picture: $(FINAL_PICTURE)
+
+# Insertion delay, group balance and port register skew of the tree, on the
+# stage named by INSERTION_STAGE.
+INSERTION_STAGE ?= clock_tree
+
+check-insertion:
+	INSERTION_STAGE=$(INSERTION_STAGE) \
+	    $(call layout_cmd,flow/report_insertion.tcl,$(BUILD_DIR)/$(INSERTION_STAGE)/insertion.log); \
+	    status=$$?; cat $(BUILD_DIR)/$(INSERTION_STAGE)/insertion.txt 2>/dev/null; exit $$status
+
+# Timing subsets of the sign-off command on the final layout.
+SIGNOFF ?= signoff
+
+signoff-timing: $(FINAL_DEF) $(FINAL_GDS)
+	$(SIGNOFF) run signoff/$(DESIGN_TOP).toml --only slack,electrical,clocks --out build/signoff/timing
 
 # The placed stage that the checks and the early sign-off read: the global
 # placement in CI, the legal placement with PLACED_STAGE=place.
@@ -146,7 +212,103 @@ ci-flow: global-place check-floorplan check-flow early
 
 versions: tool_versions
 
+ci:
+	bash scripts/ci.sh
+
 clean:
 	rm -rf $(BUILD_DIR)
 
 FORCE:
+
+# ==============================================================================
+# Project checks: equivalence, scan shift, unknown outputs, idle power
+# ==============================================================================
+
+.PHONY: equivalence scan-sim xcheck idle-power project-checks
+
+CHECK_DIR    := $(BUILD_DIR)/checks
+STA          ?= sta -no_init -no_splash -exit
+CELL_MODELS  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+SRAM_MASTERS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_MODELS  := $(foreach master,$(SRAM_MASTERS),$(CHECK_DIR)/models/$(master).v)
+MODEL_LIST   := $(CHECK_DIR)/models/models.f
+
+# ------------------------------------------------------------------------------
+# Simulation models and netlists
+# ------------------------------------------------------------------------------
+
+# Run-time copies of the SRAM models, which otherwise print every access
+$(CHECK_DIR)/models/%.v: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/%.v
+	@mkdir -p $(@D)
+	sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' $< > $@.new
+	grep -q 'parameter VERBOSE = 0 ;' $@.new
+	mv $@.new $@
+
+# The cell models are read without timing, but flip-flops keep a 1 ns
+# clock-to-output delay (UNIT_DELAY), so that no buffer of the clock tree can
+# race the data in the simulation.
+$(MODEL_LIST): $(SRAM_MODELS)
+	printf '%s\n' +define+FUNCTIONAL '+define+UNIT_DELAY=#1' \
+	    $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v $(SRAM_MODELS) > $@
+
+# The netlist that the scan, unknown-output and power checks simulate. Set
+# CHECK_DEF to the routed layout once it exists.
+CHECK_DEF     ?= $(PLACE)
+CHECK_NETLIST := $(CHECK_DIR)/netlist/$(basename $(notdir $(CHECK_DEF))).v
+
+$(CHECK_NETLIST): $(CHECK_DEF) scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	NETLIST_DEF=$< NETLIST_OUT=$@.new $(call layout_cmd,scripts/write_netlist.tcl,$@.log)
+	mv $@.new $@
+
+# ------------------------------------------------------------------------------
+# Equivalence of the CI flow's last netlist
+# ------------------------------------------------------------------------------
+
+EQUIVALENCE_DIR     := $(shell readlink -m $(BUILD_DIR))/checks/equivalence
+EQUIVALENCE_LIBS    := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+                       $(foreach master,$(SRAM_MASTERS),$(BUILD_DIR)/views/$(master)_TT_1p8V_25C.lib)
+EQUIVALENCE_IN_LIBS := $(addprefix $(EQUIVALENCE_DIR)/in/,$(notdir $(EQUIVALENCE_LIBS)))
+
+equivalence: $(GLOBAL_PLACE)
+	EQUIVALENCE_DIR=$(EQUIVALENCE_DIR) PLACED_DEF=$(GLOBAL_PLACE) STAGES=$(BUILD_DIR)/synth/stages \
+	    JOB=$(EQUIVALENCE_JOB) LIBERTY='$(EQUIVALENCE_LIBS)' TIMEOUT_S=900 \
+	    REFERENCE_CMD='$(call reference_cmd,$(EQUIVALENCE_DIR)/in/ref.v,$(EQUIVALENCE_DIR)/in/ref.findings,$(abspath $(RTL_FILES)),$(EQUIVALENCE_IN_LIBS))' \
+	    CHECK_CMD='$(call equivalence_cmd,job.yaml)' \
+	    bash scripts/equivalence.sh
+
+# ------------------------------------------------------------------------------
+# Scan shift, unknown outputs and idle power
+# ------------------------------------------------------------------------------
+
+SCAN_CHAINS ?= $(BUILD_DIR)/global_place/chains.txt
+
+scan-sim: $(CHECK_NETLIST) $(MODEL_LIST)
+	SCAN_DIR=$(CHECK_DIR)/scan NETLIST=$(CHECK_NETLIST) CHAINS=$(SCAN_CHAINS) MODEL_LIST=$(MODEL_LIST) \
+	    TIMEOUT_S=600 SIMULATE='$(call gate_sim_cmd,$(CHECK_DIR)/scan/files.f,scan_shift_tb)' \
+	    bash scripts/scan_sim.sh
+
+xcheck: $(CHECK_NETLIST) $(MODEL_LIST)
+	XCHECK_DIR=$(CHECK_DIR)/xcheck NETLIST=$(CHECK_NETLIST) MODEL_LIST=$(MODEL_LIST) \
+	    RTL_FILES='$(RTL_FILES)' TIMEOUT_S=600 \
+	    SIMULATE_RTL='$(call simulate_cmd,$(CHECK_DIR)/xcheck/rtl.f,xcheck_tb)' \
+	    SIMULATE_NETLIST='$(call gate_sim_cmd,$(CHECK_DIR)/xcheck/netlist.f,xcheck_tb)' \
+	    bash scripts/xcheck.sh
+
+# Power comes from the final netlist and its extracted parasitics once sign-off
+# has written them, and is an estimate on the placed netlist before that.
+SIGNOFF_OUT   ?= build/signoff/$(DESIGN_TOP)
+FINAL_NETLIST := $(SIGNOFF_OUT)/layout/final.v
+FINAL_SPEF    := $(SIGNOFF_OUT)/parasitics/tt_025C_1v80.spef
+POWER_NETLIST := $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(CHECK_NETLIST))
+POWER_SPEF    := $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_SPEF))
+POWER_DIR     := $(CHECK_DIR)/power
+
+idle-power: $(POWER_NETLIST) $(MODEL_LIST)
+	POWER_DIR=$(POWER_DIR) NETLIST=$(POWER_NETLIST) SPEF=$(POWER_SPEF) MODEL_LIST=$(MODEL_LIST) \
+	    STA='$(STA)' TIMEOUT_S=1200 \
+	    SIMULATE_IDLE='$(call activity_sim_cmd,$(POWER_DIR)/idle.f,acq_tb,$(POWER_DIR)/idle.saif)' \
+	    SIMULATE_WORKLOAD='$(call activity_sim_cmd,$(POWER_DIR)/workload.f,acq_tb,$(POWER_DIR)/workload.saif)' \
+	    bash scripts/idle_power.sh
+
+project-checks: equivalence scan-sim xcheck idle-power

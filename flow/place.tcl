@@ -16,15 +16,23 @@ set dir [stage_dir place]
 # Repair
 # ------------------------------------------------------------------------------
 
+# Setup repair aims at 0.3 ns of slack, which the clock tree and routing are
+# expected to use up.
 estimate_parasitics -placement
 buffer_ports
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin 0.300
 
 # ------------------------------------------------------------------------------
 # Legal placement
 # ------------------------------------------------------------------------------
 
+detailed_placement
+
+# Legalizing in the crowded channels cost up to 0.6 ns on the worst paths, so
+# setup is repaired once more on the legal placement.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.300
 detailed_placement
 check_placement -verbose
 check_macros

@@ -6,6 +6,7 @@ set flow_dir   [file dirname [file normalize [info script]]]
 set build_dir  $::env(BUILD_DIR)
 set top        $::env(DESIGN_TOP)
 set func_sdc   $::env(FUNC_SDC)
+set shift_sdc  [expr {[info exists ::env(SHIFT_SDC)] ? $::env(SHIFT_SDC) : [file join [file dirname $func_sdc] shift.sdc]}]
 
 source $flow_dir/views.tcl
 source $flow_dir/plan.tcl
@@ -17,13 +18,26 @@ set_thread_count 8
 # Views
 # ------------------------------------------------------------------------------
 
-proc read_views {} {
+# Stages up to placement time the slow corner alone. From the clock tree on,
+# each corner of the list gets its cell Liberty and the typical SRAM views,
+# which are the only ones the kit has.
+set timing_corners [list slow $slow_lib fast $fast_lib]
+
+proc read_views {{corners {}}} {
     global tech_lef cell_lef sram_lefs slow_lib sram_libs
     read_lef $tech_lef
     read_lef $cell_lef
     foreach lef $sram_lefs { read_lef $lef }
-    read_liberty $slow_lib
-    foreach lib $sram_libs { read_liberty $lib }
+    if {[llength $corners]} {
+        define_corners {*}[dict keys $corners]
+        dict for {corner lib} $corners {
+            read_liberty -corner $corner $lib
+            foreach sram_lib $sram_libs { read_liberty -corner $corner $sram_lib }
+        }
+    } else {
+        read_liberty $slow_lib
+        foreach lib $sram_libs { read_liberty $lib }
+    }
     set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
 }
 
@@ -81,8 +95,8 @@ proc save_stage {name} {
     write_def $dir/$name.def
 }
 
-proc load_stage {name} {
+proc load_stage {name {corners {}}} {
     global build_dir
-    read_views
+    read_views $corners
     read_db $build_dir/$name/$name.odb
 }

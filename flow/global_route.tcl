@@ -1,0 +1,93 @@
+# ==============================================================================
+# global_route.tcl  global routing, repair and antenna diodes
+# ==============================================================================
+
+source [file dirname [info script]]/setup.tcl
+
+load_stage shift_hold $timing_corners
+set_wire_values
+set ::clock_tree_built 1
+read_constraints $func_sdc
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock met3-met4
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+set dir [stage_dir global_route]
+
+set hold_margin  0.150
+set antenna_cell sky130_fd_sc_hd__diode_2
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+
+# The router writes a congestion report only where gcells overflow, so a
+# report with any entry fails the stage.
+proc check_overflow {report} {
+    if {![grt::have_routes]} { error "global routing left no routes" }
+    if {![file exists $report]} return
+    set in [open $report]
+    set overflows [regexp -all -line {^violation type:} [read $in]]
+    close $in
+    if {$overflows} { error "global routing overflows in $overflows gcells ($report)" }
+}
+
+# Adjustments are set here and not before placement, because the placer reads
+# them too. Cuts of 0.45, 0.35, 0.1 and 0.1 on met1 to met4, a flat 0.2, and
+# 0.1 on met1 alone all left overflow in the read hub, the mouth of the
+# channel between rows 1 and 2 and the west strip beside bank 2, so no
+# capacity is held back.
+foreach layer {met1 met2 met3 met4} {
+    set_global_routing_layer_adjustment $layer 0.0
+}
+
+file delete $dir/congestion.rpt $dir/congestion_repair.rpt
+global_route -congestion_report_file $dir/congestion.rpt -verbose
+check_overflow $dir/congestion.rpt
+
+# ------------------------------------------------------------------------------
+# Repair on routed estimates
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+
+# Setup repair can leave a new buffer on a long net over its slew limit, so
+# the design rules are repaired once more.
+repair_design
+detailed_placement
+global_route -end_incremental -congestion_report_file $dir/congestion_repair.rpt
+check_overflow $dir/congestion_repair.rpt
+
+# ------------------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------------------
+
+repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
+check_placement -verbose
+global_connect
+check_supply_pins
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3                                 > $dir/worst_slack.txt
+report_worst_slack -min -digits 3                                >> $dir/worst_slack.txt
+report_tns -digits 3                                             >> $dir/worst_slack.txt
+foreach corner [dict keys $timing_corners] {
+    report_checks -path_delay min_max -scenes $corner -format slack_only -digits 3 >> $dir/worst_slack.txt
+}
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -digits 3 > $dir/paths.txt
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -digits 3 > $dir/hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/electrical.txt
+lassign [utilization] used cells free
+set out [open $dir/utilization.txt w]
+puts $out [format "utilization %.2f%% (cells and taps %.0f um2, free core %.0f um2)" $used $cells $free]
+close $out
+
+save_stage global_route
