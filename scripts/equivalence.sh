@@ -1,0 +1,61 @@
+#!/usr/bin/env bash
+# ==============================================================================
+# equivalence.sh  RTL against the placed scan netlist
+# ==============================================================================
+
+set -u -o pipefail
+
+fail() {
+    echo "EQUIVALENCE FAIL $*"
+    exit 1
+}
+
+for name in EQUIVALENCE_DIR PLACED_DEF STAGES JOB LIBERTY LAYOUT_RUN REFERENCE_CMD CHECK_CMD TIMEOUT_S; do
+    [ -n "${!name:-}" ] || fail "$name is not set"
+done
+for file in "$PLACED_DEF" "$JOB" $LIBERTY; do
+    [ -f "$file" ] || fail "missing $file"
+done
+[ -d "$STAGES" ] || fail "missing synthesis stages $STAGES"
+
+# The checker takes no path through a symbolic link and no input in its own
+# working folder, so it runs in the real folder with its inputs one below.
+work=$(readlink -m "$EQUIVALENCE_DIR")
+rm -rf "$work"
+mkdir -p "$work/in" || fail "cannot make $work/in"
+cp $LIBERTY "$work/in/" || fail "cannot copy the Liberty views"
+cp -r "$STAGES" "$work/in/stages" || fail "cannot copy the synthesis stages"
+cp "$JOB" "$work/job.yaml" || fail "cannot copy the job"
+
+# ------------------------------------------------------------------------------
+# Netlist without the scan outputs
+# ------------------------------------------------------------------------------
+
+NETLIST_DEF=$PLACED_DEF NETLIST_OUT=$work/in/net.v NETLIST_DROP_PORTS='scan_out*' \
+    $LAYOUT_RUN scripts/write_netlist.tcl > "$work/netlist.log" 2>&1 \
+    || fail "netlist not written, see $work/netlist.log"
+[ -s "$work/in/net.v" ] || fail "empty netlist $work/in/net.v"
+
+# ------------------------------------------------------------------------------
+# Reference
+# ------------------------------------------------------------------------------
+
+bash -c "$REFERENCE_CMD" > "$work/reference.log" 2>&1 || fail "no reference, see $work/reference.log"
+for file in ref.v ref.v.boxes; do
+    [ -s "$work/in/$file" ] || fail "the reference left no $file, see $work/reference.log"
+done
+
+# ------------------------------------------------------------------------------
+# Proof
+# ------------------------------------------------------------------------------
+
+cd "$work"
+timeout "$TIMEOUT_S" bash -c "$CHECK_CMD" > check.log 2>&1
+status=$?
+tail -n 4 check.log
+
+# Only a proof passes. A difference, an undecided point, a refused input and a
+# time-out all fail.
+[ $status -ne 124 ] || fail "timed out after $TIMEOUT_S s"
+[ $status -eq 0 ] || fail "exit $status, see $work/check.log"
+echo "EQUIVALENCE PASS, report $work/report.json"
