@@ -662,14 +662,15 @@ met1 to met4, and met5 carries chip power.
 9 Clock tree and gating
 =======================
 
-Four root clock gates (``sdlclkp``) stop whole groups: the transform with
-its two macros, the corner-turn and keystone with the banks, and each lane
-with its surfaces. The sequencer, register bank, sample counter and
+Root clock gates (``sdlclkp``) stop whole groups: the transform with its
+two macros, the corner-turn and keystone with the banks, and each lane with
+its surfaces, three gates in all with one lane. The sequencer, register bank, sample counter and
 result path are not gated at the root, so a record that waits on
 ``res_ready`` is never frozen on the bus. Each root gate stands at the
-centroid of its group on a balanced trunk from ``clk``. Synthesis adds
-leaf gates of the same type for register enables. Every gate takes its
-scan enable from ``scan_en``, so every chain shifts.
+centroid of its group on a balanced trunk from ``clk``. Synthesis may add
+leaf gates of the same type for register enables, and at the effort that
+the flow uses it adds none, so the root gates alone stop the groups. Every
+gate takes its scan enable from ``scan_en``, so every chain shifts.
 
 The group enables are registered in the sequencer and are set one cycle
 before the first cycle that the group needs. Every group clock also runs
