@@ -21,8 +21,8 @@ SCAN_SCRIPT := flow/scan.tcl
 
 export BUILD_DIR DESIGN_TOP
 export FLOW_DIR := $(CURDIR)/flow
-export FUNC_SDC := $(CURDIR)/$(FUNC_SDC)
-export SHIFT_SDC := $(CURDIR)/$(SHIFT_SDC)
+export FUNC_SDC := $(abspath $(FUNC_SDC))
+export SHIFT_SDC := $(abspath $(SHIFT_SDC))
 
 # A stage runs again only when the content of its inputs changes. Each stage
 # keeps the sha256 of its inputs in inputs.sha, which is rewritten, and so

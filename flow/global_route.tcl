@@ -23,12 +23,17 @@ set antenna_cell sky130_fd_sc_hd__diode_2
 
 # The router writes a congestion report only where gcells overflow, so a
 # report with any entry fails the stage.
-proc check_overflow {report} {
+proc overflow_count {report} {
     if {![grt::have_routes]} { error "global routing left no routes" }
-    if {![file exists $report]} return
+    if {![file exists $report]} { return 0 }
     set in [open $report]
     set overflows [regexp -all -line {^violation type:} [read $in]]
     close $in
+    return $overflows
+}
+
+proc check_overflow {report} {
+    set overflows [overflow_count $report]
     if {$overflows} { error "global routing overflows in $overflows gcells ($report)" }
 }
 
@@ -60,7 +65,14 @@ repair_timing -hold -hold_margin $hold_margin
 repair_design
 detailed_placement
 global_route -end_incremental -congestion_report_file $dir/congestion_repair.rpt
-check_overflow $dir/congestion_repair.rpt
+
+# The incremental route after repair left one gcell of the west strip beside
+# bank 2 a track over (run r16), so a whole route spreads the wires again.
+if {[overflow_count $dir/congestion_repair.rpt]} {
+    file delete $dir/congestion_full.rpt
+    global_route -congestion_report_file $dir/congestion_full.rpt -verbose
+    check_overflow $dir/congestion_full.rpt
+}
 
 # ------------------------------------------------------------------------------
 # Antennas
