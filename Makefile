@@ -33,7 +33,7 @@ define hash_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all ci synth floorplan grid global-place place clock-tree picture check-floorplan \
+.PHONY: all ci signoff handoff synth floorplan grid global-place place clock-tree picture check-floorplan \
         check-flow ci-flow early versions clean FORCE shift-hold global-route detailed-route route final \
         gds final-picture check-insertion signoff-timing
 
@@ -214,6 +214,35 @@ versions: tool_versions
 
 ci:
 	bash scripts/ci.sh
+
+# Hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF by corner from
+# the sign-off extraction, and the constraints by mode.
+HANDOFF_DIR     := $(BUILD_DIR)/handoff
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+handoff: $(FINAL_DEF) $(FINAL_GDS)
+	@mkdir -p $(HANDOFF_DIR)
+	@for corner in $(HANDOFF_CORNERS); do \
+	    test -f $(SIGNOFF_RUN_DIR)/parasitics/$$corner.spef || { echo "no extraction for $$corner: run make signoff first"; exit 1; }; \
+	    cp $(SIGNOFF_RUN_DIR)/parasitics/$$corner.spef $(HANDOFF_DIR)/$(DESIGN_TOP)_$$corner.spef; \
+	    HANDOFF_CORNER=$$corner HANDOFF_SPEF=$(SIGNOFF_RUN_DIR)/parasitics/$$corner.spef HANDOFF_DIR=$(HANDOFF_DIR) \
+	        $(call layout_cmd,flow/handoff.tcl,$(HANDOFF_DIR)/handoff_$$corner.log) || exit 1; \
+	done
+	cp $(FINAL_GDS) $(BUILD_DIR)/final/$(DESIGN_TOP).v $(HANDOFF_DIR)/
+	cp $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_DIR)/
+	ls $(HANDOFF_DIR)
+
+# The whole sign-off and the project's own checks on the final layout. Every
+# step runs, and the target fails at the end if any of them failed.
+SIGNOFF_RUN_DIR ?= build/signoff/$(DESIGN_TOP)
+
+signoff: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_PICTURE)
+	@failed=0; \
+	$(SIGNOFF) run signoff/$(DESIGN_TOP).toml --out $(SIGNOFF_RUN_DIR) || failed=1; \
+	$(MAKE) check-insertion INSERTION_STAGE=final || failed=1; \
+	$(MAKE) scan-sim xcheck CHECK_DEF=$(FINAL_DEF) SCAN_CHAINS=$(BUILD_DIR)/global_place/chains.txt || failed=1; \
+	$(MAKE) idle-power CHECK_DEF=$(FINAL_DEF) SIGNOFF_OUT=$(SIGNOFF_RUN_DIR) || failed=1; \
+	exit $$failed
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -46,6 +46,7 @@ step signoff_function  signoff run signoff/sorsogon_acq.toml --only lock,design,
 # ------------------------------------------------------------------------------
 
 step flow              make ci-flow
+step equivalence       make equivalence
 step signoff_early     signoff run signoff/sorsogon_acq.toml --early build/flow/placed.def --out build/signoff/ci_early
 
 echo "$passed passed, $failed failed"
