@@ -22,8 +22,16 @@ r02    first synthesis, 1 lane     synthesis        -2.02      -377.1       n/a 
 r03    five rows, lane 1 free      placement        +0.430     0.0          n/a     n/a       n/a    0.637 mm2
 r04    four rows and two bands     placement        -0.408     -3.830       n/a     n/a       n/a    0.624 mm2
 r05    synthesis at high effort    placement        +0.606     0.0          n/a     n/a       n/a    0.625 mm2
+r07    route capacity cuts         global route     +0.140     0.0          n/a     6,440     n/a    n/a
+r08    first clock tree and route  final            +0.306     0.0          +0.139  0         0      0.641 mm2
+r15    tree at group centroids     final            +0.498     0.0          +0.129  0         0      0.642 mm2
+r16    design transition limit     global route     n/a        n/a          n/a     63        n/a    n/a
+r18    30 um edge strips           final            -0.113     -0.225       +0.132  0         0      0.635 mm2
 =====  ==========================  ===============  =========  ===========  ======  ========  =====  =============
 
-Cell area is the standard-cell area, with taps from placement on.
+Cell area is the standard-cell area, with taps from placement on. From
+run r08 on, slack is the flow's own figure at the final stage, with
+propagated clocks and estimated wires. The WNS of r18 is a recovery
+check of an asynchronous reset.
 Synthesis slack is the synthesis tool's own figure, with ideal clocks and
 wire loads from fan-out, before any repair.
