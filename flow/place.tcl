@@ -20,6 +20,11 @@ set dir [stage_dir place]
 # expected to use up.
 estimate_parasitics -placement
 buffer_ports
+
+# Timing repair folded three input buffers into the logic behind them (run
+# r18), which left long port nets over the antenna ratio and ports with no
+# buffer, so the port buffers are kept as placed here.
+set_dont_touch [get_cells {input* output*}]
 repair_design
 repair_timing -setup -setup_margin 0.300
 

@@ -47,6 +47,26 @@ module sorsogon_acq #(
     .rst_out_n (rst_sync_n)
   );
 
+  // Each clock group takes its reset from a synchronizer of its own, fed by
+  // the main one, so that every group's reset net stays inside the group
+  // and all groups leave reset in the same cycle.
+  logic rst_fft_n;
+  logic rst_corner_n;
+
+  acq_reset_sync u_rst_fft (
+    .clk       (clk),
+    .rst_in_n  (rst_sync_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (rst_fft_n)
+  );
+
+  acq_reset_sync u_rst_corner (
+    .clk       (clk),
+    .rst_in_n  (rst_sync_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (rst_corner_n)
+  );
+
   acq_reset_sync u_reg_rst_sync (
     .clk       (reg_clk),
     .rst_in_n  (reg_rst_n),
@@ -293,7 +313,7 @@ module sorsogon_acq #(
 
   acq_fft u_fft (
     .clk       (clk_fft),
-    .rst_n     (rst_sync_n),
+    .rst_n     (rst_fft_n),
     .clear     (fft_clear),
     .inverse   (fft_inverse),
     .src       (fft_src),
@@ -313,7 +333,7 @@ module sorsogon_acq #(
 
   acq_code u_code (
     .clk       (clk_fft),
-    .rst_n     (rst_sync_n),
+    .rst_n     (rst_fft_n),
     .clear     (fft_clear),
     .mode      (code_mode),
     .in_valid  (fft_valid),
@@ -336,7 +356,7 @@ module sorsogon_acq #(
 
   acq_corner u_corner (
     .clk          (clk_corner),
-    .rst_n        (rst_sync_n),
+    .rst_n        (rst_corner_n),
     .inverse_rows (inverse_rows),
     .ks_start     (ks_start),
     .inv_start    (inv_start),
@@ -371,7 +391,7 @@ module sorsogon_acq #(
 
   acq_keystone u_keystone (
     .clk       (clk_corner),
-    .rst_n     (rst_sync_n),
+    .rst_n     (rst_corner_n),
     .start     (ks_start),
     .slope     (slope),
     .rd_en     (ks_rd_en),
@@ -401,9 +421,18 @@ module sorsogon_acq #(
       .gclk    (clk_lane)
     );
 
+    logic rst_lane_n;
+
+    acq_reset_sync u_rst_lane (
+      .clk       (clk),
+      .rst_in_n  (rst_sync_n),
+      .scan_mode (scan_mode),
+      .rst_out_n (rst_lane_n)
+    );
+
     acq_lane u_lane (
       .clk          (clk_lane),
-      .rst_n        (rst_sync_n),
+      .rst_n        (rst_lane_n),
       .start        (dop_start),
       .first        (dop_first),
       .last         (dop_last),

@@ -50,3 +50,48 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after the first global placement"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the register port is 32 bits wide by the interface, and no register has a writable bit above bit 15"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_port.req_q", "u_regs.ack"]
+reason = "the four-phase request and acknowledge of the register port, each through two stages"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_rst_sync.reset_stage1", "u_rst_sync.reset_stage2"]
+modes  = ["func"]
+reason = "main reset, asynchronous assertion and synchronized release"
+
+[[crossing]]
+scheme = "reset"
+from   = ["reg_rst_n"]
+to     = ["u_reg_rst_sync.reset_stage1", "u_reg_rst_sync.reset_stage2"]
+modes  = ["func"]
+reason = "register-port reset, asynchronous assertion and synchronized release"
+
+[[crossing]]
+scheme   = "qualified"
+from     = ["u_reg_port.addr_q", "u_reg_port.wdata_q", "u_reg_port.we_q"]
+gated_by = ["u_regs.u_req_sync.sync_stage2"]
+reason   = "held from acceptance until the acknowledge has returned low, and read in clk only while the synchronized request is high"
+
+[[crossing]]
+scheme   = "qualified"
+from     = ["u_regs.rdata"]
+to       = ["u_reg_port.reg_rdata"]
+gated_by = ["u_reg_port.u_ack_sync.sync_stage2"]
+reason   = "held in clk from the access until the request falls, and captured in reg_clk when the synchronized acknowledge rises"
