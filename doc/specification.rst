@@ -484,7 +484,10 @@ ports carry the 20 MHz shift clock.
 ----------
 
 Both resets assert asynchronously and release through a two-stage
-synchronizer in their own domain. In scan mode the synchronizer is
+synchronizer in their own domain. Each clock group of the main domain
+takes its reset from a two-stage synchronizer of its own, fed by the main
+synchronizer, so that its reset net stays inside the group. The groups
+leave reset together, two cycles after the sequencer and register bank. In scan mode the synchronizer is
 bypassed, so the reset port drives the registers directly. A reset of one
 domain alone does the following.
 
