@@ -30,7 +30,13 @@ switch $fault {
     unconstrained  { set sdc $cases/unconstrained.sdc }
     macro_off_grid { move_macro *u_bank0* 1 0 }
     macro_overlap  { move_macro *u_bank1* [expr {-400 * $dbu}] 0 }
-    macro_outside  { move_macro *u_codespec* [expr {30 * $dbu}] 0 }
+    macro_outside  {
+        # Past the core's east edge by 10 um, whatever the edge strip is.
+        set inst [find_macro *u_codespec*]
+        lassign [core_box] cx0 cy0 cx1 cy1
+        set mx1 [expr {[[$inst getBBox] xMax] / double($dbu)}]
+        move_macro *u_codespec* [expr {round(($cx1 - $mx1 + 10.0) * $dbu)}] 0
+    }
     supply_pin     { [[find_macro *u_bank2*] findITerm vccd1] disconnect }
     grid_open      {
         set tap [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__tapvpwrvgnd_1] fault_tap]
