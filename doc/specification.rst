@@ -612,10 +612,13 @@ repair raise the synthesized 0.519 mm2 to 0.637 mm2 of cells and taps at
 placement (run r03), so 45% needs 1.415 mm2 of free area and a core of
 3.504 mm2. A 3:2 core of that area is 1,528 um wide and 2,293 um tall.
 The long side is vertical, because two 683.1 um macros fit across the
-short side with a central channel of about 102 um and two edge strips of
-30 um. The strips are wider than the 20 um that pin access needs, because
+short side with a central channel of about 111 um and two edge strips of
+25 um. The strips are wider than the 20 um that pin access needs, because
 the wires between the read hub and the lane band run past the west macros
-and overflowed a 20 um strip beside bank 2 (run r16).
+and overflowed a 20 um strip beside bank 2 (run r16). Strips of 30 um left
+a central channel of 102 um, which overflowed at the read hub once each
+clock group had its own reset synchronizer (run r23), so the strips are
+25 um (run r25).
 
 8.3 Macro rows
 --------------

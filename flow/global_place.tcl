@@ -18,7 +18,7 @@ set_routing_layers -signal $signal_layers -clock met3-met4
 # each side.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-global_placement -timing_driven -density $region_density
+global_placement -timing_driven -density $region_density -routability_target_rc_metric 0.85
 
 # ------------------------------------------------------------------------------
 # Scan chains

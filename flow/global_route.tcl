@@ -46,7 +46,7 @@ foreach layer {met1 met2 met3 met4} {
     set_global_routing_layer_adjustment $layer 0.0
 }
 
-file delete $dir/congestion.rpt $dir/congestion_repair.rpt
+file delete $dir/congestion.rpt
 global_route -congestion_report_file $dir/congestion.rpt -verbose
 check_overflow $dir/congestion.rpt
 
@@ -54,25 +54,43 @@ check_overflow $dir/congestion.rpt
 # Repair on routed estimates
 # ------------------------------------------------------------------------------
 
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
-
-# Setup repair can leave a new buffer on a long net over its slew limit, so
-# the design rules are repaired once more.
-repair_design
-detailed_placement
-global_route -end_incremental -congestion_report_file $dir/congestion_repair.rpt
-
-# The incremental route after repair left one gcell of the west strip beside
-# bank 2 a track over (run r16), so a whole route spreads the wires again.
-if {[overflow_count $dir/congestion_repair.rpt]} {
-    file delete $dir/congestion_full.rpt
-    global_route -congestion_report_file $dir/congestion_full.rpt -verbose
-    check_overflow $dir/congestion_full.rpt
+proc repair_on_routes {report} {
+    global hold_margin
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup
+    repair_timing -hold -hold_margin $hold_margin
+    # Setup repair can leave a new buffer on a long net over its slew limit,
+    # so the design rules are repaired once more.
+    repair_design
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $report
 }
+
+proc routed_misses {} {
+    estimate_parasitics -global_routing
+    set wns [sta::worst_slack_cmd max]
+    set slews [sta::max_slew_violation_count]
+    puts [format "global_route: worst setup slack %.3f ns, %d slew violations" $wns $slews]
+    expr {$wns < 0.0 || $slews > 0}
+}
+
+file delete {*}[glob -nocomplain $dir/congestion_*.rpt]
+repair_on_routes $dir/congestion_repair_0.rpt
+check_overflow $dir/congestion_repair_0.rpt
+
+# When repair leaves gcells over, the incremental route spreads the wires
+# again around them. Its detours lengthen other nets (run r22: slews of
+# 3.7 ns and a setup miss of 1.25 ns after a repair that had met timing), so
+# repair runs again on the new routes, up to three rounds in all.
+set round 0
+while {[routed_misses] && $round < 2} {
+    incr round
+    repair_on_routes $dir/congestion_repair_$round.rpt
+    check_overflow $dir/congestion_repair_$round.rpt
+}
+puts "global_route: [expr {$round + 1}] rounds of repair"
 
 # ------------------------------------------------------------------------------
 # Antennas

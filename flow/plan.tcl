@@ -22,7 +22,7 @@ set utilization_margin_pct 5.0
 # Bands and channels between macro rows, from the south edge to the north
 # edge: the transform band, the channels of rows 1 to 4, and the lane band.
 set row_channels      {306.0 45.0 90.0 45.0 160.0}
-set edge_strip        30.0
+set edge_strip        25.0
 set row1_gap          60.0
 set macro_grid        6.9
 set macro_top_offset  0.8

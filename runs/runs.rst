@@ -27,11 +27,17 @@ r08    first clock tree and route  final            +0.306     0.0          +0.1
 r15    tree at group centroids     final            +0.498     0.0          +0.129  0         0      0.642 mm2
 r16    design transition limit     global route     n/a        n/a          n/a     63        n/a    n/a
 r18    30 um edge strips           final            -0.113     -0.225       +0.132  0         0      0.635 mm2
+r22    25 um edge strips           final            -1.256     -12.800      +0.109  0         0      0.646 mm2
+r23    30 um strips, new resets    global route     n/a        n/a          n/a     7         n/a    n/a
+r24    repair after each reroute   global route     n/a        n/a          n/a     1         n/a    n/a
+r25    routing aim 0.85            final            +0.276     0.0          +0.125  0         0      0.647 mm2
+r26    placement density 0.55      global route     n/a        n/a          n/a     114       n/a    n/a
 =====  ==========================  ===============  =========  ===========  ======  ========  =====  =============
 
 Cell area is the standard-cell area, with taps from placement on. From
 run r08 on, slack is the flow's own figure at the final stage, with
 propagated clocks and estimated wires. The WNS of r18 is a recovery
-check of an asynchronous reset.
+check of an asynchronous reset. From run r22 on, the final stage reads
+its own extraction of the routed wires. Overflow counts gcells.
 Synthesis slack is the synthesis tool's own figure, with ideal clocks and
 wire loads from fan-out, before any repair.
