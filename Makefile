@@ -35,7 +35,7 @@ endef
 
 .PHONY: all ci signoff handoff synth floorplan grid global-place place clock-tree picture check-floorplan \
         check-flow ci-flow early versions clean FORCE shift-hold global-route detailed-route route final \
-        gds final-picture check-insertion signoff-timing
+        gds final-picture check-insertion signoff-timing npc
 
 all: place
 
@@ -80,6 +80,7 @@ CLOCK_TREE   := $(BUILD_DIR)/clock_tree/clock_tree.def
 SHIFT_HOLD   := $(BUILD_DIR)/shift_hold/shift_hold.def
 GLOBAL_ROUTE := $(BUILD_DIR)/global_route/global_route.def
 DETAIL_ROUTE := $(BUILD_DIR)/detailed_route/detailed_route.def
+NPC          := $(BUILD_DIR)/npc/npc.def
 FINAL_DEF    := $(BUILD_DIR)/final/$(DESIGN_TOP).def
 FINAL_GDS    := $(BUILD_DIR)/final/$(DESIGN_TOP).gds
 
@@ -131,8 +132,15 @@ $(BUILD_DIR)/detailed_route/inputs.sha: $(GLOBAL_ROUTE) FORCE
 $(DETAIL_ROUTE): $(BUILD_DIR)/detailed_route/inputs.sha
 	$(call layout_cmd,flow/detailed_route.tcl,$(BUILD_DIR)/detailed_route/detailed_route.log)
 
-$(BUILD_DIR)/final/inputs.sha: $(DETAIL_ROUTE) FORCE
-	$(call hash_inputs,$(DETAIL_ROUTE) $(FLOW_COMMON) flow/final.tcl $(FUNC_SDC))
+# and2_0 swapped for and2_1 on the routed layout, against the npc.2 rule.
+$(BUILD_DIR)/npc/inputs.sha: $(DETAIL_ROUTE) FORCE
+	$(call hash_inputs,$(DETAIL_ROUTE) $(FLOW_COMMON) flow/npc_eco.tcl)
+
+$(NPC): $(BUILD_DIR)/npc/inputs.sha
+	$(call layout_cmd,flow/npc_eco.tcl,$(BUILD_DIR)/npc/npc.log)
+
+$(BUILD_DIR)/final/inputs.sha: $(NPC) FORCE
+	$(call hash_inputs,$(NPC) $(FLOW_COMMON) flow/final.tcl $(FUNC_SDC))
 
 $(FINAL_DEF): $(BUILD_DIR)/final/inputs.sha
 	$(call layout_cmd,flow/final.tcl,$(BUILD_DIR)/final/final.log)
@@ -151,6 +159,7 @@ shift-hold:   $(SHIFT_HOLD)
 global-route: $(GLOBAL_ROUTE)
 detailed-route: $(DETAIL_ROUTE)
 route:        $(DETAIL_ROUTE)
+npc:          $(NPC)
 gds:          $(FINAL_GDS)
 final:        $(FINAL_DEF) $(FINAL_GDS)
 
@@ -238,7 +247,7 @@ SIGNOFF_RUN_DIR ?= build/signoff/$(DESIGN_TOP)
 
 signoff: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_PICTURE)
 	@failed=0; \
-	$(SIGNOFF) run signoff/$(DESIGN_TOP).toml --out $(SIGNOFF_RUN_DIR) || failed=1; \
+	$(SIGNOFF) run signoff/$(DESIGN_TOP).toml --record --out $(SIGNOFF_RUN_DIR) || failed=1; \
 	$(MAKE) check-insertion INSERTION_STAGE=final || failed=1; \
 	$(MAKE) scan-sim xcheck CHECK_DEF=$(FINAL_DEF) SCAN_CHAINS=$(BUILD_DIR)/global_place/chains.txt || failed=1; \
 	$(MAKE) idle-power CHECK_DEF=$(FINAL_DEF) SIGNOFF_OUT=$(SIGNOFF_RUN_DIR) || failed=1; \

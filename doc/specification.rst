@@ -584,8 +584,8 @@ registered at the end of cycle ``t + 3``. The reader receives it in cycle
 ===========
 
 The floorplan follows the data flow, from the samples at the south-west to
-the result bus at the north-east. It is provisional until RTL freeze, when
-the outline is recomputed from the measured cell area and fixed.
+the result bus at the north-east. It was provisional until RTL freeze, when
+the outline was recomputed from the measured cell area (section 13).
 
 8.1 Size
 --------
@@ -612,13 +612,15 @@ repair raise the synthesized 0.519 mm2 to 0.637 mm2 of cells and taps at
 placement (run r03), so 45% needs 1.415 mm2 of free area and a core of
 3.504 mm2. A 3:2 core of that area is 1,528 um wide and 2,293 um tall.
 The long side is vertical, because two 683.1 um macros fit across the
-short side with a central channel of about 111 um and two edge strips of
-25 um. The strips are wider than the 20 um that pin access needs, because
-the wires between the read hub and the lane band run past the west macros
-and overflowed a 20 um strip beside bank 2 (run r16). Strips of 30 um left
-a central channel of 102 um, which overflowed at the read hub once each
-clock group had its own reset synchronizer (run r23), so the strips are
-25 um (run r25).
+short side with a central channel of about 118 um and two edge strips of
+22 um. The wires between the read hub, the lane band and the transform
+band run past the macros in the strips, which overflowed at 20 um when
+logic was placed in them (run r16), so soft blockages keep the placer out
+of the strips beside rows 2 to 4. Strips of 30 um left a central channel of
+102 um, which overflowed at the read hub (run r23). With blocked strips,
+widths of 20 to 25 um and gaps of 60 to 80 um between the row 1 macros
+overflowed at the mouths of the central channel, and 22 um with a 70 um
+gap routed (run r38).
 
 8.3 Macro rows
 --------------
@@ -629,7 +631,7 @@ an east macro, as given in the following table.
 =====  ===================  ====================================  ===========================
 Row    West                 East                                  Band or channel below
 =====  ===================  ====================================  ===========================
-1      transform logic      ``u_delay``, 60 um, ``u_codespec``    306 um, transform
+1      transform logic      ``u_delay``, 70 um, ``u_codespec``    306 um, transform
 2      ``u_bank0``          ``u_bank1``                           45 um, bank writes
 3      ``u_bank2``          ``u_bank3``                           90 um, read hub
 4      ``u_surfa``          ``u_surfb``                           45 um, bank 2 and 3 writes
@@ -729,3 +731,24 @@ frozen. At most 3% of standard cells are added or moved, and a moved
 register keeps its clock leaf and scan chain. The ECO is a script on the
 routed database of the first revision, and its logic stays equivalent to
 the frozen RTL.
+
+13 RTL freeze
+=============
+
+The RTL is frozen at commit ``c0c471f`` (*Give each clock group its own
+reset synchronizer, and keep the port buffers*). After freeze an RTL
+change needs a reason from a report, a review or a failing test.
+
+The standard-cell area at placement (cells and taps) is 619,843 um2 (run
+r38). At 45% of the core less the macros (2,088,656 um2) it needs a core
+of 3,466,085 um2, which at 3:2 is 1,520.1 um wide and 2,280.2 um tall,
+with a die of 1,540.1 x 2,300.2 um (3.542 mm2) inside the 10 um margin.
+The layout keeps the provisional core of 1,528 x 2,293 um (3.504 mm2;
+die 1,548.36 x 2,314.72 um, 3.584 mm2), 43.80% used at placement, since
+its routing has little room to spare (2.8% of the die over capacity at
+the first global route of run r38) and a smaller core would take some of
+it.
+
+The block is hardened flat, with no partition inside it, so flat timing
+across a hierarchy does not apply: sign-off times the whole block as one
+netlist.

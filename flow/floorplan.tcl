@@ -127,6 +127,18 @@ foreach channel {channel2 channel3} {
     $blockage setSoft
 }
 
+# The edge strips beside the bank and surface rows carry the wires between
+# the read hub, the lane band and the transform band past the macros. Logic
+# placed in them detoured those wires (run r31: a 26-pin net within 150 um
+# routed over 2,741 um in the east strip beside the east surface macro), so
+# soft blockages keep the placer out of them as well.
+foreach strip {west_strip2 west_strip3 west_strip4 east_strip2 east_strip3 east_strip4} {
+    lassign [dict get $regions $strip] x0 y0 x1 y1
+    set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+    $blockage setSoft
+}
+
 # ------------------------------------------------------------------------------
 # Taps
 # ------------------------------------------------------------------------------

@@ -14,9 +14,7 @@ set_routing_layers -signal $signal_layers -clock met3-met4
 # Placement
 # ------------------------------------------------------------------------------
 
-# conb_1 beside some cells breaks the npc.2 rule, so it gets a site of room on
-# each side.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+pad_npc_cells
 
 global_placement -timing_driven -density $region_density -routability_target_rc_metric 0.85
 

@@ -10,7 +10,7 @@ set ::clock_tree_built 1
 read_constraints $func_sdc
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock met3-met4
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+pad_npc_cells
 
 set dir [stage_dir global_route]
 
@@ -54,16 +54,19 @@ check_overflow $dir/congestion.rpt
 # Repair on routed estimates
 # ------------------------------------------------------------------------------
 
+# Design rules are repaired with 10% of margin, because slews on extracted
+# wires read above the routed estimates (run r25: three pins at 1.54 ns in
+# the flow's final report and 1.62 ns at sign-off, against 1.5 ns).
 proc repair_on_routes {report} {
     global hold_margin
     estimate_parasitics -global_routing
     global_route -start_incremental
-    repair_design
+    repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup
     repair_timing -hold -hold_margin $hold_margin
     # Setup repair can leave a new buffer on a long net over its slew limit,
     # so the design rules are repaired once more.
-    repair_design
+    repair_design -slew_margin 10 -cap_margin 10
     detailed_placement
     global_route -end_incremental -congestion_report_file $report
 }

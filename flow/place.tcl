@@ -8,7 +8,7 @@ load_stage global_place
 read_constraints $func_sdc
 set_wire_values
 set_routing_layers -signal $signal_layers -clock met3-met4
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+pad_npc_cells
 
 set dir [stage_dir place]
 

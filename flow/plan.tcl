@@ -21,9 +21,13 @@ set utilization_margin_pct 5.0
 
 # Bands and channels between macro rows, from the south edge to the north
 # edge: the transform band, the channels of rows 1 to 4, and the lane band.
+# Edge strips of 22 um, kept free of logic by soft blockages (floorplan), and
+# a gap of 70 um between the row 1 macros left 2.8% of the die over routing
+# capacity at the first global route, against 3.4 to 5.1% for strips of 20
+# to 25 um and gaps of 60 to 80 um, which overflowed (runs r33 to r39).
 set row_channels      {306.0 45.0 90.0 45.0 160.0}
-set edge_strip        25.0
-set row1_gap          60.0
+set edge_strip        22.0
+set row1_gap          70.0
 set macro_grid        6.9
 set macro_top_offset  0.8
 

@@ -10,7 +10,7 @@ set ::clock_tree_built 1
 read_constraints $shift_sdc
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock met3-met4
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+pad_npc_cells
 
 set dir [stage_dir shift_hold]
 

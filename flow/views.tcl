@@ -8,7 +8,7 @@ set sram_dir      $pdk_dir/libs.ref/sky130_sram_macros
 set platform_dir  $::env(FLOW_HOME)/platforms/sky130hd
 
 set tech_lef      $cell_dir/techlef/sky130_fd_sc_hd__nom.tlef
-set cell_lef      $cell_dir/lef/sky130_fd_sc_hd.lef
+set kit_cell_lef  $cell_dir/lef/sky130_fd_sc_hd.lef
 set slow_lib      $cell_dir/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 set fast_lib      $cell_dir/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 
@@ -16,6 +16,7 @@ set sram_masters  {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32
 
 if {![info exists build_dir]} { set build_dir $::env(BUILD_DIR) }
 set views_dir     $build_dir/views
+set cell_lef      $views_dir/sky130_fd_sc_hd.lef
 
 set sram_lefs {}
 set sram_libs {}
@@ -44,6 +45,27 @@ proc write_sram_lef {source target} {
     close $out
 }
 
+# The kit's cell LEF gives the antenna diode's pin a gate area (0.4347 um2)
+# beside its diffusion area, so each diode on a net counted as gate and the
+# antenna checker read ratios several times below the sign-off check's (run
+# r27: 834 against 3,115 on one met4 wire), and repair left nets over. The
+# copy keeps the diode's diffusion area alone; nothing else changes.
+proc write_cell_lef {source target} {
+    set in [open $source]
+    set out [open $target w]
+    set in_diode 0
+    set dropped 0
+    while {[gets $in line] >= 0} {
+        if {[regexp {^MACRO\s+sky130_fd_sc_hd__diode_2\s*$} $line]} { set in_diode 1 }
+        if {[regexp {^END\s+sky130_fd_sc_hd__diode_2\s*$} $line]} { set in_diode 0 }
+        if {$in_diode && [regexp {^\s*ANTENNAGATEAREA\s} $line]} { incr dropped; continue }
+        puts $out $line
+    }
+    close $in
+    close $out
+    if {$dropped != 1} { error "cell LEF $source: expected one diode gate area, found $dropped" }
+}
+
 # The Liberty views hold the address and write-mask pins to 0.04 ns, the edge of
 # their typical-only tables, which no cell meets at the slow corner. The copy
 # holds them to 0.10 ns instead, since the timer takes no slew limit on a pin
@@ -61,7 +83,9 @@ proc write_sram_lib {source target} {
 
 proc write_runtime_views {} {
     global sram_masters sram_dir views_dir
+    global kit_cell_lef cell_lef
     file mkdir $views_dir
+    write_cell_lef $kit_cell_lef $cell_lef
     foreach master $sram_masters {
         write_sram_lef $sram_dir/lef/$master.lef $views_dir/$master.lef
         write_sram_lib $sram_dir/lib/${master}_TT_1p8V_25C.lib $views_dir/${master}_TT_1p8V_25C.lib

@@ -32,12 +32,28 @@ r23    30 um strips, new resets    global route     n/a        n/a          n/a 
 r24    repair after each reroute   global route     n/a        n/a          n/a     1         n/a    n/a
 r25    routing aim 0.85            final            +0.276     0.0          +0.125  0         0      0.647 mm2
 r26    placement density 0.55      global route     n/a        n/a          n/a     114       n/a    n/a
+r27    slew margin 10%             final            +0.229     0.0          +0.130  0         0      n/a
+r28    antenna margin 75%          final            +0.328     0.0          +0.128  0         0      n/a
+r29    diode gate area dropped     final            +0.267     0.0          +0.121  0         0      0.646 mm2
+r30    npc.2 padding               global route     n/a        n/a          n/a     9         n/a    n/a
+r31    routing aim 0.80            final            +0.704     0.0          +0.142  0         0      0.646 mm2
+r32    70 um row 1 gap             final            +0.634     0.0          +0.130  0         0      0.653 mm2
+r33    strips blocked              global route     n/a        n/a          n/a     1         n/a    n/a
+r34    strips blocked, aim 0.80    global route     n/a        n/a          n/a     15        n/a    n/a
+r35    blocked 22 um strips        global route     n/a        n/a          n/a     n/a       n/a    n/a
+r36    blocked 20 um strips        global route     n/a        n/a          n/a     2         n/a    n/a
+r37    25 um strips, 70 um gap     global route     n/a        n/a          n/a     12        n/a    n/a
+r38    22 um strips, 70 um gap     final            +0.589     0.0          +0.126  0         0      0.645 mm2
+r39    22 um strips, 80 um gap     global route     n/a        n/a          n/a     8         n/a    n/a
+r40    and2_0 padded both sides    global route     n/a        n/a          n/a     1         n/a    n/a
+r41    and2_0 swap on routes       final            +0.586     0.0          +0.128  0         0      0.645 mm2
 =====  ==========================  ===============  =========  ===========  ======  ========  =====  =============
 
 Cell area is the standard-cell area, with taps from placement on. From
 run r08 on, slack is the flow's own figure at the final stage, with
 propagated clocks and estimated wires. The WNS of r18 is a recovery
 check of an asynchronous reset. From run r22 on, the final stage reads
-its own extraction of the routed wires. Overflow counts gcells.
+its own extraction of the routed wires. Overflow counts gcells; r35
+stopped at the first route with the router's own congestion error.
 Synthesis slack is the synthesis tool's own figure, with ideal clocks and
 wire loads from fan-out, before any repair.
