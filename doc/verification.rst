@@ -97,3 +97,33 @@ not taken as covered.
   the main domain still holds its acknowledge at the next request.
 - The keystone's interpolator coefficients sum to 255 or 257 at 22 of the
   64 phases, a gain ripple of about 0.4% that the specification accepts.
+
+5 Checks of the layout
+======================
+
+Beside the sign-off command, the project runs its own checks of the
+layout, each of which fails on a missing input, an unread report or a
+time-out:
+
+- the floorplan check (utilization as the specification defines it,
+  keep-outs, pin edges, macro orientations, pin edges facing a channel,
+  routing layers, region density, scan chains), run in CI against five
+  planted faults (macro orientation, keep-out, pin edge, utilization and
+  scan chain), each of which it catches;
+- the flow's own checks through global placement, run in CI against
+  seven planted faults;
+- equivalence of the CI flow's netlist with the RTL, run in CI;
+- the scan shift simulation, which flushes a pattern through every chain
+  of the final netlist;
+- the four-state simulation in which no control output is unknown after
+  reset, on the RTL and on the final netlist;
+- the clock insertion delay report, which fails on the present layout
+  (its figure is in the README);
+- idle against sustained standard-cell power, from the final netlist with
+  the sign-off extraction and the activity of the ``idle`` and
+  ``workload`` runs.
+
+The scan shift, unknown-output, equivalence and idle power checks were
+each run once on a planted fault when they were added, and failed. The
+planted faults of the scan, unknown-output and power checks are not kept
+as tests, so those failures cannot be repeated from the repository.

@@ -1,0 +1,75 @@
+.. ==========================================================================
+.. integration.rst
+.. Sorsogon-ACQ notes for chip integration
+.. ==========================================================================
+
+==================================
+Sorsogon-ACQ integration notes
+==================================
+
+1 Block
+=======
+
+Sorsogon-ACQ is delivered as one hardened block, ``sorsogon_acq``, with
+its own supply straps and no level below it. Its ports, registers and
+records are specified in the interface document (*Sorsogon-ACQ
+interface*), and its function in the specification (*Sorsogon-ACQ
+acquisition engine*).
+
+2 Placement at the top level
+============================
+
+The block's outline is a 3:2 portrait rectangle, fixed at RTL freeze. Its
+ports sit on the edges of the following table, which follow the
+neighbours of the block in the receiver.
+
+==============  ==========  ==================================================
+Ports           Edge        Neighbour
+==============  ==========  ==================================================
+``smp_*``       west        decimator, beside the transform band
+``rep_*``       west        replica source
+``clk``         west        clock, at mid-height
+``res_*``       east        tracking channels, within 100 um of the north-east
+                            corner
+``reg_*``       south       register bus
+``scan_*``      south       test controller
+resets          south       reset controller
+==============  ==========  ==================================================
+
+Signals use met1 to met4 only. The block's met5 straps are its supply
+pins (``VPWR`` and ``VGND``) and must be joined by the chip grid. The
+block's static drop limit of 3% a rail is its own, and the chip grid must
+budget its own drop on top of it.
+
+3 Clocks
+========
+
+``clk`` and ``reg_clk`` are asynchronous. The top level balances the
+block's clock insertion delay against the decimator. The specification
+limits it to 3.5 ns at the slow corner; the present layout misses that
+limit, and the figure of the latest run stands in the README's table of
+targets. Port budgets count from the mean clock arrival at the
+block's registers, as the interface document gives them. In scan shift
+both clock ports carry the 20 MHz shift clock.
+
+4 Test
+======
+
+The block has eight scan chains, ``scan_in[k]`` to ``scan_out[k]``.
+Chains 0 to 6 are clocked by ``clk`` and chain 7 by ``reg_clk``. In shift
+mode ``scan_en`` and ``scan_mode`` are 1. ``scan_mode`` also passes the
+reset ports straight to the registers, bypassing the reset synchronizers.
+
+5 Views
+=======
+
+The hand-off views of each revision are the GDS, the LEF abstract, the
+Liberty timing views by corner, the netlist, the SPEF by corner and the
+constraints by mode. ``make signoff`` rebuilds the layout from a clean
+checkout and runs the sign-off, whose extraction ``make handoff`` then
+turns into these views in ``build/flow/handoff``. The SRAM Liberty views
+are typical only, so every timing figure that rests on them is an
+estimate.
+
+The block is flat, with no hardened partition inside it, so flat timing
+across a hierarchy does not apply to it.
