@@ -47,6 +47,11 @@ r38    22 um strips, 70 um gap     final            +0.589     0.0          +0.1
 r39    22 um strips, 80 um gap     global route     n/a        n/a          n/a     8         n/a    n/a
 r40    and2_0 padded both sides    global route     n/a        n/a          n/a     1         n/a    n/a
 r41    and2_0 swap on routes       final            +0.586     0.0          +0.128  0         0      0.645 mm2
+r42    tree of strong cells        clock tree       n/a        n/a          n/a     n/a       n/a    n/a
+r43    tree clusters 24 / 60 um    clock tree       n/a        n/a          n/a     n/a       n/a    n/a
+r44    tree clusters 40 / 120 um   clock tree       n/a        n/a          n/a     n/a       n/a    n/a
+r45    strong cells, clusters 40   clock tree       n/a        n/a          n/a     n/a       n/a    n/a
+r46    tree of x8 and x16 cells    clock tree       n/a        n/a          n/a     n/a       n/a    n/a
 =====  ==========================  ===============  =========  ===========  ======  ========  =====  =============
 
 Cell area is the standard-cell area, with taps from placement on. From
