@@ -262,7 +262,7 @@ FORCE:
 # Project checks: equivalence, scan shift, unknown outputs, idle power
 # ==============================================================================
 
-.PHONY: equivalence scan-sim xcheck idle-power project-checks
+.PHONY: equivalence scan-sim xcheck idle-power project-checks check-faults
 
 CHECK_DIR    := $(BUILD_DIR)/checks
 STA          ?= sta -no_init -no_splash -exit
@@ -350,3 +350,16 @@ idle-power: $(POWER_NETLIST) $(MODEL_LIST)
 	    bash scripts/idle_power.sh
 
 project-checks: equivalence scan-sim xcheck idle-power
+
+# The scan shift, unknown-output and idle power checks on planted faults,
+# each of which must fail (tests/check_faults.sh). Run after make signoff.
+FAULT_DIR := $(CHECK_DIR)/faults
+
+check-faults: $(CHECK_NETLIST) $(POWER_NETLIST) $(MODEL_LIST)
+	FAULT_DIR=$(FAULT_DIR) NETLIST=$(CHECK_NETLIST) POWER_NETLIST=$(POWER_NETLIST) SPEF=$(POWER_SPEF) \
+	    CHAINS=$(SCAN_CHAINS) MODEL_LIST=$(MODEL_LIST) RTL_FILES='$(RTL_FILES)' STA='$(STA)' \
+	    SIM_SCAN='$(call gate_sim_cmd,@DIR@/files.f,scan_shift_tb)' \
+	    SIM_XCHECK_RTL='$(call simulate_cmd,@DIR@/rtl.f,xcheck_tb)' \
+	    SIM_XCHECK_NETLIST='$(call gate_sim_cmd,@DIR@/netlist.f,xcheck_tb)' \
+	    SIM_WORKLOAD='$(call activity_sim_cmd,@DIR@/workload.f,acq_tb,@DIR@/workload.saif)' \
+	    bash tests/check_faults.sh

@@ -123,7 +123,12 @@ time-out:
   the sign-off extraction and the activity of the ``idle`` and
   ``workload`` runs.
 
-The scan shift, unknown-output, equivalence and idle power checks were
-each run once on a planted fault when they were added, and failed. The
-planted faults of the scan, unknown-output and power checks are not kept
-as tests, so those failures cannot be repeated from the repository.
+``make check-faults`` runs the scan shift, unknown-output and idle power
+checks on planted faults after ``make signoff``: a chains report that
+gives chain 3 one register too few, a copy of the final netlist that
+drives ``res_valid`` with x, and the workload run in place of the idle
+run. On layout r41 each check failed with its own message (686 shift
+mismatches; ``res_valid`` unknown in 644 samples; idle power 100% of full
+load), and the run passed. The equivalence check was run once on a
+planted fault when it was added, and failed; that fault is not kept as a
+test.

@@ -60,6 +60,8 @@ floorplan, placement, clock tree, routing, the antenna and npc.2 stages,
 GDS), runs the whole sign-off with `--record`, and then the project's own
 checks: clock insertion delay, scan shift, unknown outputs after reset and
 idle power. It takes about 35 minutes, most of it in the sign-off DRC.
+`make check-faults` then runs those gate-level checks on planted faults,
+each of which must fail (about 5 minutes).
 `make handoff` then writes the hand-off views (GDS, LEF, Liberty and SPEF by
 corner, netlist, constraints by mode) into `build/flow/handoff`. Each stage
 keeps a database under `build/flow`, and runs again only when the content of
