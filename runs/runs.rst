@@ -62,3 +62,19 @@ its own extraction of the routed wires. Overflow counts gcells; r35
 stopped at the first route with the router's own congestion error.
 Synthesis slack is the synthesis tool's own figure, with ideal clocks and
 wire loads from fan-out, before any repair.
+
+2 Records
+=========
+
+==================================  ========================================
+Record                              Runs
+==================================  ========================================
+``r01_first_synthesis.rst``         r01, r02: cell counts and the lane count
+``r03_floorplan_one_lane.rst``      r03, r04: floorplan of one lane
+``r05_synthesis_effort.rst``        r05: synthesis effort
+``r08_clock_tree_and_routing.rst``  r07 to r18: clock tree, routing and GDS
+``r22_route_closure.rst``           r22 to r26: routing closure
+``r27_signoff_fixes.rst``           r27 to r41: fixes of the sign-off runs
+``r41_signoff.rst``                 r41: whole sign-off run, SIGNOFF PASS
+``r42_tree_options.rst``            r42 to r46: tree options
+==================================  ========================================
