@@ -109,7 +109,7 @@ $(PLACE): $(BUILD_DIR)/place/inputs.sha
 	$(call layout_cmd,flow/place.tcl,$(BUILD_DIR)/place/place.log)
 
 $(BUILD_DIR)/clock_tree/inputs.sha: $(PLACE) FORCE
-	$(call hash_inputs,$(PLACE) $(FLOW_COMMON) flow/clock_groups.tcl flow/macro_pins.tcl flow/clock_tree.tcl tools/tools.mk $(FUNC_SDC))
+	$(call hash_inputs,$(PLACE) $(FLOW_COMMON) flow/clock_groups.tcl flow/macro_pins.tcl flow/clock_trunk.tcl flow/clock_tree.tcl tools/tools.mk $(FUNC_SDC))
 
 $(CLOCK_TREE): $(BUILD_DIR)/clock_tree/inputs.sha
 	$(call layout_cmd,flow/clock_tree.tcl,$(BUILD_DIR)/clock_tree/clock_tree.log)

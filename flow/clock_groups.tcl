@@ -31,8 +31,8 @@ proc root_gates {} {
     return $gates
 }
 
-# Group name and sink pins of every root gate, then the sinks of clk that no
-# root gate stops, as the group "free".
+# Group name and sink pins of the root gates, copies of a gate joining their
+# group, then the sinks of clk that no root gate stops, as the group "free".
 proc clock_groups {} {
     set block [ord::get_db_block]
     set groups {}
@@ -43,7 +43,7 @@ proc clock_groups {} {
         if {[string match {g_lane\[*} $name]} { regexp {^g_lane\[([0-9]+)\]} $name -> lane; append group $lane }
         set sinks [clock_sinks [[[$block findInst $name] findITerm GCLK] getNet]]
         if {![llength $sinks]} { error "root gate $name drives no register" }
-        dict set groups $group $sinks
+        dict lappend groups $group {*}$sinks
         foreach iterm $sinks { dict set gated $iterm 1 }
     }
     set free {}

@@ -5,6 +5,7 @@
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/clock_groups.tcl
 source $flow_dir/macro_pins.tcl
+source $flow_dir/clock_trunk.tcl
 
 load_stage place $timing_corners
 read_constraints $func_sdc
@@ -17,85 +18,164 @@ set dir [stage_dir clock_tree]
 set hold_margin     0.150
 
 # ------------------------------------------------------------------------------
-# Gate placement
+# Loads of the root gates and of the free clock
 # ------------------------------------------------------------------------------
-
-proc centroid {iterms} {
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach iterm $iterms {
-        lassign [$iterm getAvgXY] found x y
-        if {!$found} {
-            lassign [[$iterm getInst] getLocation] x y
-        }
-        set sum_x [expr {$sum_x + [um $x]}]
-        set sum_y [expr {$sum_y + [um $y]}]
-    }
-    set count [llength $iterms]
-    list [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-}
-
-# A centroid that falls on a macro or its keep-out moves to the nearest edge
-# of that area, since the gate must stand in a row.
-proc clear_of_macros {x y} {
-    global keepout
-    set margin [expr {$keepout + 2.0}]
-    foreach inst [macro_insts] {
-        lassign [box_um [$inst getBBox]] x0 y0 x1 y1
-        set x0 [expr {$x0 - $margin}]
-        set y0 [expr {$y0 - $margin}]
-        set x1 [expr {$x1 + $margin}]
-        set y1 [expr {$y1 + $margin}]
-        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
-        set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
-                        [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
-        lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
-    }
-    list $x $y
-}
-
-# ------------------------------------------------------------------------------
-# Root gates
-# ------------------------------------------------------------------------------
-
-set root_gates [root_gates]
 
 set block [ord::get_db_block]
-set out [open $dir/root_gates.txt w]
-puts $out [format "%-36s %6s %9s %9s" gate sinks x_um y_um]
+set clock_port [$block findBTerm clk]
+set clock_net [$clock_port getNet]
+
+set root_gates [root_gates]
+set gated_loads {}
+set gate_pins {}
 foreach gate $root_gates {
-    set name [get_full_name $gate]
-    set inst [$block findInst $name]
-    set sinks [clock_sinks [[$inst findITerm GCLK] getNet]]
-    if {![llength $sinks]} { error "root gate $name drives no register" }
-    lassign [clear_of_macros {*}[centroid $sinks]] x y
-    place_inst -name $name -location [list $x $y] -status PLACED
-    puts $out [format "%-36s %6d %9.1f %9.1f" $name [llength $sinks] $x $y]
+    set inst [$block findInst [get_full_name $gate]]
+    regexp {u_gate_([a-z]+)} [$inst getName] -> group
+    if {[string match {g_lane\[*} [$inst getName]]} {
+        regexp {^g_lane\[([0-9]+)\]} [$inst getName] -> lane
+        append group $lane
+    }
+    set loads {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isOutputSignal]} { lappend loads $iterm }
+    }
+    dict set gated_loads $group [list $inst $loads]
+    lappend gate_pins [$inst findITerm CLK]
 }
+set free_loads {}
+foreach iterm [$clock_net getITerms] {
+    if {[$iterm isOutputSignal] || $iterm in $gate_pins} continue
+    lappend free_loads $iterm
+}
+
+# ------------------------------------------------------------------------------
+# Trunk
+# ------------------------------------------------------------------------------
+
+# A clkinv_16 driving 360 um of met3 or met4 takes about 0.15 to 0.2 ns at
+# the slow corner, and a clkbuf_16 about 0.45 ns (run r50), so the trunk and
+# branches are runs of inverters. Taps of up to 1,200 loads spanning at most
+# 400 um keep the local trees to four or five levels.
+set stage_length 360.0
+set tap_loads    1200
+set tap_span     400.0
+
+# The distribution point is the spine at the read hub, between the second
+# and third macro rows, in the middle of the macro field.
+lassign [dict get [plan_regions] spine2] spine_x0 - spine_x1
+lassign [dict get [plan_regions] channel2] - hub_y0 - hub_y1
+set hub_x [expr {0.5 * ($spine_x0 + $spine_x1)}]
+set hub_y [expr {0.5 * ($hub_y0 + $hub_y1)}]
+
+lassign [box_um [[lindex [$clock_port getBPins] 0] getBBox]] pin_x0 pin_y0 pin_x1 pin_y1
+lassign [core_box] core_x0 core_y0
+set pin_y [expr {0.5 * ($pin_y0 + $pin_y1)}]
+
+# The clock port is driven by a buf_2 in the constraints, so the cell beside
+# the pin is a clkinv_4, whose input is a quarter of a clkinv_16's, and a
+# clkinv_16 beside it drives the run. The root gates need the true clock, so
+# the trunk has an even count of inverters.
+set root_out [new_clock_cell clkinv_4 clock_root $clock_net [expr {$core_x0 + 2.0}] $pin_y]
+set root_out [new_clock_cell clkinv_16 clock_root_drive $root_out [expr {$core_x0 + 4.0}] $pin_y]
+set trunk_path [list [list [expr {$core_x0 + 4.0}] $pin_y] [list [expr {$core_x0 + 4.0}] $hub_y] [list $hub_x $hub_y]]
+set hub_net [inverter_run clock_trunk $root_out $trunk_path $stage_length even]
+set run_nets [list $root_out]
+foreach net [$block getNets] {
+    if {[string match clock_trunk_* [$net getName]]} { lappend run_nets $net }
+}
+
+# ------------------------------------------------------------------------------
+# Root gates and branches
+# ------------------------------------------------------------------------------
+
+# Every tap of a gated group has a root gate of its own at the distribution
+# point, with the group's enable, driving one clkinv_16 beside it, so that
+# the whole branch stops in idle. Free taps start from a clkbuf_16 there,
+# which loads the distribution point less.
+proc branch {name head_in tap head_cell} {
+    global hub_x hub_y stage_length run_nets
+    lassign $tap tap_x tap_y loads
+    set head_out [new_clock_cell $head_cell ${name}_head $head_in [expr {$hub_x + 3.0}] $hub_y]
+    lappend run_nets $head_out
+    set path [channel_path [list $hub_x $hub_y] [list $tap_x $tap_y]]
+    set parity [expr {$head_cell eq "clkinv_16" ? "odd" : "even"}]
+    set tap_net [inverter_run $name $head_out $path $stage_length $parity]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[string match ${name}_inv* [$net getName]] && $net ne $tap_net} { lappend run_nets $net }
+    }
+    move_loads $loads $tap_net
+    return $tap_net
+}
+
+set tap_nets {}
+set tap_table {}
+dict for {group entry} $gated_loads {
+    lassign $entry gate loads
+    set enable [[$gate findITerm GATE] getNet]
+    set scan_enable [[$gate findITerm SCE] getNet]
+    set index 0
+    foreach tap [split_loads $loads $tap_loads $tap_span] {
+        set name clock_${group}_tap$index
+        if {$index == 0} {
+            set gate_inst $gate
+            [$gate findITerm CLK] disconnect
+            [$gate findITerm CLK] connect $hub_net
+        } else {
+            set gate_inst [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_tap$index"]
+            [$gate_inst findITerm CLK] connect $hub_net
+            [$gate_inst findITerm GATE] connect $enable
+            [$gate_inst findITerm SCE] connect $scan_enable
+            [$gate_inst findITerm GCLK] connect [new_clock_net ${name}_gate]
+        }
+        set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+        $gate_inst setLocation [expr {round(($hub_x - 6.0) * $dbu)}] [expr {round($hub_y * $dbu)}]
+        $gate_inst setPlacementStatus PLACED
+        set gate_net [[$gate_inst findITerm GCLK] getNet]
+        lappend tap_nets [branch $name $gate_net $tap clkinv_16]
+        lappend tap_table [list $name [$gate_inst getName] [llength [lindex $tap 2]] [lindex $tap 0] [lindex $tap 1]]
+        incr index
+    }
+}
+set index 0
+foreach tap [split_loads $free_loads $tap_loads $tap_span] {
+    set name clock_free_tap$index
+    lappend tap_nets [branch $name $hub_net $tap clkbuf_16]
+    lappend tap_table [list $name - [llength [lindex $tap 2]] [lindex $tap 0] [lindex $tap 1]]
+    incr index
+}
+
+set out [open $dir/taps.txt w]
+puts $out [format "%-24s %-40s %6s %9s %9s" tap root_gate loads x_um y_um]
+foreach row $tap_table { puts $out [format "%-24s %-40s %6d %9.1f %9.1f" {*}$row] }
 close $out
+
+# Trunk and branch wires get double width and spacing on met3 and met4.
+create_ndr -name clock_trunk_rule -width {met3:met4 *2} -spacing {met3:met4 *2}
+foreach net $run_nets { assign_ndr -ndr clock_trunk_rule -net [$net getName] }
+
+set trunk_cells {}
+foreach inst [$block getInsts] {
+    if {[string match clock_* [$inst getName]] || [[$inst getMaster] getName] eq "sky130_fd_sc_hd__sdlclkp_4"} {
+        lappend trunk_cells [$inst getName]
+    }
+}
+set_dont_touch [get_cells $trunk_cells]
 detailed_placement
 
 # ------------------------------------------------------------------------------
-# Trees
+# Local trees
 # ------------------------------------------------------------------------------
 
-# The tree takes buffers and inverters from the library. With inverter stages
-# the slow-corner insertion delay came out about 0.6 ns shorter than with
-# clkbuf cells alone. Options of the router's own tree builder come from the
-# tool settings in CTS_ARGS.
-set cts_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
-set_dont_touch $root_gates
+# The tree builder builds only below the taps and at reg_clk. Inverters at
+# the root and inside the trees took 0.3 to 0.5 ns off each local tree at the
+# slow corner against clkbuf_16 roots (run r50).
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 {*}$cts_args
-
-# The clock port is driven by a buf_2 in the constraints, so the root buffer
-# is moved beside the pin and drives the long wire itself.
-set clock_port [$block findBTerm clk]
-lassign [box_um [[lindex [$clock_port getBPins] 0] getBBox]] pin_x0 pin_y0
-lassign [core_box] core_x0 core_y0
-foreach iterm [[$clock_port getNet] getITerms] {
-    place_inst -name [[$iterm getInst] getName] -location [list [expr {$core_x0 + 2.0}] $pin_y0] -status PLACED
-}
+set tree_nets [list [[$block findBTerm reg_clk] getNet]]
+foreach net $tap_nets { lappend tree_nets $net }
+clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] -root_buf sky130_fd_sc_hd__clkinv_16 \
+    -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 \
+               sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16} \
+    -max_skew 0.300 -tree_buf sky130_fd_sc_hd__clkinv_16
 
 # ------------------------------------------------------------------------------
 # SRAM clock pins
@@ -140,6 +220,15 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints $func_sdc
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Balance
+# ------------------------------------------------------------------------------
+
+foreach line [tree_parts slow] { puts "unbalanced $line" }
+balance_taps [lmap row $tap_table {lindex $row 0}] slow
+detailed_placement
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
@@ -200,5 +289,11 @@ foreach corner [dict keys $timing_corners] {
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -digits 3 > $dir/paths.txt
 report_checks -path_delay min -group_path_count 20 -sort_by_slack -digits 3 > $dir/hold_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/electrical.txt
+set out [open $dir/insertion_parts.txt w]
+foreach corner [dict keys $timing_corners] {
+    puts $out "corner $corner"
+    foreach line [tree_parts $corner] { puts $out $line }
+}
+close $out
 
 save_stage clock_tree
