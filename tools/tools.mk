@@ -16,13 +16,6 @@ synth_cmd = $(SYNTHESIS) --run-record $(2)/run.json $(SYNTH_SCRIPT) > $(2)/synth
 export LAYOUT_RUN := $(LAYOUT) -exit
 layout_cmd = $(LAYOUT_RUN) $(1) > $(2) 2>&1
 
-# Options of laypnr's own tree builder. A skew bound of 0.3 ns (default 10% of
-# the period) gave about 0.3 ns less insertion delay than 0.2 ns, and 0.4 and
-# 0.5 ns built the same tree. A register slew aim of 220 ps (-max_slew) took
-# 0.4 ns more off on one placement, but left 37 clock pins over 150 ps at the
-# typical corner on the next, so the library's aim is kept.
-export CTS_ARGS := -max_skew 0.300
-
 # Four-state simulation of file list $(1) with bench top $(2)
 simulate_cmd = $(SIMULATOR) sim -f $(1) --top $(2) --seed 1
 
