@@ -54,11 +54,13 @@ foreach iterm [$clock_net getITerms] {
 
 # A clkinv_16 driving 360 um of met3 or met4 takes about 0.15 to 0.2 ns at
 # the slow corner, and a clkbuf_16 about 0.45 ns (run r50), so the trunk and
-# branches are runs of inverters. Taps of up to 1,200 loads spanning at most
-# 400 um keep the local trees to four or five levels.
+# branches are runs of inverters. A group is split into taps of up to 2,500
+# loads spanning at most 700 um, and into four taps at most, since six taps
+# a group crowded the channel between the first two macro rows with branch
+# wires and left a read path 0.54 ns short after routing (run r50).
 set stage_length 360.0
-set tap_loads    1200
-set tap_span     400.0
+set tap_loads    2500
+set tap_span     700.0
 
 # The distribution point is the spine at the read hub, between the second
 # and third macro rows, in the middle of the macro field.

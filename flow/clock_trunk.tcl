@@ -68,8 +68,8 @@ proc load_point {iterm} {
 # ------------------------------------------------------------------------------
 
 # Loads are split into taps by k-means on their places. The count starts at
-# one tap per tap_loads loads and grows until no tap spans more than tap_span
-# (width plus height of its bounding box).
+# one tap per tap_loads loads and grows, up to four, until no tap spans more
+# than tap_span (width plus height of its bounding box).
 proc split_loads {iterms tap_loads tap_span} {
     set points {}
     foreach iterm $iterms { lappend points [load_point $iterm] }
@@ -87,7 +87,7 @@ proc split_loads {iterms tap_loads tap_span} {
             }
             set widest [expr {max($widest, $x1 - $x0 + $y1 - $y0)}]
         }
-        if {$widest <= $tap_span || $count >= 6} break
+        if {$widest <= $tap_span || $count >= 4} break
         incr count
     }
     set taps {}
