@@ -273,34 +273,38 @@ proc output_net {inst} {
     error "[$inst getName] has no output"
 }
 
-# For each tap: the trunk up to the branch head, the root gate with the head
-# cell, the branch run to the tap, and the local tree to the registers (mean
-# and latest), at one corner. Returns the lines of the table.
+# For each tap: the trunk up to the root gate (or the branch head of a free
+# tap), the root gate, the head with any balancing delay cells, the branch
+# run to the tap, and the local tree to the registers (mean and latest), as
+# late arrivals at one corner. Returns the lines of the table.
 proc tree_parts {corner} {
     set block [ord::get_db_block]
-    set lines [list [format "%-20s %6s %7s %7s %7s %7s %7s %7s %7s" tap loads trunk gate branch "tree" "tree" mean latest]]
-    lappend lines [format "%-20s %6s %7s %7s %7s %7s %7s %7s %7s" "" "" "" "" "" mean latest "" ""]
-    foreach head [lsort -dictionary [lmap inst [$block getInsts] {
-            expr {[string match clock_*_head [$inst getName]] ? [$inst getName] : [continue]}}]] {
+    set lines [list [format "%-18s %6s %6s %6s %6s %6s %6s %6s %6s %6s" tap loads trunk gate head branch tree tree mean latest]]
+    lappend lines [format "%-18s %6s %6s %6s %6s %6s %6s %6s %6s %6s" "" "" "" "" "" "" mean latest "" ""]
+    set heads {}
+    foreach inst [$block getInsts] {
+        if {[string match clock_*_head [$inst getName]]} { lappend heads [$inst getName] }
+    }
+    foreach head [lsort -dictionary $heads] {
         set tap [string range $head 0 end-5]
         set head_inst [$block findInst $head]
-        set head_in [[lindex [lmap iterm [$head_inst getITerms] {
-            expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? $iterm : [continue]}}] 0] getNet]
-        set gate ""
-        foreach iterm [$head_in getITerms] {
-            if {[$iterm isOutputSignal] && [string match *sdlclkp* [[[$iterm getInst] getMaster] getName]]} {
-                set gate [$iterm getInst]
+
+        # walk back through the balancing delay cells
+        set first $head_inst
+        while 1 {
+            set driver ""
+            foreach iterm [[[$first findITerm A] getNet] getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
             }
+            if {$driver eq "" || ![string match ${tap}_delay* [$driver getName]]} break
+            set first $driver
         }
-        set trunk_pin [expr {$gate ne "" ? "[$gate getName]/CLK" : "$head/A"}]
-        set last $head_inst
-        set stage 1
-        while {[set next [$block findInst ${tap}_inv$stage]] ne "NULL"} {
-            set last $next
-            incr stage
-        }
-        set trunk [clock_edge_arrival $corner $trunk_pin]
+        set gate [expr {$driver ne "" && [string match *sdlclkp* [[$driver getMaster] getName]] ? $driver : ""}]
+
+        set start [clock_edge_arrival $corner [expr {$gate ne "" ? "[$gate getName]/CLK" : "[$first getName]/A"}]]
+        set gate_out [expr {$gate ne "" ? [clock_edge_arrival $corner "[$gate getName]/GCLK"] : $start}]
         set head_out [clock_edge_arrival $corner [output_pin $head_inst]]
+        set last [tap_last_stage $tap]
         set tap_out [clock_edge_arrival $corner [output_pin $last]]
         set sum 0.0
         set latest 0.0
@@ -314,9 +318,9 @@ proc tree_parts {corner} {
         }
         if {!$count} { error "tap $tap reaches no register" }
         set mean [expr {$sum / $count}]
-        lappend lines [format "%-20s %6d %7.3f %7.3f %7.3f %7.3f %7.3f %7.3f %7.3f" $tap $count $trunk \
-            [expr {$head_out - $trunk}] [expr {$tap_out - $head_out}] [expr {$mean - $tap_out}] \
-            [expr {$latest - $tap_out}] $mean $latest]
+        lappend lines [format "%-18s %6d %6.3f %6.3f %6.3f %6.3f %6.3f %6.3f %6.3f %6.3f" \
+            [string range $tap 6 end] $count $start [expr {$gate_out - $start}] [expr {$head_out - $gate_out}] \
+            [expr {$tap_out - $head_out}] [expr {$mean - $tap_out}] [expr {$latest - $tap_out}] $mean $latest]
     }
     return $lines
 }

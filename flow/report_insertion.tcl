@@ -4,6 +4,7 @@
 
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/clock_groups.tcl
+source $flow_dir/clock_trunk.tcl
 
 set stage   [expr {[info exists ::env(INSERTION_STAGE)] ? $::env(INSERTION_STAGE) : "clock_tree"}]
 set report  [expr {[info exists ::env(INSERTION_REPORT)] ? $::env(INSERTION_REPORT) : "$build_dir/$stage/insertion.txt"}]
@@ -64,6 +65,7 @@ foreach {clock sink_lists} [list clk [dict values $groups] reg_clk [list $reg_cl
             set name [sink_name $iterm]
             lassign [rising_arrival $clock $slow_corner $name] early late
             set arrival($clock,$name) [expr {($early + $late) / 2}]
+            set late_arrival($clock,$name) $late
             if {$late > $worst_late} {
                 set worst_late $late
                 set worst_pin [plain_name $name]
@@ -83,7 +85,7 @@ if {$worst_late > $insertion_limit} {
 # ------------------------------------------------------------------------------
 
 # Mean arrival of each group, midway between early and late as for the port
-# budgets, at the slow corner.
+# budgets, and its latest late arrival, at the slow corner.
 set means {}
 dict for {group sinks} $groups {
     set sum 0.0
@@ -91,7 +93,7 @@ dict for {group sinks} $groups {
     foreach iterm $sinks {
         set value $arrival(clk,[sink_name $iterm])
         set sum [expr {$sum + $value}]
-        set latest [expr {max($latest, $value)}]
+        set latest [expr {max($latest, $late_arrival(clk,[sink_name $iterm]))}]
     }
     set mean [expr {$sum / [llength $sinks]}]
     dict set means $group $mean
@@ -156,6 +158,18 @@ foreach corner [dict keys $timing_corners] {
             lappend faults [format "%s %s port register %s lies %.3f ns from the mean" $corner $clock $worst_pin $worst]
         }
     }
+}
+
+# ------------------------------------------------------------------------------
+# Parts of the tree
+# ------------------------------------------------------------------------------
+
+# Late arrivals by part for each tap: trunk to the root gate, root gate and
+# head, branch run, and local tree (mean and latest). The design has no leaf
+# clock gates, so the local tree ends at the registers.
+foreach corner [dict keys $timing_corners] {
+    lappend lines "parts      $corner"
+    foreach line [tree_parts $corner] { lappend lines "  $line" }
 }
 
 # ------------------------------------------------------------------------------
