@@ -76,7 +76,9 @@
       "+test=cap",
       "+test=backpressure",
       "+test=scale",
-      "+test=disable"
+      "+test=disable",
+      "+test=long_dwell",
+      "+test=saturation"
     ]
   },
   "spec": "doc/specification.rst",
