@@ -465,18 +465,33 @@ module acq_regs_tb #(
     dwell_index = 4'h0;
   endtask
 
+  logic [71:0] counter_memory [0:3];
+
   task automatic test_counters();
-    pulse(lost, 65540);
-    pulse(capped, 3);
-    pulse(rep_dropped, 65537);
-    pulse(dwell_done, 65538);
+    logic [7:0]  address;
+    logic [31:0] pulses;
+
+    // Event pulses and expected values from the model
+    for (int index = 0; index < 4; index++) begin
+      counter_memory[index] = 'x;
+    end
+    $readmemh("tests/cases/unit_acq_regs/counters.hex", counter_memory);
+    for (int index = 0; index < 4; index++) begin
+      {address, pulses} = counter_memory[index][71:32];
+      case (address)
+        LOST:        pulse(lost, pulses);
+        CAPPED:      pulse(capped, pulses);
+        REP_DROPPED: pulse(rep_dropped, pulses);
+        DWELLS:      pulse(dwell_done, pulses);
+        default:     fail($sformatf("counters.hex line %0d names address %h", index, address));
+      endcase
+      check_reg($sformatf("counter %h after %0d events", address, pulses), address,
+                counter_memory[index][31:0]);
+    end
+
     search_cycles = 16'h1234;
     pulse(search_valid, 1);
     search_cycles = 16'h4321;
-    check_reg("LOST saturates", LOST, 32'hFFFF);
-    check_reg("CAPPED", CAPPED, 32'h3);
-    check_reg("REP_DROPPED saturates", REP_DROPPED, 32'hFFFF);
-    check_reg("DWELLS wraps", DWELLS, 32'h2);
     check_reg("SEARCH_CYCLES", SEARCH_CYCLES, 32'h1234);
     write_reg(LOST, 32'h0);
     write_reg(SEARCH_CYCLES, 32'h0);

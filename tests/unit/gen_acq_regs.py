@@ -55,12 +55,26 @@ def vectors(lanes, seed):
     return lines
 
 
+# Each line is one counter: address, event pulses and the value after them.
+# Every count but CAPPED's passes 65,535.
+def counters():
+    lines = []
+    for address, pulses in ((model.LOST, 65540), (model.CAPPED, 65537),
+                            (model.REP_DROPPED, 65537), (model.DWELLS, 65538)):
+        engine = model.Engine()
+        for _ in range(pulses):
+            engine.count(address)
+        lines.append(f"{address:02x}_{pulses:08x}_{engine.read(address):08x}")
+    return lines
+
+
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     for lanes in (1, 2):
         path = CASES / f"access_lanes{lanes}.hex"
         lines = vectors(lanes, seed=lanes)
         path.write_text("\n".join([HEADER] + lines) + "\n")
+    (CASES / "counters.hex").write_text("\n".join([HEADER] + counters()) + "\n")
     return 0
 
 
