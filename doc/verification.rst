@@ -16,7 +16,10 @@ exact expectations (an impulse, a single tone, forward then inverse
 transform, keystone identity at slope 0, the DFT of a constant, record
 packing). The case generator writes the testbench's inputs and expected
 records from synthetic code, Doppler, rate, range migration and noise, and
-its check mode fails when a committed case differs from a fresh one.
+its check mode fails when a committed case differs from a fresh one. Every
+case file begins with the command that writes it (``python3
+model/gen_cases.py``). A case can send its samples file several times and
+at a spacing other than four cycles a sample, and its counts file gives both.
 
 The cases are given in the following table.
 
@@ -31,6 +34,12 @@ Case              Pairs  Records  Purpose
                                   one interval lost
 ``scale``         1      5        rows 0 to 3 and 4 to 7 on different
                                   exponents, strong correlation peak
+``long_dwell``    6      30       two dwells of three intervals,
+                                  ``KS_SLOPE`` of -2048, then -1 written
+                                  during dwell 0 for dwell 1
+``saturation``    66     33       one pair sent 66 times at one sample a
+                                  cycle, every second pair lost,
+                                  threshold 0 and cap 0
 ================  =====  =======  ======================================
 
 2 Testbench
@@ -55,18 +64,29 @@ Run                Content
 ``backpressure``   a lost interval
 ``scale``          rows on different exponents
 ``disable``        ``ENABLE`` cleared mid-dwell, record held while going idle
+``long_dwell``     ``DWELL_LEN`` of 3, negative ``KS_SLOPE``, ``DWELL_INDEX`` traced
+``saturation``     samples at one a cycle, 33 lost intervals, ``CAPPED`` saturated
 =================  ==============================================================
+
+The twelve runs are the most that the sign-off bench takes. Together they
+simulate the RTL in 7.2 to 10.5 s (sign-off figure ``rtl_simulation_s`` in
+four sign-off calls on a shared machine), within the 40 s that the bench
+allows. The ten runs before ``long_dwell`` and ``saturation`` took 4.8 to
+6.8 s in four calls.
 
 Each memory wrapper asserts that no address is read and written in one
 cycle. Each unit also has a unit testbench under ``tests/unit`` that
-compares it with the model.
+compares it with the model. The unit testbenches are run by hand in the
+simulator, not in CI.
 
 3 Coverage and mutants
 ======================
 
-All runs together cover 98.9% of the RTL's lines and 98.2% of its
-branches (sign-off run of the coverage check, after the scan-mode test was
-added). Of the drawn mutants, the runs catch all but two. Both survivors
+All runs together cover 98.9% of the RTL's lines (1,234 of 1,248) and
+98.4% of its branches (562 of 571), in the coverage check of the CI
+sign-off call with all twelve runs. The ``long_dwell`` and ``saturation``
+runs leave both figures as they were. Of the drawn mutants, the runs catch
+29 of 30 over all modules and 19 of 20 in control logic. Both survivors
 remove a reset that the design makes redundant, and no test can reach
 them.
 
@@ -81,6 +101,63 @@ them.
 4 Known gaps
 ============
 
+4.1 Gaps closed
+---------------
+
+The cases of normal use in the following table are exercised by the run
+named with each. Every record and counter of these runs is compared with
+the model.
+
+=============================  ===================  ============================================
+Case                           Run                  Outcome checked
+=============================  ===================  ============================================
+Negative ``KS_SLOPE``          ``long_dwell``       every record of a dwell at -2048 and of a
+                                                    dwell at -1
+``DWELL_LEN`` above 2          ``long_dwell``       ``DWELL_INDEX`` 0, 1 and 2 in the captures
+                                                    of each dwell, ``DWELLS`` of 2, the slope
+                                                    written in interval 1 held until dwell 1
+Samples at one a cycle         ``saturation``       33 captures and their peak records
+Saturation of ``CAPPED``       ``saturation``       65,535 after 33 reports of 2,047 capped
+                                                    cells each (67,551 unsaturated)
+Saturation of ``LOST``         register unit        65,535 after 65,540 events
+                               testbench
+Wrap of ``DWELLS``             register unit        2 after 65,538 events
+                               testbench
+=============================  ===================  ============================================
+
+The slope of -1 gives a scale of 4,095 for bins 1 to 127, where the scale's
+shift rounds toward minus infinity. The model gives other records for
+dwell 1 when that shift truncates toward zero, and for both dwells when
+the slope is taken as unsigned, so the run catches either fault.
+
+In ``saturation`` a search outlasts the uncaptured half of its pair but
+ends before the next pair, so every second pair is lost (``LOST`` is 33).
+The case sends one pair of samples 66 times, and the model runs all 66
+pairs.
+
+Both runs were seen to fail on altered copies of their cases.
+``long_dwell`` failed with one expected record changed and with an
+expected ``DWELLS`` of 3, and ``saturation`` with an expected ``CAPPED``
+of 67,551 or of the wrapped 2,015, and with an expected ``LOST`` of 32.
+
+``LOST`` and ``DWELLS`` cannot reach 65,535 in the top-level bench. A lost
+interval needs a count of 0, which comes at most every 4,096 cycles, and a
+dwell needs a capture and a search, at most one every 8,192 cycles at one
+sample a cycle. Either count would take at least 268 million cycles, about
+45 minutes at the 100,000 cycles a second of the ``saturation`` run,
+against 40 s for all runs. The counters are read-only and have no preset,
+and the bench may not reach inside the design, so no shorter way exists at
+the top level. The register unit testbench drives the counter events of
+the register bank directly instead, with the number of events and the
+expected values written from the model
+(``tests/cases/unit_acq_regs/counters.hex``, by ``python3
+tests/unit/gen_acq_regs.py``). It passed for ``LANES`` of 1 and 2, and it
+failed when the file gave ``LOST`` a wrapped value and ``DWELLS`` a
+saturated one.
+
+4.2 Open gaps
+-------------
+
 The following cases are not exercised, and are listed so that they are
 not taken as covered.
 
@@ -90,9 +167,9 @@ not taken as covered.
   register unit testbench).
 - ``reg_ack`` falling within 3 cycles of ``rst_n`` is monitored but never
   provoked.
-- Saturation of ``LOST`` and ``CAPPED``, the wrapping of ``DWELLS``,
-  ``DWELL_LEN`` above 2, samples at one a cycle, and a negative
-  ``KS_SLOPE``.
+- Saturation of ``LOST`` and the wrap of ``DWELLS`` through the whole
+  engine. Only the register bank's counters are checked at these values
+  (section 4.1), and the register unit testbench is not run in CI.
 - The stale-acknowledge check of ``reg_reset`` finds a fault only while
   the main domain still holds its acknowledge at the next request.
 - The keystone's interpolator coefficients sum to 255 or 257 at 22 of the
