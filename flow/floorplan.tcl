@@ -16,17 +16,42 @@ read_constraints $func_sdc
 
 set site_width  0.46
 set row_height  2.72
+set met1_pitch  0.34
 
-set core_x0 [expr {ceil($core_margin / $site_width) * $site_width}]
-set core_y0 [expr {ceil($core_margin / $row_height) * $row_height}]
-set core_x1 [expr {$core_x0 + round($core_width / $site_width) * $site_width}]
-set core_y1 [expr {$core_y0 + round($core_height / $row_height) * $row_height}]
-set die_x1  [expr {$core_x1 + $core_x0}]
-set die_y1  [expr {$core_y1 + $core_y0}]
+# The core is cut down to whole sites and rows, so that neither side exceeds
+# the frozen outline. Its origin goes up to the next site in x and the next
+# met1 track in y, not the next row, so that cell pins stay on the tracks
+# and the die keeps within its area goal.
+set core_x0 [format %.3f [expr {ceil($core_margin / $site_width - 1e-9) * $site_width}]]
+set core_y0 [format %.3f [expr {ceil($core_margin / $met1_pitch - 1e-9) * $met1_pitch}]]
+set core_x1 [format %.3f [expr {$core_x0 + floor($core_width / $site_width + 1e-9) * $site_width}]]
+set core_y1 [format %.3f [expr {$core_y0 + floor($core_height / $row_height + 1e-9) * $row_height}]]
+set die_x1  [format %.3f [expr {$core_x1 + $core_x0}]]
+set die_y1  [format %.3f [expr {$core_y1 + $core_y0}]]
+puts "outline: core ($core_x0 $core_y0) ($core_x1 $core_y1), die $die_x1 x $die_y1"
 
 initialize_floorplan -site unithd \
     -die_area  [list 0 0 $die_x1 $die_y1] \
     -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+
+# initialize_floorplan moves the core's origin up to a whole row, 10.88 um,
+# which puts the die over its area goal, so the core and its rows are made
+# again from the planned origin on the met1 track.
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+set block [ord::get_db_block]
+$block setCoreArea [odb::new_Rect [expr {round($core_x0 * $dbu)}] [expr {round($core_y0 * $dbu)}] \
+    [expr {round($core_x1 * $dbu)}] [expr {round($core_y1 * $dbu)}]]
+set site  [[lindex [$block getRows] 0] getSite]
+foreach row [$block getRows] { odb::dbRow_destroy $row }
+set row_count  [expr {round(($core_y1 - $core_y0) / $row_height)}]
+set site_count [expr {round(($core_x1 - $core_x0) / $site_width)}]
+for {set index 0} {$index < $row_count} {incr index} {
+    set orient [expr {$index % 2 ? "MX" : "R0"}]
+    odb::dbRow_create $block ROW_$index $site [expr {round($core_x0 * $dbu)}] \
+        [expr {round(($core_y0 + $index * $row_height) * $dbu)}] $orient HORIZONTAL \
+        $site_count [expr {round($site_width * $dbu)}]
+}
+
 source $platform_dir/make_tracks.tcl
 
 set_routing_layers -signal $signal_layers -clock met3-met4
@@ -103,9 +128,6 @@ check_macros
 # ------------------------------------------------------------------------------
 # Keep-outs
 # ------------------------------------------------------------------------------
-
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set block [ord::get_db_block]
 
 foreach inst [macro_insts] {
     foreach box [keepout_boxes $inst] {

@@ -6,14 +6,21 @@
 # Outline
 # ------------------------------------------------------------------------------
 
-# Provisional until RTL freeze, when the core is set from the measured cell
-# area at 45% utilization.
-set core_width        1528.0
-set core_height       2293.0
+# Fixed at RTL freeze from the placed cell area with taps (619,843 um2) and
+# the eight macro footprints (2,088,656 um2) at 45% utilization. The
+# floorplan cuts the core down to whole sites and rows.
+set core_width        1520.1
+set core_height       2280.2
 set core_margin       10.0
 
 set utilization_pct        45.0
 set utilization_margin_pct 5.0
+
+set frozen_cell_area  619843.0
+set frozen_macro_area 2088656.0
+set core_area_limit   [expr {$frozen_cell_area * 100.0 / $utilization_pct + $frozen_macro_area}]
+set core_aspect       1.5
+set aspect_tolerance  0.002
 
 # ------------------------------------------------------------------------------
 # Macro field
