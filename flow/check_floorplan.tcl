@@ -38,6 +38,51 @@ proc run_check {name body} {
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# The die area goal is read from the locked limits of the specification.
+proc limit_goal {figure} {
+    global flow_dir
+    set in [open [file join $flow_dir .. signoff $::env(DESIGN_TOP).limits.toml]]
+    set text [read $in]
+    close $in
+    if {![regexp [format {figure\s*=\s*"%s"\s*\n\s*max\s*=\s*([0-9.]+)} $figure] $text -> value]} {
+        error "the limits hold no goal $figure"
+    }
+    return $value
+}
+
+run_check core_area {
+    lassign [core_box] x0 y0 x1 y1
+    set area [expr {($x1 - $x0) * ($y1 - $y0)}]
+    set faults {}
+    if {$area > $core_area_limit} { lappend faults [format "core %.0f um2 over %.0f um2" $area $core_area_limit] }
+    verdict core_area $faults [format "%.2f x %.2f um, %.0f um2 (limit %.0f um2)" \
+        [expr {$x1 - $x0}] [expr {$y1 - $y0}] $area $core_area_limit]
+}
+
+run_check die_area {
+    lassign [box_um [$block getDieArea]] x0 y0 x1 y1
+    set area [expr {($x1 - $x0) * ($y1 - $y0)}]
+    set goal [limit_goal die_area_um2]
+    set faults {}
+    if {$area > $goal} { lappend faults [format "die %.0f um2 over %.0f um2" $area $goal] }
+    verdict die_area $faults [format "%.2f x %.2f um, %.0f um2 (goal %.0f um2)" \
+        [expr {$x1 - $x0}] [expr {$y1 - $y0}] $area $goal]
+}
+
+run_check core_aspect {
+    lassign [core_box] x0 y0 x1 y1
+    set ratio [expr {($y1 - $y0) / ($x1 - $x0)}]
+    set faults {}
+    if {abs($ratio / $core_aspect - 1.0) > $aspect_tolerance} {
+        lappend faults [format "height over width %.4f, planned %.4f" $ratio $core_aspect]
+    }
+    verdict core_aspect $faults [format "%.4f (planned %.1f within %.1f%%)" $ratio $core_aspect [expr {100 * $aspect_tolerance}]]
+}
+
+# ------------------------------------------------------------------------------
 # Utilization
 # ------------------------------------------------------------------------------
 

@@ -35,5 +35,15 @@ def crowd(match):
     return f"COMPONENTS {count + 60000} ;\n{extra}"
 write("utilization", re.sub(r"COMPONENTS (\d+) ;\n", crowd, text, count=1))
 
+# A core two sites wider than the frozen outline, into the east margin
+def widen(match):
+    return f"{match.group(1)}{int(match.group(2)) + 2}{match.group(3)}"
+write("core_size", re.sub(r"^(ROW .* DO )(\d+)( BY 1)", widen, text, flags=re.M))
+
+# A die 20 um taller than the area goal allows
+def heighten(match):
+    return f"DIEAREA ( 0 0 ) ( {match.group(1)} {int(match.group(2)) + 20000} )"
+write("die_size", re.sub(r"DIEAREA \( 0 0 \) \( (\d+) (\d+) \)", heighten, text, count=1))
+
 # A scan chain cut open at one scan data pin
 write("scan_chain", re.sub(r" \( \S+ SCD \)", "", text, count=1))

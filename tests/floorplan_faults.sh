@@ -16,6 +16,8 @@ faults=(
     "keepouts    keepouts"
     "pin_edge    pin_edges"
     "utilization utilization"
+    "core_size   core_area"
+    "die_size    die_area"
     "scan_chain  scan_chains"
 )
 
