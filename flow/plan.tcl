@@ -32,7 +32,12 @@ set aspect_tolerance  0.002
 # a gap of 70 um between the row 1 macros left 2.8% of the die over routing
 # capacity at the first global route, against 3.4 to 5.1% for strips of 20
 # to 25 um and gaps of 60 to 80 um, which overflowed (runs r33 to r39).
-set row_channels      {306.0 45.0 90.0 45.0 160.0}
+# The channels between rows 1 and 2 and between rows 3 and 4 carry the port
+# 0 write buses of banks and surfaces, which turn out of the central channel
+# at their mouths. On the 45% outline the mouth of the channel between rows
+# 3 and 4 overflowed at 45 um (run r52), so both are one macro grid step
+# wider, taken from the transform and lane bands.
+set row_channels      {299.0 52.0 90.0 52.0 143.0}
 set edge_strip        22.0
 set row1_gap          70.0
 set macro_grid        6.9
