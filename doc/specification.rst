@@ -584,8 +584,8 @@ registered at the end of cycle ``t + 3``. The reader receives it in cycle
 ===========
 
 The floorplan follows the data flow, from the samples at the south-west to
-the result bus at the north-east. It was provisional until RTL freeze, when
-the outline was recomputed from the measured cell area (section 13).
+the result bus at the north-east. Its outline was fixed at RTL freeze from
+the measured cell area (section 13).
 
 8.1 Size
 --------
@@ -606,21 +606,49 @@ LANES    Cells   Registers  Cell area    Macros
 -----------
 
 Utilization is the standard-cell area (cells and taps, no fill or decap)
-over the core area not covered by macros. The macros cover 6 x 683.1 x
-416.54 + 2 x 479.78 x 397.5 = 2.089 mm2. Scan flip-flops, taps and timing
-repair raise the synthesized 0.519 mm2 to 0.637 mm2 of cells and taps at
-placement (run r03), so 45% needs 1.415 mm2 of free area and a core of
-3.504 mm2. A 3:2 core of that area is 1,528 um wide and 2,293 um tall.
-The long side is vertical, because two 683.1 um macros fit across the
-short side with a central channel of about 118 um and two edge strips of
-22 um. The wires between the read hub, the lane band and the transform
-band run past the macros in the strips, which overflowed at 20 um when
-logic was placed in them (run r16), so soft blockages keep the placer out
-of the strips beside rows 2 to 4. Strips of 30 um left a central channel of
-102 um, which overflowed at the read hub (run r23). With blocked strips,
-widths of 20 to 25 um and gaps of 60 to 80 um between the row 1 macros
-overflowed at the mouths of the central channel, and 22 um with a 70 um
-gap routed (run r38).
+over the core area not covered by macros. At RTL freeze the placed cells and
+taps took 619,843 um2, and the macros cover 6 x 683.1 x 416.54 + 2 x 479.78
+x 397.5 = 2,088,656 um2. At 45% the cells need 1,377,429 um2 of free area,
+so the core may cover at most 3,466,085 um2, which is 1,520.1 um by
+2,280.2 um at 3:2. With a margin of 10 um the die is 1,540.1 um by
+2,300.2 um, and its area may not exceed 3,543,000 um2.
+
+The core is cut down to whole sites (0.46 um) in x and whole rows (2.72 um)
+in y, so that neither side exceeds the frozen figure. Its origin is moved up
+to the next site in x and to the next met1 track (0.34 um) in y, which keeps
+the pins of every cell on the routing tracks. An origin on a whole row
+(10.88 um) would put the die at 3,543,909 um2, over its limit, and a width
+rounded to the nearest site (3,305 sites) would exceed the frozen width.
+The outline that results is given in the following table.
+
+====================  ===================================  ========================
+Item                  Rule                                 Value
+====================  ===================================  ========================
+Core origin, x        next site at or above 10 um          10.12 um
+Core origin, y        next met1 track at or above 10 um    10.20 um
+Core width            whole sites within 1,520.1 um        3,304 sites, 1,519.84 um
+Core height           whole rows within 2,280.2 um         838 rows, 2,279.36 um
+Core area             at most 3,466,085 um2                3,464,263 um2
+Height over width     1.5 within 0.2%                      1.4997
+Die                   core and its origin on both sides    1,540.08 x 2,299.76 um
+Die area              at most 3,543,000 um2                3,541,814 um2
+====================  ===================================  ========================
+
+The tolerance of 0.2% on the sides covers one row of rounding (0.12% of
+the height) and one site (0.03% of the width). The floorplan check holds
+the placed layout to the core area, the die area and the sides.
+
+The long side is vertical, because two 683.1 um macros fit across the short
+side. They leave 153.6 um of the core for the two edge strips of 22.1 um
+and a central channel of 109.5 um, 8.3 um narrower than on the first
+outline of 1,528 um by 2,293 um. The wires between the read hub, the lane
+band and the transform band run past the macros in the strips, which
+overflowed at 20 um when logic was placed in them (run r16), so soft
+blockages keep the placer out of the strips beside rows 2 to 4. Strips of
+30 um left a central channel of 102 um, which overflowed at the read hub
+(run r23). With blocked strips, widths of 20 to 25 um and gaps of 60 to 80
+um between the row 1 macros overflowed at the mouths of the central
+channel, and 22 um with a 70 um gap routed (run r38).
 
 8.3 Macro rows
 --------------
@@ -631,17 +659,21 @@ an east macro, as given in the following table.
 =====  ===================  ====================================  ===========================
 Row    West                 East                                  Band or channel below
 =====  ===================  ====================================  ===========================
-1      transform logic      ``u_delay``, 70 um, ``u_codespec``    306 um, transform
-2      ``u_bank0``          ``u_bank1``                           45 um, bank writes
-3      ``u_bank2``          ``u_bank3``                           90 um, read hub
-4      ``u_surfa``          ``u_surfb``                           45 um, bank 2 and 3 writes
+1      transform logic      ``u_delay``, 70 um, ``u_codespec``    296.9 um, transform
+2      ``u_bank0``          ``u_bank1``                           52.7 um, bank writes
+3      ``u_bank2``          ``u_bank3``                           87.2 um, read hub
+4      ``u_surfa``          ``u_surfb``                           52.7 um, bank 2 and 3 writes
 =====  ===================  ====================================  ===========================
 
 The rows take 397.5 + 3 x 416.54 = 1,647.1 um of height, and the channels
-45 + 90 + 45 um take 180 um. The remaining 466 um is split between the
-transform band at the south edge (306 um) and the lane band at the north
-edge (160 um), which also holds the result path beside the north-east
-corner. Banks 0 and 1 face port 1 north, and banks 2 and 3 are
+52.7 + 87.2 + 52.7 um take 192.5 um. The remaining 439.7 um is split
+between the transform band at the south edge (296.9 um) and the lane band
+at the north edge (142.9 um), which also holds the result path beside the
+north-east corner. The port 0 write buses of the banks and surfaces turn
+out of the central channel into the channels between rows 1 and 2 and
+between rows 3 and 4. On the 45% outline the mouth of the second
+overflowed at 45.8 um (run r52), so both channels are one macro grid step
+(6.9 um) higher, taken from the two bands. Banks 0 and 1 face port 1 north, and banks 2 and 3 are
 mirrored to face it south, so all 128 read data bits meet in the read hub
 between rows 2 and 3. East macros are mirrored about the vertical axis,
 so the port 1 address pins of all four banks and both surfaces face the
@@ -661,6 +693,37 @@ beside row 4 and the north band, and shares the channel between rows 3
 and 4, which also carries the write buses of banks 2 and 3. No region is placed above 60% before the clock tree.
 The central channel holds the clock trunk, the four position accumulator
 copies beside their banks, and the vertical buses.
+
+Standard-cell area against placeable area for each region of the legal
+placement of run r53 is given in the following table. A cell counts in the
+region that holds its centre, and placeable area leaves out the macros and
+the hard keep-outs beside their pin edges.
+
+===============  =========================================  ==========  ===========  =======
+Region           Area                                       Cells       Placeable    Density
+===============  =========================================  ==========  ===========  =======
+channel0         transform band, south edge                 242,670     440,845      55.0%
+row1_logic       row 1, west of ``u_delay``                 103,384     181,983      56.8%
+row1_gap         row 1, between the two small macros        11,061      20,026       55.2%
+row1_east        row 1, east of ``u_codespec``              459         4,802        9.6%
+channel1         between rows 1 and 2                       24,808      55,177       45.0%
+west_strip2      west edge strip beside row 2               300         5,032        6.0%
+spine2           central channel beside row 2               19,594      37,272       52.6%
+east_strip2      east edge strip beside row 2               314         5,032        6.2%
+channel2         read hub, between rows 2 and 3             48,389      103,545      46.7%
+west_strip3      west edge strip beside row 3               273         5,032        5.4%
+spine3           central channel beside row 3               22,075      37,272       59.2%
+east_strip3      east edge strip beside row 3               221         5,032        4.4%
+channel3         between rows 3 and 4                       19,415      51,111       38.0%
+west_strip4      west edge strip beside row 4               260         5,032        5.2%
+spine4           central channel beside row 4               20,980      37,272       56.3%
+east_strip4      east edge strip beside row 4               292         5,032        5.8%
+channel4         lane band, north edge                      108,497     202,662      53.5%
+===============  =========================================  ==========  ===========  =======
+
+Areas are in um2. The central channel is the densest region beside rows 3
+and 4, and global routing overflows at its tightest segment (run r53), so
+its density, not the outline's 45%, sets its routing.
 
 Samples and replica enter the west edge beside the transform, and ``clk``
 enters the west edge at mid-height. The result bus leaves the east edge

@@ -52,6 +52,13 @@ r43    tree clusters 24 / 60 um    clock tree       n/a        n/a          n/a 
 r44    tree clusters 40 / 120 um   clock tree       n/a        n/a          n/a     n/a       n/a    n/a
 r45    strong cells, clusters 40   clock tree       n/a        n/a          n/a     n/a       n/a    n/a
 r46    tree of x8 and x16 cells    clock tree       n/a        n/a          n/a     n/a       n/a    n/a
+r47    45% outline, row origin     final            +0.667     0.0          +0.124  0         0      0.643 mm2
+r48    central channel at 30%      global route     n/a        n/a          n/a     5         n/a    n/a
+r49    12 met4 tracks for trunk    global route     n/a        n/a          n/a     41        n/a    n/a
+r50    as r47, rows cut at ends    final            +0.550     0.0          +0.120  0         0      0.652 mm2
+r51    trunk tracks off keep-outs  global route     n/a        n/a          n/a     40        n/a    n/a
+r52    rows from the met1 track    global route     n/a        n/a          n/a     2         n/a    n/a
+r53    write channels of 52.7 um   global route     n/a        n/a          n/a     1         n/a    n/a
 =====  ==========================  ===============  =========  ===========  ======  ========  =====  =============
 
 Cell area is the standard-cell area, with taps from placement on. From
@@ -77,4 +84,5 @@ Record                              Runs
 ``r27_signoff_fixes.rst``           r27 to r41: fixes of the sign-off runs
 ``r41_signoff.rst``                 r41: whole sign-off run, SIGNOFF PASS
 ``r42_tree_options.rst``            r42 to r46: tree options
+``r47_outline.rst``                 r47 to r53: 45% outline
 ==================================  ========================================
