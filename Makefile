@@ -103,7 +103,7 @@ $(GLOBAL_PLACE): $(BUILD_DIR)/global_place/inputs.sha
 	$(call layout_cmd,flow/global_place.tcl,$(BUILD_DIR)/global_place/global_place.log)
 
 $(BUILD_DIR)/place/inputs.sha: $(GLOBAL_PLACE) FORCE
-	$(call hash_inputs,$(GLOBAL_PLACE) $(FLOW_COMMON) flow/place.tcl $(FUNC_SDC))
+	$(call hash_inputs,$(GLOBAL_PLACE) $(FLOW_COMMON) flow/macro_pins.tcl flow/place.tcl $(FUNC_SDC))
 
 $(PLACE): $(BUILD_DIR)/place/inputs.sha
 	$(call layout_cmd,flow/place.tcl,$(BUILD_DIR)/place/place.log)

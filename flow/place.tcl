@@ -1,8 +1,9 @@
 # ==============================================================================
-# place.tcl  port buffers, repair at the slow corner, legal placement
+# place.tcl  port buffers, SRAM pin drivers, repair, legal placement
 # ==============================================================================
 
 source [file dirname [info script]]/setup.tcl
+source $flow_dir/macro_pins.tcl
 
 load_stage global_place
 read_constraints $func_sdc
@@ -25,6 +26,13 @@ buffer_ports
 # r18), which left long port nets over the antenna ratio and ports with no
 # buffer, so the port buffers are kept as placed here.
 set_dont_touch [get_cells {input* output*}]
+
+# Repair left the SRAM address pins up to 122 um from their drivers, sized to
+# the 0.10 ns limit without margin, and routing took them to 0.167 ns (run
+# r41). A buf_8 is locked beside each pin ahead of repair, which then buffers
+# only the wire up to it.
+drive_sram_pins sky130_fd_sc_hd__buf_8 40.0
+
 repair_design
 repair_timing -setup -setup_margin 0.300
 
@@ -54,6 +62,7 @@ report_tns -digits 3                                           >> $dir/worst_sla
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -digits 3 > $dir/paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/electrical.txt
 report_design_area                                              > $dir/area.txt
+lassign [report_sram_pin_drivers $dir/sram_pins.txt] driver_distance sram_pin_slew
 set worst_density [report_densities $dir/density.txt]
 lassign [utilization] used cells free
 set out [open $dir/utilization.txt w]
@@ -61,5 +70,6 @@ puts $out [format "utilization %.2f%% (cells and taps %.0f um2, free core %.0f u
 close $out
 puts [format "place: worst setup slack %.3f ns, utilization %.2f%%, worst region density %.1f%%" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] $used [expr {100 * $worst_density}]]
+puts [format "place: SRAM address pins at most %.4f ns, drivers at most %.1f um away" $sram_pin_slew $driver_distance]
 
 save_stage place
