@@ -52,6 +52,7 @@ r43    tree clusters 24 / 60 um    clock tree       n/a        n/a          n/a 
 r44    tree clusters 40 / 120 um   clock tree       n/a        n/a          n/a     n/a       n/a    n/a
 r45    strong cells, clusters 40   clock tree       n/a        n/a          n/a     n/a       n/a    n/a
 r46    tree of x8 and x16 cells    clock tree       n/a        n/a          n/a     n/a       n/a    n/a
+r48    buf_8 beside SRAM pins      final            +0.408     0.0          +0.142  0         0      0.648 mm2
 =====  ==========================  ===============  =========  ===========  ======  ========  =====  =============
 
 Cell area is the standard-cell area, with taps from placement on. From
@@ -77,4 +78,5 @@ Record                              Runs
 ``r27_signoff_fixes.rst``           r27 to r41: fixes of the sign-off runs
 ``r41_signoff.rst``                 r41: whole sign-off run, SIGNOFF PASS
 ``r42_tree_options.rst``            r42 to r46: tree options
+``r48_sram_pin_drivers.rst``        r48: drivers of the SRAM address pins
 ==================================  ========================================

@@ -13,8 +13,10 @@ cells and the kit's SRAM macros) at 81.84 MHz.
 
 The block passes the whole sign-off run (`SIGNOFF PASS`, 29 checks, both
 modes, three corners) on layout r41. One target of the specification is
-missed, the clock insertion delay; it stands in `signoff/pending` with the
-flow's own slew aim on the SRAM address pins, which is missed too. The RTL is frozen at commit
+missed, the clock insertion delay; it stands in `signoff/pending`. The
+flow's own aim of 0.10 ns on the SRAM address and mask pins is met on
+layout r48 (0.084 ns at ss_100C_1v60), which has had only the electrical
+and slack checks of sign-off. The RTL is frozen at commit
 `c0c471f` (specification, section 13); after freeze an RTL change needs a
 reason from a report, a review or a failing test.
 
