@@ -53,11 +53,11 @@ foreach iterm [$clock_net getITerms] {
 # ------------------------------------------------------------------------------
 
 # A clkinv_16 driving 360 um of met3 or met4 takes about 0.15 to 0.2 ns at
-# the slow corner, and a clkbuf_16 about 0.45 ns (run r50), so the trunk and
+# the slow corner, and a clkbuf_16 about 0.45 ns (run r55), so the trunk and
 # branches are runs of inverters. A group is split into taps of up to 2,500
 # loads spanning at most 700 um, and into four taps at most, since six taps
 # a group crowded the channel between the first two macro rows with branch
-# wires and left a read path 0.54 ns short after routing (run r50).
+# wires and left a read path 0.54 ns short after routing (run r55).
 set stage_length 360.0
 set tap_loads    2500
 set tap_span     700.0
@@ -170,7 +170,7 @@ detailed_placement
 
 # The tree builder builds only below the taps and at reg_clk. Inverters at
 # the root and inside the trees took 0.3 to 0.5 ns off each local tree at the
-# slow corner against clkbuf_16 roots (run r50).
+# slow corner against clkbuf_16 roots (run r55).
 estimate_parasitics -placement
 set tree_nets [list [[$block findBTerm reg_clk] getNet]]
 foreach net $tap_nets { lappend tree_nets $net }

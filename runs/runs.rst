@@ -59,6 +59,7 @@ r50    as r47, rows cut at ends    final            +0.550     0.0          +0.1
 r51    trunk tracks off keep-outs  global route     n/a        n/a          n/a     40        n/a    n/a
 r52    rows from the met1 track    global route     n/a        n/a          n/a     2         n/a    n/a
 r53    write channels of 52.7 um   global route     n/a        n/a          n/a     1         n/a    n/a
+r54    buf_8 beside SRAM pins      final            +0.408     0.0          +0.142  0         0      0.648 mm2
 =====  ==========================  ===============  =========  ===========  ======  ========  =====  =============
 
 Cell area is the standard-cell area, with taps from placement on. From
@@ -85,4 +86,5 @@ Record                              Runs
 ``r41_signoff.rst``                 r41: whole sign-off run, SIGNOFF PASS
 ``r42_tree_options.rst``            r42 to r46: tree options
 ``r47_outline.rst``                 r47 to r53: 45% outline
+``r54_sram_pin_drivers.rst``        r54: drivers of the SRAM address pins
 ==================================  ========================================
