@@ -33,7 +33,7 @@ define hash_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all ci signoff handoff synth floorplan grid global-place place clock-tree picture check-floorplan \
+.PHONY: all ci signoff generated handoff synth floorplan grid global-place place clock-tree picture check-floorplan \
         check-flow ci-flow early versions clean FORCE shift-hold global-route detailed-route route final \
         gds final-picture check-insertion signoff-timing npc
 
@@ -245,13 +245,27 @@ handoff: $(FINAL_DEF) $(FINAL_GDS)
 # step runs, and the target fails at the end if any of them failed.
 SIGNOFF_RUN_DIR ?= build/signoff/$(DESIGN_TOP)
 
-signoff: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_PICTURE)
+signoff: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_PICTURE) generated
 	@failed=0; \
 	$(SIGNOFF) run signoff/$(DESIGN_TOP).toml --record --out $(SIGNOFF_RUN_DIR) || failed=1; \
 	$(MAKE) check-insertion INSERTION_STAGE=final || failed=1; \
 	$(MAKE) scan-sim xcheck CHECK_DEF=$(FINAL_DEF) SCAN_CHAINS=$(BUILD_DIR)/global_place/chains.txt || failed=1; \
 	$(MAKE) idle-power CHECK_DEF=$(FINAL_DEF) SIGNOFF_OUT=$(SIGNOFF_RUN_DIR) || failed=1; \
 	exit $$failed
+
+# Generated package and cases, made anew for the sign-off comparison with the
+# committed ones. The generators write beside their own folder, so copies of
+# them run under GENERATED_DIR.
+GENERATED_DIR := build/generated
+
+generated:
+	rm -rf $(GENERATED_DIR)
+	mkdir -p $(GENERATED_DIR)/model $(GENERATED_DIR)/tests/unit
+	cp model/*.py $(GENERATED_DIR)/model/
+	cp tests/unit/gen_*.py $(GENERATED_DIR)/tests/unit/
+	python3 $(GENERATED_DIR)/model/gen_tables.py > $(GENERATED_DIR)/generate.log
+	python3 $(GENERATED_DIR)/model/gen_cases.py >> $(GENERATED_DIR)/generate.log
+	for script in $(GENERATED_DIR)/tests/unit/gen_*.py; do python3 $$script >> $(GENERATED_DIR)/generate.log || exit 1; done
 
 clean:
 	rm -rf $(BUILD_DIR)
