@@ -1,0 +1,13 @@
+#!/usr/bin/env bash
+# ==============================================================================
+# floorplan.sh  one floorplan fault in the global placement
+# ==============================================================================
+
+set -eu -o pipefail
+
+fault=$1
+placed=build/flow/global_place/global_place.def
+cases=build/flow/floorplan_faults
+mkdir -p "$cases"
+python3 tests/floorplan_faults.py "$placed" "$cases"
+mv "$cases/$fault.def" "$placed"

@@ -1,0 +1,14 @@
+#!/usr/bin/env bash
+# ==============================================================================
+# short_chain.sh  chains report gives chain 3 one register too few
+# ==============================================================================
+
+set -eu -o pipefail
+
+chains=build/flow/global_place/chains.txt
+awk '$1 == "chain" && $2 == 3 { $3 = $3 - 1 } { print }' "$chains" > "$chains.fault"
+if cmp -s "$chains" "$chains.fault"; then
+    echo "$chains is unchanged"
+    exit 1
+fi
+mv "$chains.fault" "$chains"

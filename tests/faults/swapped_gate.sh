@@ -1,0 +1,14 @@
+#!/usr/bin/env bash
+# ==============================================================================
+# swapped_gate.sh  one AND gate of the global placement made an OR
+# ==============================================================================
+
+set -eu -o pipefail
+
+placed=build/flow/global_place/global_place.def
+sed '0,/ sky130_fd_sc_hd__and2_1 + PLACED/s// sky130_fd_sc_hd__or2_1 + PLACED/' "$placed" > "$placed.fault"
+if cmp -s "$placed" "$placed.fault"; then
+    echo "$placed is unchanged"
+    exit 1
+fi
+mv "$placed.fault" "$placed"
