@@ -17,6 +17,9 @@ transform, keystone identity at slope 0, the DFT of a constant, record
 packing). The case generator writes the testbench's inputs and expected
 records from synthetic code, Doppler, rate, range migration and noise, and
 its check mode fails when a committed case differs from a fresh one.
+The sign-off run's rebuilt check compares the committed tables package and
+cases with the ones that ``make generated`` writes under ``build/generated``.
+All 68 files were equal in the faults run of section 5.1.
 
 The cases are given in the following table.
 
@@ -123,12 +126,62 @@ time-out:
   the sign-off extraction and the activity of the ``idle`` and
   ``workload`` runs.
 
-``make check-faults`` runs the scan shift, unknown-output and idle power
-checks on planted faults after ``make signoff``: a chains report that
-gives chain 3 one register too few, a copy of the final netlist that
-drives ``res_valid`` with x, and the workload run in place of the idle
-run. On layout r41 each check failed with its own message (686 shift
-mismatches; ``res_valid`` unknown in 644 samples; idle power 100% of full
-load), and the run passed. The equivalence check was run once on a
-planted fault when it was added, and failed; that fault is not kept as a
-test.
+5.1 Planted faults
+------------------
+
+Each own check that passes on layout r41 is also run on planted faults by
+the faults check of the sign-off command. A fault is planted in a copy of
+the project and its build, by a patch or by a script under ``tests/faults``
+that damages one built file. The check must pass on a clean copy and fail
+on the fault with the message given. The registered faults are listed in
+the following table, with the message seen and the time that the check
+took on the fault in the run named below.
+
+======================  ===============  ================================  ==============================  ========
+Fault                   Check            Planted fault                     Message seen                    Time
+======================  ===============  ================================  ==============================  ========
+``short_chain``         scan shift       chain 3 one register too short    686 mismatches                  1 s
+                                         in the chains report
+``unknown_output``      unknown outputs  ``res_valid`` driven with x in    ``res_valid`` unknown in 644    1 s
+                                         the final netlist                 samples
+``idle_runs_workload``  idle power       the idle run simulates the        ratio 100.00%                   13 min
+                                         workload
+``clock_gates_open``    idle power       enables of the three root clock   ratio 89.63%                    4 min
+                                         gates tied high
+``macro_orientation``   floorplan        bank 0 flipped                    ``macro_orientation`` fails     5 s
+``keepouts_dropped``    floorplan        hard keep-outs removed            ``keepouts`` fails              5 s
+``pin_on_south_edge``   floorplan        ``res_valid`` on the south edge   ``pin_edges`` fails             6 s
+``utilization_over``    floorplan        60,000 extra buffers              160.34% over 50.00%             8 s
+``scan_chain_cut``      floorplan        one scan data pin unconnected     ``scan_chains`` fails           6 s
+``swapped_gate``        equivalence      one AND gate of the global        difference at a data input of   75 s
+                                         placement made an OR              the code spectrum macro
+======================  ===============  ================================  ==============================  ========
+
+The idle power check takes about four minutes on a quiet machine (220 s
+on layout r41), and longer beside other runs, so its two faults are
+planted only in a release run. In the fault's copy the sign-off outputs
+are absent, and the idle power check there reads the final netlist
+without parasitics, its estimate (13.33% on the clean copy, against
+14.22% with the sign-off extraction). Each command marks its layout input
+as built (``make -o``). The stage hashes name the constraints by absolute
+path, which differs in the copy, and make would otherwise rebuild every
+stage.
+
+The eight faults that every run plants were all caught in the run
+``signoff run signoff/sorsogon_acq.toml --only faults,rebuilt`` on layout
+r41, which passed in 109 s. A release run is a whole sign-off run and was
+not made. The two release faults were instead planted by the same entries
+without their release key, with ``--only faults``, and both were caught
+(ratios 100.00% and 89.63% against the limit of 15%).
+
+The clock insertion report is not registered. It fails on the clean
+layout (4.241 ns against 3.5 ns), so no fault can turn it from a pass into
+a failure, and the faults check refuses it for that reason. The flow's own
+checks through global placement keep their seven planted faults in CI
+(``make check-flow``) and are not registered either.
+
+``make check-faults`` still runs the first three cases of the table on
+the sign-off outputs, with parasitics. On layout r41 each check failed
+with its own message (686 shift mismatches, ``res_valid`` unknown in 644
+samples, idle power 100% of full load). The equivalence fault replaces
+the one that was planted by hand when the check was added.
