@@ -363,3 +363,6 @@ check-faults: $(CHECK_NETLIST) $(POWER_NETLIST) $(MODEL_LIST)
 	    SIM_XCHECK_NETLIST='$(call gate_sim_cmd,@DIR@/netlist.f,xcheck_tb)' \
 	    SIM_WORKLOAD='$(call activity_sim_cmd,@DIR@/workload.f,acq_tb,@DIR@/workload.saif)' \
 	    bash tests/check_faults.sh
+
+# ECO revision
+include eco/eco.mk
