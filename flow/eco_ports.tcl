@@ -29,8 +29,7 @@ proc worst_slack {args} {
 set groups [list \
     "samples in"   [list -from [get_ports {smp_* rep_*}]] \
     "res_ready in" [list -from [get_ports res_ready]] \
-    "result out"   [list -to [get_ports {res_valid res_data[*]}]] \
-    "design"       {}]
+    "result out"   [list -to [get_ports {res_valid res_data[*]}]]]
 
 set out [open $report w]
 puts $out [format "%-14s %s" interface "setup slack (ns)"]
