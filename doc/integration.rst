@@ -73,3 +73,36 @@ estimate.
 
 The block is flat, with no hardened partition inside it, so flat timing
 across a hierarchy does not apply to it.
+
+6 ECO revision
+==============
+
+The ECO revision serves the revised top-level floorplan, in which the
+tracking channels lie north of the block. Its outline, supply straps,
+clock ports and clock tree are those of the first revision, and only the
+result bus changes edge. Its ports sit on the edges of the following
+table, with the budgets that the top level must meet.
+
+==============  ==========  ======================================  ==========
+Ports           Edge        Place                                   Budget
+==============  ==========  ======================================  ==========
+``smp_*``       west        beside the transform band               input 50%
+``rep_*``       west        beside the transform band               input 50%
+``res_valid``   north       within 100 um of the north-east corner  output 55%
+``res_data``    north       within 100 um of the north-east corner  output 55%
+``res_ready``   north       within 100 um of the north-east corner  input 55%
+other ports     unchanged   as in the first revision                unchanged
+==============  ==========  ======================================  ==========
+
+Budgets are shares of the ``clk`` period, counted from the mean clock
+arrival at the block's registers as in the first revision. The result
+pins are on met2, in the order that they had on the east edge, so that
+the pin nearest the corner stays nearest it. Scan shift keeps the
+constraints of the first revision.
+
+``make eco`` builds the ECO revision from the first revision's final
+database, ``make signoff-eco`` runs its sign-off and checks, and ``make
+handoff-eco`` writes its hand-off views into ``build/flow/eco/handoff``,
+apart from those of the first revision. The views are the same kinds as
+in section 5, and the constraints are ``func.sdc`` (the ECO budgets) and
+``shift.sdc``.

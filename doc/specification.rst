@@ -727,10 +727,64 @@ the chains are stitched.
 The second revision moves the result bus to the north edge, raises its
 output delay and the ``res_ready`` input delay to 55%, and raises the
 sample input delay to 50%. The clock tree, macros and outline stay
-frozen. At most 3% of standard cells are added or moved, and a moved
-register keeps its clock leaf and scan chain. The ECO is a script on the
-routed database of the first revision, and its logic stays equivalent to
-the frozen RTL.
+frozen. The RTL, the constraints and the scripts of the first revision
+are not changed, so that its layout can always be rebuilt. The ECO is a
+stage of its own on the routed and filled layout of the first revision,
+and its logic stays equivalent to the frozen RTL. No RTL or bench change
+is needed, so no patch is applied.
+
+12.1 Pins and budgets
+---------------------
+
+Each result pin keeps its distance from the north-east corner of the die,
+measured along the die edge, and moves from the east edge onto the north
+edge on the nearest free met2 track, with the shape of the south edge
+pins. The bus therefore turns the corner in its own order, and every pin
+stays within 100 um of the corner. The budgets of the ECO are given in
+the following table. Every other port, budget and mode is that of the
+first revision, and scan shift keeps its constraints unchanged.
+
+===========================================  ==========  =========  ==========
+Ports                                        Edge        Clock      Budget
+===========================================  ==========  =========  ==========
+``smp_valid``, ``smp_i``, ``smp_q``          west        ``clk``    input 50%
+``rep_valid``, ``rep_data``                  west        ``clk``    input 50%
+``res_valid``, ``res_data``                  north       ``clk``    output 55%
+``res_ready``                                north       ``clk``    input 55%
+===========================================  ==========  =========  ==========
+
+The locked port entries of the sign-off limits ask for 40% and 45% and
+bind first in both configurations. The ECO's own constraints carry the
+55% and 50% budgets, and a project check holds those constraints to them
+and the result pins to the north edge within 100 um of the corner.
+
+12.2 Changes to the layout
+--------------------------
+
+The ECO takes every port that matches ``res_*`` and its port buffer, both
+found by query. Each buffer is moved to the top row beside its new pin
+and legalized with every other cell locked. A moved buffer is sized up,
+one step of the ``buf`` family at a time, while the path through it has
+less than 0.2 ns of setup slack at the slow corner or its output breaks
+the design transition limit. The nets of the moved pins and buffers lose
+their routes and are routed again by incremental global routing and
+detailed routing. The antenna check and repair of the detailed routing
+stage, fill, supply connection, the final views and the GDS follow as in
+the first revision.
+
+12.3 Counted cells
+------------------
+
+At most 3% of the first revision's standard cells may be touched. The
+base of that share is the number of standard cells in the synthesized
+netlist, 52,786, so the limit is 1,583 cells. A cell is touched if the
+ECO adds it, removes it, moves it, turns it or gives it another master,
+and a cell that is both moved and resized counts once. Taps, fill and
+decap cells are not counted. Antenna diodes, clock tree cells, port
+buffers and repair buffers are counted. Every register keeps its name,
+its clock net and its place in its scan chain, traced through buffers,
+inverters and delay cells from ``scan_in``, and the chains keep the
+lengths and end registers of the scan stitching.
 
 13 RTL freeze
 =============

@@ -67,6 +67,15 @@ corner, netlist, constraints by mode) into `build/flow/handoff`. Each stage
 keeps a database under `build/flow`, and runs again only when the content of
 its inputs changes.
 
+The ECO revision, which moves the result bus to the north edge at the
+budgets of the specification's section 12, is a stage on the first
+revision's final database. `make eco` builds it into `build/flow/eco`,
+`make signoff-eco` runs its own sign-off configuration
+(`signoff/sorsogon_acq_eco.toml`) with its constraint, cell and
+equivalence checks, `make check-eco-faults` runs those checks on planted
+faults, and `make handoff-eco` writes its hand-off views into
+`build/flow/eco/handoff`.
+
 ## Tools
 
 The project needs the installed `signoff` command (its sign-off), OpenROAD,
