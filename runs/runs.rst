@@ -52,14 +52,18 @@ r43    tree clusters 24 / 60 um    clock tree       n/a        n/a          n/a 
 r44    tree clusters 40 / 120 um   clock tree       n/a        n/a          n/a     n/a       n/a    n/a
 r45    strong cells, clusters 40   clock tree       n/a        n/a          n/a     n/a       n/a    n/a
 r46    tree of x8 and x16 cells    clock tree       n/a        n/a          n/a     n/a       n/a    n/a
+r49    ECO, result bus north       ECO final        +0.586     0.0          +0.128  0         0      0.645 mm2
 =====  ==========================  ===============  =========  ===========  ======  ========  =====  =============
 
 Cell area is the standard-cell area, with taps from placement on. From
 run r08 on, slack is the flow's own figure at the final stage, with
 propagated clocks and estimated wires. The WNS of r18 is a recovery
 check of an asynchronous reset. From run r22 on, the final stage reads
-its own extraction of the routed wires. Overflow counts gcells; r35
-stopped at the first route with the router's own congestion error.
+its own extraction of the routed wires. The ECO run r49 starts from
+the final database of r41 and is timed at its own budgets, where the
+sign-off run read 0.491 ns on the ``res_ready`` input. Overflow counts
+gcells; r35 stopped at the first route with the router's own congestion
+error.
 Synthesis slack is the synthesis tool's own figure, with ideal clocks and
 wire loads from fan-out, before any repair.
 
@@ -77,4 +81,5 @@ Record                              Runs
 ``r27_signoff_fixes.rst``           r27 to r41: fixes of the sign-off runs
 ``r41_signoff.rst``                 r41: whole sign-off run, SIGNOFF PASS
 ``r42_tree_options.rst``            r42 to r46: tree options
+``r49_eco_north_pins.rst``          r49: ECO revision, result bus north
 ==================================  ========================================
