@@ -60,14 +60,18 @@ r51    trunk tracks off keep-outs  global route     n/a        n/a          n/a 
 r52    rows from the met1 track    global route     n/a        n/a          n/a     2         n/a    n/a
 r53    write channels of 52.7 um   global route     n/a        n/a          n/a     1         n/a    n/a
 r54    buf_8 beside SRAM pins      final            +0.408     0.0          +0.142  0         0      0.648 mm2
+r60    ECO, result bus north       ECO final        +0.586     0.0          +0.128  0         0      0.645 mm2
 =====  ==========================  ===============  =========  ===========  ======  ========  =====  =============
 
 Cell area is the standard-cell area, with taps from placement on. From
 run r08 on, slack is the flow's own figure at the final stage, with
 propagated clocks and estimated wires. The WNS of r18 is a recovery
 check of an asynchronous reset. From run r22 on, the final stage reads
-its own extraction of the routed wires. Overflow counts gcells; r35
-stopped at the first route with the router's own congestion error.
+its own extraction of the routed wires. The ECO run r60 starts from
+the final database of r41 and is timed at its own budgets, where the
+sign-off run read 0.491 ns on the ``res_ready`` input. Overflow counts
+gcells; r35 stopped at the first route with the router's own congestion
+error.
 Synthesis slack is the synthesis tool's own figure, with ideal clocks and
 wire loads from fan-out, before any repair.
 
@@ -87,4 +91,5 @@ Record                              Runs
 ``r42_tree_options.rst``            r42 to r46: tree options
 ``r47_outline.rst``                 r47 to r53: 45% outline
 ``r54_sram_pin_drivers.rst``        r54: drivers of the SRAM address pins
+``r60_eco_north_pins.rst``          r60: ECO revision, result bus north
 ==================================  ========================================
