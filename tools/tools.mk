@@ -19,6 +19,13 @@ layout_cmd = $(LAYOUT_RUN) $(1) > $(2) 2>&1
 # Four-state simulation of file list $(1) with bench top $(2)
 simulate_cmd = $(SIMULATOR) sim -f $(1) --top $(2) --seed 1
 
+# The same on one thread, with the top's parameters $(3) given as NAME=VALUE
+simulate_params_cmd = $(call simulate_cmd,$(1),$(2)) --threads 1 $(foreach param,$(3),-G $(param))
+
+# The simulator's warning for a memory file that it cannot read, which does not
+# change its exit status
+SIMULATE_UNREAD := Unable to open the file
+
 # Equivalence by job file $(1)
 equivalence_cmd = $(EQUIVALENCE) --config $(1)
 
