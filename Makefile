@@ -363,3 +363,35 @@ check-faults: $(CHECK_NETLIST) $(POWER_NETLIST) $(MODEL_LIST)
 	    SIM_XCHECK_NETLIST='$(call gate_sim_cmd,@DIR@/netlist.f,xcheck_tb)' \
 	    SIM_WORKLOAD='$(call activity_sim_cmd,@DIR@/workload.f,acq_tb,@DIR@/workload.saif)' \
 	    bash tests/check_faults.sh
+
+# ==============================================================================
+# Unit testbenches
+# ==============================================================================
+
+.PHONY: unit
+
+# Each run is named by its bench, with the lane count for the benches that take
+# LANES. The benches read the committed cases in tests/cases/unit_* from the
+# top of the tree.
+UNIT_DIR       ?= build/unit
+UNIT_TIMEOUT_S ?= 300
+UNIT_RUNS      := acq_code acq_corner acq_fft acq_lane \
+                  $(foreach bench,acq_ctrl acq_regs acq_result,$(bench)_lanes1 $(bench)_lanes2)
+
+unit_top    = $(word 1,$(subst _lanes, ,$(1)))_tb
+unit_params = $(if $(findstring _lanes,$(1)),LANES=$(word 2,$(subst _lanes, ,$(1))))
+
+# A run writes its log and a status line (exit code, milliseconds), and never
+# stops make itself, so that every bench runs before the logs are judged.
+$(UNIT_DIR)/%.log: $(MODEL_LIST) FORCE
+	@mkdir -p $(@D)
+	@rm -f $@ $(UNIT_DIR)/$*.status
+	@{ cat $(MODEL_LIST); printf '%s\n' $(RTL_FILES) tests/unit/$(call unit_top,$*).sv; } > $(UNIT_DIR)/$*.f
+	@start=$$(date +%s%N); \
+	timeout $(UNIT_TIMEOUT_S) $(call simulate_params_cmd,$(UNIT_DIR)/$*.f,$(call unit_top,$*),$(call unit_params,$*)) > $@ 2>&1; \
+	status=$$?; \
+	echo "$$status $$(( ($$(date +%s%N) - start) / 1000000 ))" > $(UNIT_DIR)/$*.status
+
+unit: $(foreach run,$(UNIT_RUNS),$(UNIT_DIR)/$(run).log)
+	UNIT_DIR=$(UNIT_DIR) TIMEOUT_S=$(UNIT_TIMEOUT_S) UNREAD='$(SIMULATE_UNREAD)' \
+	    bash scripts/unit.sh $(UNIT_RUNS)
