@@ -75,9 +75,43 @@ allows. The ten runs before ``long_dwell`` and ``saturation`` took 4.8 to
 6.8 s in four calls.
 
 Each memory wrapper asserts that no address is read and written in one
-cycle. Each unit also has a unit testbench under ``tests/unit`` that
-compares it with the model. The unit testbenches are run by hand in the
-simulator, not in CI.
+cycle.
+
+2.1 Unit testbenches
+--------------------
+
+Each unit also has a unit testbench under ``tests/unit``, given in the
+following table. All but the sequencer's read their expectations from the
+committed cases, which the generators in ``tests/unit`` write from the
+model.
+
+=================  ===============================  ===================  =======
+Testbench          Unit                             Cases                LANES
+=================  ===============================  ===================  =======
+``acq_code_tb``    code unit                        ``unit_acq_code``    none
+``acq_corner_tb``  corner-turn unit and keystone    ``unit_acq_corner``  none
+``acq_ctrl_tb``    sequencer                        none                 1 and 2
+``acq_fft_tb``     transform pipeline               ``unit_acq_fft``     none
+``acq_lane_tb``    Doppler lane                     ``unit_acq_lane``    none
+``acq_regs_tb``    register port and bank           ``unit_acq_regs``    1 and 2
+``acq_result_tb``  report sequencer                 ``unit_acq_result``  1 and 2
+=================  ===============================  ===================  =======
+
+``make unit`` runs every testbench in the simulator on the committed cases,
+once for each ``LANES`` value in the table, and CI runs it on every landing.
+It writes no case. Each of the ten runs writes its log under
+``build/unit``, and the target fails unless every run ends with exit 0
+within 300 s, reads all of its case files, and prints its pass line and no
+fail line. When the target was added, the ten runs took 0.1 to 0.5 s each
+and the CI step 5 s.
+
+``tests/unit_faults.sh`` runs the target on three planted faults, each in
+its own copy of the tree, and CI runs it after ``make unit``. The faults
+are an expected ``LOST`` of 4 (wrapped) after 65,540 events, one changed
+output word of the transform, and a removed case file of the code unit.
+Each fault failed only the runs that read the damaged case (both register
+runs, the transform run, and the code run for an unread file), and the
+script passed in 13 s.
 
 3 Coverage and mutants
 ======================
@@ -168,8 +202,8 @@ not taken as covered.
 - ``reg_ack`` falling within 3 cycles of ``rst_n`` is monitored but never
   provoked.
 - Saturation of ``LOST`` and the wrap of ``DWELLS`` through the whole
-  engine. Only the register bank's counters are checked at these values
-  (section 4.1), and the register unit testbench is not run in CI.
+  engine. Only the register bank's counters are checked at these values,
+  by the register unit testbench in CI (section 4.1).
 - The stale-acknowledge check of ``reg_reset`` finds a fault only while
   the main domain still holds its acknowledge at the next request.
 - The keystone's interpolator coefficients sum to 255 or 257 at 22 of the

@@ -51,7 +51,8 @@ The test command, which CI runs on every landing, is:
 
     make ci
 
-It checks the model and its generated files, runs `signoff run --only
+It checks the model and its generated files, runs the unit testbenches
+(`make unit`) and their planted faults, runs `signoff run --only
 lock,design,bench,coverage,mutants`, takes the flow through global placement
 with its floorplan and scan checks and their planted faults, proves the
 placed netlist equivalent to the RTL, and runs `signoff run --early` on the
