@@ -138,14 +138,18 @@ foreach inst [macro_insts] {
 }
 
 # Soft blockages keep the placer out of the mouths where the channels between
-# bank and surface rows meet the central channel, since global routing overflowed there
-# when logic filled them. The rest of each channel stays open to logic.
+# bank and surface rows meet the central channel, since global routing
+# overflowed there when logic filled them. On the 45% outline the mouth of
+# the channel between rows 3 and 4 overflowed 5 um west of the central
+# channel (run r57), so each blockage reaches 20 um into the channel on both
+# sides. The rest of each channel stays open to logic.
+set mouth_reach 20.0
 set regions [plan_regions]
 foreach channel {channel2 channel3} {
     lassign [dict get $regions $channel] x0 y0 x1 y1
     lassign [dict get $regions spine2] spine_x0 - spine_x1
-    set blockage [odb::dbBlockage_create $block [expr {round($spine_x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-        [expr {round($spine_x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+    set blockage [odb::dbBlockage_create $block [expr {round(($spine_x0 - $mouth_reach) * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round(($spine_x1 + $mouth_reach) * $dbu)}] [expr {round($y1 * $dbu)}]]
     $blockage setSoft
 }
 

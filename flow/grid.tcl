@@ -16,7 +16,10 @@ set_voltage_domain -name CORE -power VPWR -ground VGND
 # pins, fed by the chip grid.
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_layer
 add_pdn_stripe  -grid core -layer met1 -width 0.48 -followpins
-add_pdn_stripe  -grid core -layer met4 -width 1.60 -pitch 27.14 -offset 13.57
+# The met4 straps stand 54.28 um apart. At 27.14 um the central channel's
+# met4 was full at global routing (85 to 119 routes for about 95 tracks,
+# run r47), and the static drop was 0.042% against 3% (run r41).
+add_pdn_stripe  -grid core -layer met4 -width 1.60 -pitch 54.28 -offset 27.14
 add_pdn_stripe  -grid core -layer met5 -width 1.60 -pitch 27.20 -offset 13.60
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
