@@ -22,3 +22,33 @@ if {$::env(POWER_SPEF) ne ""} {
 read_saif -scope $::env(POWER_SCOPE) $::env(POWER_ACTIVITY)
 report_activity_annotation
 report_power -digits 6 > $::env(POWER_REPORT)
+
+# ------------------------------------------------------------------------------
+# Clock tree by part
+# ------------------------------------------------------------------------------
+
+# Total power of the clock cells of each part: the trunk to the distribution
+# point, the free branches with their local trees, and the root gates with
+# the gated branches and trees. Register clock pins are not in these sums.
+set clock_parts [list \
+    trunk   [get_cells -quiet {clock_root* clock_trunk*}] \
+    ungated [get_cells -quiet {*clock_free_tap*}] \
+    gated   [concat [get_cells -quiet -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*" *] \
+                    [get_cells -quiet {*clock_fft_tap* *clock_corner_tap* *clock_lane*_tap*}]]]
+set out [open $::env(POWER_REPORT) a]
+foreach {part cells} $clock_parts {
+    if {![llength $cells]} { error "no clock cells of the $part part" }
+    set text ""
+    sta::with_output_to_variable text { report_power -instances $cells -digits 6 }
+    set sum 0.0
+    set rows 0
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*([-0-9.e+]+)\s+([-0-9.e+]+)\s+([-0-9.e+]+)\s+([-0-9.e+]+)\s+\S} $line -> internal switching leakage total]} {
+            set sum [expr {$sum + $total}]
+            incr rows
+        }
+    }
+    if {$rows != [llength $cells]} { error "read $rows power rows for [llength $cells] $part cells" }
+    puts $out [format "clock part %-8s %5d cells %.6f mW" $part $rows [expr {1000.0 * $sum}]]
+}
+close $out
