@@ -24,10 +24,12 @@ foreach lef $sram_lefs { read_lef -library $lef }
 
 # Scan twins, enable flops and the plain latch gate are kept out, so that every
 # flip-flop has a scan twin for the later swap and every gate is an sdlclkp.
+# and2_0 breaks the npc.2 spacing rule beside eight masters, and and2_1 of the
+# same size beside none.
 set_dont_use [list \
     sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__edf* \
     sky130_fd_sc_hd__dlclkp_* sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 \
-    sky130_fd_sc_hd__lpflow_*]
+    sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__and2_0]
 
 set_thread_count 8
 
