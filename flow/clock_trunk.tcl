@@ -164,11 +164,15 @@ proc region_centre {region} {
 # The path runs along the spine to the channel nearest the tap, and then
 # along that channel. South of the first macro row it crosses that row in
 # the logic area, the gap between its macros or the east strip, whichever is
-# nearest the tap.
+# nearest the tap. In the gap it keeps to the west side, because the code
+# unit's buses to its macro fill the east side: a branch there crowded the
+# gap's south mouth, where a 60 um net of the code multiplier was routed
+# over 1.9 mm and missed setup by 0.55 ns (run r59).
 proc channel_path {from to} {
     set regions [plan_regions]
     lassign $from fx fy
-    lassign $to tx ty
+    lassign [clear_of_macros {*}$to] tx ty
+    set to [list $tx $ty]
     lassign [dict get $regions channel1] - ch1_y0 - ch1_y1
     set ch1_y [expr {0.5 * ($ch1_y0 + $ch1_y1)}]
     if {$ty >= $ch1_y0} {
@@ -186,7 +190,7 @@ proc channel_path {from to} {
     foreach region {row1_logic row1_gap row1_east} {
         if {![dict exists $regions $region]} continue
         lassign [dict get $regions $region] x0 - x1
-        set x [expr {min(max($tx, $x0 + 5.0), $x1 - 5.0)}]
+        set x [expr {$region eq "row1_gap" ? $x0 + 15.0 : min(max($tx, $x0 + 5.0), $x1 - 5.0)}]
         lappend crossings [list [expr {abs($x - $tx)}] $x]
     }
     set cross_x [lindex [lsort -real -index 0 $crossings] 0 1]

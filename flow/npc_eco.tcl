@@ -21,8 +21,9 @@ set db    [ord::get_db]
 # showed that each pair that breaks the rule holds and2_0 or conb_1, and that
 # and2_1, of the same size and pins, breaks it beside none of them. conb_1
 # keeps a site of room on each side. A wider padding for and2_0 moved enough
-# cells for global routing to overflow (run r40), so every and2_0 becomes an
-# and2_1 on the routed layout, and its nets are routed again.
+# cells for global routing to overflow (run r40). Synthesis and repair now
+# use no and2_0 (run r63), and this stage checks that none is left, swapping
+# any for an and2_1 on the routed layout and routing its nets again.
 set from [$db findMaster sky130_fd_sc_hd__and2_0]
 set to   [$db findMaster sky130_fd_sc_hd__and2_1]
 if {$from eq "NULL" || $to eq "NULL"} { error "npc: a master of the swap is missing" }
@@ -47,29 +48,33 @@ foreach net $nets {
 }
 puts "npc: $swapped cells swapped, [llength $nets] nets to route again"
 
-global_connect
-check_placement -verbose
-file delete $dir/congestion.rpt
-global_route -end_incremental -congestion_report_file $dir/congestion.rpt
-if {[file exists $dir/congestion.rpt]} {
-    set in [open $dir/congestion.rpt]
-    set overflows [regexp -all -line {^violation type:} [read $in]]
+if {$swapped} {
+    global_connect
+    check_placement -verbose
+    file delete $dir/congestion.rpt
+    global_route -end_incremental -congestion_report_file $dir/congestion.rpt
+    if {[file exists $dir/congestion.rpt]} {
+        set in [open $dir/congestion.rpt]
+        set overflows [regexp -all -line {^violation type:} [read $in]]
+        close $in
+        if {$overflows} { error "npc: global routing overflows in $overflows gcells ($dir/congestion.rpt)" }
+    }
+
+    set drc_report $dir/drc.rpt
+    file delete $drc_report
+    detailed_route -output_drc $drc_report -bottom_routing_layer met1 -top_routing_layer met4 \
+        -droute_end_iter 64 -verbose 1
+    if {![file readable $drc_report]} { error "npc: no violation report $drc_report" }
+    set in [open $drc_report]
+    set violations [regexp -all -line {^\s*violation type:} [read $in]]
     close $in
-    if {$overflows} { error "npc: global routing overflows in $overflows gcells ($dir/congestion.rpt)" }
+    if {$violations} { error "npc: $violations routing violations remain ($drc_report)" }
+
+    set antennas [check_antennas -report_file $dir/antenna.rpt]
+    if {$antennas} { error "npc: $antennas nets break an antenna rule ($dir/antenna.rpt)" }
+} else {
+    global_route -end_incremental
 }
-
-set drc_report $dir/drc.rpt
-file delete $drc_report
-detailed_route -output_drc $drc_report -bottom_routing_layer met1 -top_routing_layer met4 \
-    -droute_end_iter 64 -verbose 1
-if {![file readable $drc_report]} { error "npc: no violation report $drc_report" }
-set in [open $drc_report]
-set violations [regexp -all -line {^\s*violation type:} [read $in]]
-close $in
-if {$violations} { error "npc: $violations routing violations remain ($drc_report)" }
-
-set antennas [check_antennas -report_file $dir/antenna.rpt]
-if {$antennas} { error "npc: $antennas nets break an antenna rule ($dir/antenna.rpt)" }
 
 # No and2_0 may remain.
 foreach inst [$block getInsts] {

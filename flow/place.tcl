@@ -22,10 +22,28 @@ set dir [stage_dir place]
 estimate_parasitics -placement
 buffer_ports
 
+# Port buffers are named after their ports, so that the ECO revision's frozen
+# check can list the result bus's buffers by one pattern.
+set port_buffers {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set buffers {}
+    foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[string match {input[0-9]*} [$inst getName]] || [string match {output[0-9]*} [$inst getName]]} {
+            lappend buffers $inst
+        }
+    }
+    if {[llength $buffers] != 1} continue
+    set name port_[string map {[ _ ] {}} [$bterm getName]]
+    [lindex $buffers 0] rename $name
+    lappend port_buffers $name
+}
+
 # Timing repair folded three input buffers into the logic behind them (run
 # r18), which left long port nets over the antenna ratio and ports with no
 # buffer, so the port buffers are kept as placed here.
-set_dont_touch [get_cells {input* output*}]
+set_dont_touch [get_cells $port_buffers]
 
 # Repair left the SRAM address pins up to 122 um from their drivers, sized to
 # the 0.10 ns limit without margin, and routing took them to 0.167 ns (run

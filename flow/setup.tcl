@@ -38,21 +38,18 @@ proc read_views {{corners {}}} {
         read_liberty $slow_lib
         foreach lib $sram_libs { read_liberty $lib }
     }
-    set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
+    set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__and2_0}
 }
 
 # Cells whose npc layer comes close to a cell edge break the npc.2 spacing
 # rule (0.27 um) beside some neighbours. Abutting each pair of the masters
 # used on run r25 in the kit's cell layouts showed 13 such pairs: conb_1 on
-# either side of five masters, and and2_0 to the right of eight (o21ai_0,
-# o21ai_1, buf_1, clkbuf_1, a32oi_1, a311oi_1, a2111oi_0, a21boi_0), which
-# the sign-off DRC found three times on that run. Each gets a site of room
-# on the side that breaks the rule, in every stage that legalizes cells.
-# Flipped and2_0 cells break it on the other side too; they are swapped for
-# and2_1 after routing (npc_eco.tcl).
+# either side of five masters, and and2_0 beside eight, which the sign-off
+# DRC found three times on that run. conb_1 gets a site of room on each side
+# in every stage that legalizes cells, and and2_0 is not used from synthesis
+# on (run r63), since and2_1 of the same size breaks the rule beside none.
 proc pad_npc_cells {} {
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-    set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
 }
 
 proc set_wire_values {} {
