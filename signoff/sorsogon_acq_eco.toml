@@ -33,42 +33,7 @@ sdc  = ["constraints/shift.sdc"]
 start  = "build/flow/final/sorsogon_acq.def"
 keep   = ["ports", "netlist", "clock_tree", "placement", "outline"]
 reason = "the result bus moves to the north edge, so its pins move and each port buffer moves beside its pin; clock tree, macros, die, registers and scan chains stay as routed"
-except = [
-    "input7404",
-    "output7454",
-    "output7455",
-    "output7456",
-    "output7457",
-    "output7458",
-    "output7459",
-    "output7460",
-    "output7461",
-    "output7462",
-    "output7463",
-    "output7464",
-    "output7465",
-    "output7466",
-    "output7467",
-    "output7468",
-    "output7469",
-    "output7470",
-    "output7471",
-    "output7472",
-    "output7473",
-    "output7474",
-    "output7475",
-    "output7476",
-    "output7477",
-    "output7478",
-    "output7479",
-    "output7480",
-    "output7481",
-    "output7482",
-    "output7483",
-    "output7484",
-    "output7485",
-    "output7486",
-]
+except = ["port_res_*"]
 
 # ------------------------------------------------------------------------------
 # ECO budgets
