@@ -241,8 +241,9 @@ handoff: $(FINAL_DEF) $(FINAL_GDS)
 	cp $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_DIR)/
 	ls $(HANDOFF_DIR)
 
-# The whole sign-off and the project's own checks on the final layout. Every
-# step runs, and the target fails at the end if any of them failed.
+# The whole sign-off and the project's own checks on the final layout of each
+# revision, the ECO's built on the first's. Every step runs, and the target
+# fails at the end if any of them failed.
 SIGNOFF_RUN_DIR ?= build/signoff/$(DESIGN_TOP)
 
 signoff: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_PICTURE) generated
@@ -251,6 +252,7 @@ signoff: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_PICTURE) generated
 	$(MAKE) check-insertion INSERTION_STAGE=final || failed=1; \
 	$(MAKE) scan-sim xcheck CHECK_DEF=$(FINAL_DEF) SCAN_CHAINS=$(BUILD_DIR)/global_place/chains.txt || failed=1; \
 	$(MAKE) idle-power CHECK_DEF=$(FINAL_DEF) SIGNOFF_OUT=$(SIGNOFF_RUN_DIR) || failed=1; \
+	$(MAKE) signoff-eco || failed=1; \
 	exit $$failed
 
 # Generated package and cases, made anew for the sign-off comparison with the

@@ -93,10 +93,18 @@ equivalence-eco: $(ECO_DEF)
 # ------------------------------------------------------------------------------
 
 # Every step runs, and the target fails at the end if any of them failed.
+# The project's checks of the first revision run on the ECO's layout too, in
+# a check folder of its own, since both netlists take the design's name.
+ECO_CHECK_DIR := $(ECO_DIR)/checks
+
 signoff-eco: $(ECO_DEF) $(ECO_GDS) $(ECO_PICTURE)
 	@failed=0; \
 	$(SIGNOFF) run $(ECO_CONFIG) --record --out $(ECO_SIGNOFF_DIR) || failed=1; \
 	$(MAKE) check-eco-constraints check-eco-cells equivalence-eco || failed=1; \
+	$(MAKE) check-insertion BUILD_DIR=$(ECO_DIR) FUNC_SDC=$(ECO_FUNC_SDC) INSERTION_STAGE=final || failed=1; \
+	$(MAKE) scan-sim xcheck CHECK_DIR=$(ECO_CHECK_DIR) CHECK_DEF=$(ECO_DEF) \
+	    SCAN_CHAINS=$(BUILD_DIR)/global_place/chains.txt || failed=1; \
+	$(MAKE) idle-power CHECK_DIR=$(ECO_CHECK_DIR) CHECK_DEF=$(ECO_DEF) SIGNOFF_OUT=$(ECO_SIGNOFF_DIR) || failed=1; \
 	exit $$failed
 
 handoff-eco: $(ECO_DEF) $(ECO_GDS)
