@@ -35,7 +35,7 @@ endef
 
 .PHONY: all ci signoff generated handoff synth floorplan grid global-place place clock-tree picture check-floorplan \
         check-flow ci-flow early versions clean FORCE shift-hold global-route detailed-route route final \
-        gds final-picture check-insertion signoff-timing npc
+        gds final-picture check-insertion signoff-timing npc route-repair
 
 all: place
 
@@ -81,6 +81,7 @@ SHIFT_HOLD   := $(BUILD_DIR)/shift_hold/shift_hold.def
 GLOBAL_ROUTE := $(BUILD_DIR)/global_route/global_route.def
 DETAIL_ROUTE := $(BUILD_DIR)/detailed_route/detailed_route.def
 NPC          := $(BUILD_DIR)/npc/npc.def
+ROUTE_REPAIR := $(BUILD_DIR)/route_repair/route_repair.def
 FINAL_DEF    := $(BUILD_DIR)/final/$(DESIGN_TOP).def
 FINAL_GDS    := $(BUILD_DIR)/final/$(DESIGN_TOP).gds
 
@@ -139,8 +140,16 @@ $(BUILD_DIR)/npc/inputs.sha: $(DETAIL_ROUTE) FORCE
 $(NPC): $(BUILD_DIR)/npc/inputs.sha
 	$(call layout_cmd,flow/npc_eco.tcl,$(BUILD_DIR)/npc/npc.log)
 
-$(BUILD_DIR)/final/inputs.sha: $(NPC) FORCE
-	$(call hash_inputs,$(NPC) $(FLOW_COMMON) flow/final.tcl $(FUNC_SDC))
+# Timing and slew repaired on the routed layout, and the touched nets routed
+# again.
+$(BUILD_DIR)/route_repair/inputs.sha: $(NPC) FORCE
+	$(call hash_inputs,$(NPC) $(FLOW_COMMON) flow/route_repair.tcl $(FUNC_SDC))
+
+$(ROUTE_REPAIR): $(BUILD_DIR)/route_repair/inputs.sha
+	$(call layout_cmd,flow/route_repair.tcl,$(BUILD_DIR)/route_repair/route_repair.log)
+
+$(BUILD_DIR)/final/inputs.sha: $(ROUTE_REPAIR) FORCE
+	$(call hash_inputs,$(ROUTE_REPAIR) $(FLOW_COMMON) flow/final.tcl $(FUNC_SDC))
 
 $(FINAL_DEF): $(BUILD_DIR)/final/inputs.sha
 	$(call layout_cmd,flow/final.tcl,$(BUILD_DIR)/final/final.log)
@@ -160,6 +169,7 @@ global-route: $(GLOBAL_ROUTE)
 detailed-route: $(DETAIL_ROUTE)
 route:        $(DETAIL_ROUTE)
 npc:          $(NPC)
+route-repair: $(ROUTE_REPAIR)
 gds:          $(FINAL_GDS)
 final:        $(FINAL_DEF) $(FINAL_GDS)
 

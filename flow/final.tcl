@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/setup.tcl
 
-load_stage npc $timing_corners
+load_stage route_repair $timing_corners
 set_wire_values
 set ::clock_tree_built 1
 read_constraints $func_sdc

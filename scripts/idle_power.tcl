@@ -38,8 +38,11 @@ set clock_parts [list \
 set out [open $::env(POWER_REPORT) a]
 foreach {part cells} $clock_parts {
     if {![llength $cells]} { error "no clock cells of the $part part" }
-    set text ""
-    sta::with_output_to_variable text { report_power -instances $cells -digits 6 }
+    set part_file $::env(POWER_REPORT).$part
+    report_power -instances $cells -digits 6 > $part_file
+    set in [open $part_file]
+    set text [read $in]
+    close $in
     set sum 0.0
     set rows 0
     foreach line [split $text "\n"] {

@@ -1,0 +1,151 @@
+# ==============================================================================
+# route_repair.tcl  timing and slew repair on the routed layout
+# ==============================================================================
+
+source [file dirname [info script]]/setup.tcl
+
+load_stage npc $timing_corners
+set_wire_values
+set ::clock_tree_built 1
+read_constraints $func_sdc
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock met3-met4
+foreach layer {met1 met2 met3 met4} {
+    set_global_routing_layer_adjustment $layer 0.0
+}
+pad_npc_cells
+
+set dir   [stage_dir route_repair]
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Extraction
+# ------------------------------------------------------------------------------
+
+proc read_extraction {file} {
+    global platform_dir timing_corners
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $file
+    foreach corner [dict keys $timing_corners] {
+        read_spef -corner $corner $file
+    }
+}
+
+read_extraction $dir/before.spef
+report_worst_slack -max -digits 3  > $dir/before.txt
+report_worst_slack -min -digits 3 >> $dir/before.txt
+
+# ------------------------------------------------------------------------------
+# Snapshot
+# ------------------------------------------------------------------------------
+
+# Every cell's master and place, and every net's pins, so that the nets that
+# repair touches lose their wires and are routed again.
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    lsort $pins
+}
+
+set cells_before {}
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set pins_before {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set pins_before [$net getName] [net_pins $net]
+}
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+# The sign-off extraction of layout r63 read 0.29 ns less setup slack than
+# the flow's own on the keystone interpolator (run r64), so setup is repaired
+# to a margin of 0.4 ns. The scan enable nets are held constant in func, so
+# the timer skips their slews; sign-off found one of them at 3.72 ns, routed
+# round the crowded central channel (run r64). Design rules are therefore
+# repaired once more with scan_en free.
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 0.400
+repair_timing -hold -hold_margin 0.100
+detailed_placement
+check_placement -verbose
+
+set touched {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+    if {!$changed} {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+            if {![dict exists $cells_before [$inst getName]] || [dict get $cells_before [$inst getName]] ne $now} {
+                set changed 1
+                break
+            }
+        }
+    }
+    if {!$changed} continue
+    lappend touched $name
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "route_repair: [llength $touched] nets to route again"
+
+global_connect
+file delete $dir/congestion.rpt
+global_route -end_incremental -congestion_report_file $dir/congestion.rpt
+if {[file exists $dir/congestion.rpt]} {
+    set in [open $dir/congestion.rpt]
+    set overflows [regexp -all -line {^violation type:} [read $in]]
+    close $in
+    if {$overflows} { error "route_repair: global routing overflows in $overflows gcells ($dir/congestion.rpt)" }
+}
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+set drc_report $dir/drc.rpt
+file delete $drc_report
+detailed_route -output_drc $drc_report -bottom_routing_layer met1 -top_routing_layer met4 \
+    -droute_end_iter 64 -verbose 1
+if {![file readable $drc_report]} { error "route_repair: no violation report $drc_report" }
+set in [open $drc_report]
+set violations [regexp -all -line {^\s*violation type:} [read $in]]
+close $in
+if {$violations} { error "route_repair: $violations routing violations remain ($drc_report)" }
+
+set round 0
+while {[set antennas [check_antennas -report_file $dir/antenna_$round.rpt]] && $round < 3} {
+    incr round
+    repair_antennas $antenna_cell -ratio_margin 30
+    detailed_route -output_drc $drc_report -bottom_routing_layer met1 -top_routing_layer met4 \
+        -droute_end_iter 64 -verbose 1
+}
+if {$antennas} { error "route_repair: $antennas nets break an antenna rule ($dir/antenna_$round.rpt)" }
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+read_extraction $dir/after.spef
+report_worst_slack -max -digits 3  > $dir/after.txt
+report_worst_slack -min -digits 3 >> $dir/after.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/electrical.txt
+set out [open $dir/route_repair.txt w]
+puts $out "route_repair: [llength $touched] nets routed again, 0 routing violations, $round rounds of antenna repair"
+close $out
+file delete $dir/before.spef $dir/after.spef
+
+check_supply_pins
+save_stage route_repair
