@@ -14,7 +14,7 @@ copy_tree() {
     local tree=$1
     rm -rf "$tree"
     mkdir -p "$tree/tests/cases"
-    cp -r Makefile design.json tools rtl scripts "$tree/"
+    cp -r Makefile design.json tools eco rtl scripts "$tree/"
     cp -r tests/unit "$tree/tests/"
     cp -r tests/cases/unit_* "$tree/tests/cases/"
 }
