@@ -281,3 +281,57 @@ in the following table.
      - minor
      - The outcome is left free within stated windows (2.6).
      - None; the bench avoids the windows.
+
+5 Review of the revised clock, floorplan and ECO plan
+=====================================================
+
+The clock tree, floorplan and ECO sections were revised after the first
+layout missed the insertion delay (4.241 ns) and kept a core 1.2% larger
+than the 45% outline, and were reviewed again. The findings and their
+cover are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Buffer stages of about 0.42 ns on a 2.9 mm branch, a root gate and a
+       local tree of 1.3 ns added up to 3.4 to 3.6 ns at the tree stage and
+       more after routing.
+     - critical
+     - Trunk and branches of ``clkinv_16`` runs built by the flow, root
+       gates at the distribution point each driving one inverter, groups
+       split into up to four taps, inverter roots in the local trees (9).
+     - Insertion report by part at the tree stage and after routing:
+       3.384 ns (r63) and 3.416 ns (r65), ``runs/r55_clock_trunk.rst``.
+   * - C2
+     - The frozen outline leaves 153.9 um across for the two edge strips and
+       the central channel, 8 um less than the first layout, which already
+       had 2.8% of its gcells over capacity.
+     - critical
+     - Outline of 3,304 sites by 838 rows, wider write channels, mouth
+       blockages 20 um into the channels, met4 straps at 54.28 um, and a
+       region table (8.2 to 8.4).
+     - Global routing with no overflow and the floorplan check with its
+       planted core and die faults, runs r47 to r53 and r57 to r65.
+   * - C3
+     - The transform could fill its row 1 area over 60% on the smaller
+       outline.
+     - major
+     - No change beyond the region table.
+     - Floorplan check at placement: worst region 57.6% (r63).
+   * - C4
+     - An ungated trunk and branches could raise idle power over 15% of
+       full load, since stages removed below the root gates lower only the
+       full load.
+     - major
+     - Root gates at the distribution point, so that only the trunk and the
+       free branches run in idle. The idle report sums the trunk, the free
+       branches and the gated branches separately.
+     - Idle power check in the same run as the tree: 13.67% with the
+       trunk at 0.112 mW and the free branches at 2.559 mW (r65).

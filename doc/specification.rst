@@ -735,15 +735,30 @@ met1 to met4, and met5 carries chip power.
 9 Clock tree and gating
 =======================
 
-Root clock gates (``sdlclkp``) stop whole groups: the transform with its
+Root clock gates (``sdlclkp_4``) stop whole groups: the transform with its
 two macros, the corner-turn and keystone with the banks, and each lane with
-its surfaces, three gates in all with one lane. The sequencer, register bank, sample counter and
-result path are not gated at the root, so a record that waits on
-``res_ready`` is never frozen on the bus. Each root gate stands at the
-centroid of its group on a balanced trunk from ``clk``. Synthesis may add
-leaf gates of the same type for register enables, and at the effort that
-the flow uses it adds none, so the root gates alone stop the groups. Every
-gate takes its scan enable from ``scan_en``, so every chain shifts.
+its surfaces. The sequencer, register bank, sample counter and result path
+are not gated at the root, so a record that waits on ``res_ready`` is never
+frozen on the bus. Synthesis may add leaf gates of the same type for
+register enables, and at the effort that the flow uses it adds none, so the
+root gates alone stop the groups. Every gate takes its scan enable from
+``scan_en``, so every chain shifts.
+
+The trunk is built by the flow, not by the tree builder. A ``clkinv_4``
+and a ``clkinv_16`` beside the ``clk`` pin drive a run of ``clkinv_16``
+cells, about one per 360 um, to the distribution point in the central
+channel at the read hub. Each group is split into at most four taps of up
+to 2,500 loads by their places. Every tap of a gated group has a root gate
+of its own at the distribution point, all on the group's enable, and the
+gate drives one ``clkinv_16`` that starts the branch, so the whole branch
+stops in idle. A free tap starts from a ``clkbuf_16`` there. Branches run
+along the central channel and the channels between the macro rows, and
+cross the first row in its logic area, on the west side of the gap between
+its macros, or in the east strip. Trunk and branch wires have double width
+and spacing on met3 and met4. The tree builder builds only the local tree
+below each tap, with inverter roots, and the ``reg_clk`` tree. Early taps
+get delay cells in front of their head until every tap's mean arrival lies
+within 0.2 ns of the latest.
 
 The group enables are registered in the sequencer and are set one cycle
 before the first cycle that the group needs. Every group clock also runs
@@ -760,10 +775,23 @@ lane ``l``     Doppler, report
 =============  =================================================
 
 The insertion delay is at most 3.5 ns at the slow corner to every
-register and macro clock pin. The planned split is 1.0 ns of trunk,
-0.6 ns for the root gate and 1.6 ns for the group tree. Gated and ungated
-groups are balanced to within 300 ps, and registers on port paths lie
-within 300 ps of the mean arrival.
+register and macro clock pin. Its parts on the routed layout r65 are
+given in the following table, as late arrivals at ss_100C_1v60 over the
+12 gated and 4 free taps. Most of the time in the heads of early taps is
+their balancing delay cells.
+
+=====================================  =================  =================
+Part                                   Gated taps         Free taps
+=====================================  =================  =================
+Trunk, pin to distribution point       0.92 ns            0.92 ns
+Root gate                              0.31 to 0.48 ns    none
+Head and delay cells                   0.21 to 0.98 ns    0.91 to 1.83 ns
+Branch run                             0.12 to 0.51 ns    up to 0.67 ns
+Local tree, mean                       0.83 to 1.26 ns    0.50 to 1.32 ns
+=====================================  =================  =================
+
+Gated and ungated groups are balanced to within 300 ps, and registers on
+port paths lie within 300 ps of the mean arrival.
 
 10 Power grid
 =============
@@ -840,7 +868,8 @@ the first revision.
 
 At most 3% of the first revision's standard cells may be touched. The
 base of that share is the number of standard cells in the synthesized
-netlist, 52,786, so the limit is 1,583 cells. A cell is touched if the
+netlist, 52,497 from run r63 on (52,786 before and2_0 was kept out of
+synthesis), so the limit is 1,574 cells. A cell is touched if the
 ECO adds it, removes it, moves it, turns it or gives it another master,
 and a cell that is both moved and resized counts once. Taps, fill and
 decap cells are not counted. Antenna diodes, clock tree cells, port
@@ -856,15 +885,9 @@ The RTL is frozen at commit ``c0c471f`` (*Give each clock group its own
 reset synchronizer, and keep the port buffers*). After freeze an RTL
 change needs a reason from a report, a review or a failing test.
 
-The standard-cell area at placement (cells and taps) is 619,843 um2 (run
-r38). At 45% of the core less the macros (2,088,656 um2) it needs a core
-of 3,466,085 um2, which at 3:2 is 1,520.1 um wide and 2,280.2 um tall,
-with a die of 1,540.1 x 2,300.2 um (3.542 mm2) inside the 10 um margin.
-The layout keeps the provisional core of 1,528 x 2,293 um (3.504 mm2;
-die 1,548.36 x 2,314.72 um, 3.584 mm2), 43.80% used at placement, since
-its routing has little room to spare (2.8% of the die over capacity at
-the first global route of run r38) and a smaller core would take some of
-it.
+The standard-cell area at placement (cells and taps) was 619,843 um2 (run
+r38), and the outline derived from it in section 8.2 is used from run r47
+on.
 
 The block is hardened flat, with no partition inside it, so flat timing
 across a hierarchy does not apply: sign-off times the whole block as one

@@ -60,7 +60,17 @@ r51    trunk tracks off keep-outs  global route     n/a        n/a          n/a 
 r52    rows from the met1 track    global route     n/a        n/a          n/a     2         n/a    n/a
 r53    write channels of 52.7 um   global route     n/a        n/a          n/a     1         n/a    n/a
 r54    buf_8 beside SRAM pins      final            +0.408     0.0          +0.142  0         0      0.648 mm2
+r55    own trunk, six taps         final            -0.540     -0.540       +0.131  0         0      n/a
+r56    four taps a group           final            +0.276     0.0          +0.142  0         0      n/a
+r57    45% outline, merged         global route     n/a        n/a          n/a     1         n/a    n/a
+r58    mouth blockages, met4       final            -3.087     -62.525      +0.131  0         0      n/a
+r59    antenna diodes alone        final            -0.552     -4.904       +0.128  0         0      n/a
 r60    ECO, result bus north       ECO final        +0.586     0.0          +0.128  0         0      0.645 mm2
+r61    row 1 gap left out          swap stage       +0.406     0.0          n/a     1         n/a    n/a
+r62    west side of the gap        swap stage       +0.180     0.0          n/a     1         n/a    n/a
+r63    no and2_0, port names       final            +0.089     0.0          +0.132  0         0      n/a
+r64    sign-off of r63             sign-off         -0.198     n/a          +0.131  0         0      n/a
+r65    repair on routes            sign-off         +0.623     0.0          +0.131  0         0      0.624 mm2
 =====  ==========================  ===============  =========  ===========  ======  ========  =====  =============
 
 Cell area is the standard-cell area, with taps from placement on. From
@@ -69,7 +79,8 @@ propagated clocks and estimated wires. The WNS of r18 is a recovery
 check of an asynchronous reset. From run r22 on, the final stage reads
 its own extraction of the routed wires. The ECO run r60 starts from
 the final database of r41 and is timed at its own budgets, where the
-sign-off run read 0.491 ns on the ``res_ready`` input. Overflow counts
+sign-off run read 0.491 ns on the ``res_ready`` input. Runs r61 and r62
+stopped at the swap stage and give the slack of global routing. Overflow counts
 gcells; r35 stopped at the first route with the router's own congestion
 error.
 Synthesis slack is the synthesis tool's own figure, with ideal clocks and
@@ -91,5 +102,7 @@ Record                              Runs
 ``r42_tree_options.rst``            r42 to r46: tree options
 ``r47_outline.rst``                 r47 to r53: 45% outline
 ``r54_sram_pin_drivers.rst``        r54: drivers of the SRAM address pins
+``r55_clock_trunk.rst``             r55, r56: clock trunk and root gates
+``r57_closure.rst``                 r57 to r65: closure on the 45% outline
 ``r60_eco_north_pins.rst``          r60: ECO revision, result bus north
 ==================================  ========================================

@@ -55,7 +55,7 @@ output_pct = [0.0, 55.0]
 [[goal]]
 figure = "eco_cells_touched"
 value  = "cells_added + cells_removed + cells_resized + cells_moved"
-max    = 1583
+max    = 1574
 
 # ------------------------------------------------------------------------------
 # Macros
@@ -145,7 +145,7 @@ needs   = ["build/flow/eco/final/sorsogon_acq.def"]
 name    = "eco_cells_over_limit"
 build   = "python3 tests/eco_plant.py tests/cases/eco_cells/over_limit.txt build/flow/eco/final/sorsogon_acq.def build/flow/eco/final/sorsogon_acq.def"
 command = "python3 scripts/check_eco_cells.py --base build/flow/final/sorsogon_acq.def --eco build/flow/eco/final/sorsogon_acq.def --synth build/flow/synth/sorsogon_acq.v --lef build/flow/views/sky130_fd_sc_hd.lef --chains build/flow/global_place/chains.txt"
-says    = "cells touched, over 1583"
+says    = "cells touched, over 1574"
 needs   = ["build/flow/final/sorsogon_acq.def", "build/flow/eco/final/sorsogon_acq.def", "build/flow/synth/sorsogon_acq.v", "build/flow/views/sky130_fd_sc_hd.lef", "build/flow/global_place/chains.txt"]
 release = true
 
