@@ -234,8 +234,8 @@ versions: tool_versions
 ci:
 	bash scripts/ci.sh
 
-# Hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF by corner from
-# the sign-off extraction, and the constraints by mode.
+# Hand-off views of both revisions: GDS, LEF, Liberty by corner, netlist,
+# SPEF by corner from the sign-off extraction, and the constraints by mode.
 HANDOFF_DIR     := $(BUILD_DIR)/handoff
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
@@ -250,6 +250,7 @@ handoff: $(FINAL_DEF) $(FINAL_GDS)
 	cp $(FINAL_GDS) $(BUILD_DIR)/final/$(DESIGN_TOP).v $(HANDOFF_DIR)/
 	cp $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_DIR)/
 	ls $(HANDOFF_DIR)
+	$(MAKE) handoff-eco
 
 # The whole sign-off and the project's own checks on the final layout of each
 # revision, the ECO's built on the first's. Every step runs, and the target

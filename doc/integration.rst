@@ -19,22 +19,25 @@ acquisition engine*).
 2 Placement at the top level
 ============================
 
-The block's outline is a 3:2 portrait rectangle, fixed at RTL freeze. Its
-ports sit on the edges of the following table, which follow the
-neighbours of the block in the receiver.
+The block's outline is a 3:2 portrait rectangle, fixed at RTL freeze: a
+die of 1,540.08 x 2,299.76 um (3,541,814 um2) around a core of 1,519.84 x
+2,279.36 um. Its ports sit on the edges of the following table, which
+follow the neighbours of the block in the receiver, with the budgets that
+the top level must meet. Budgets are shares of the period of the port's
+clock, counted from the mean clock arrival at the block's registers.
 
-==============  ==========  ==================================================
-Ports           Edge        Neighbour
-==============  ==========  ==================================================
-``smp_*``       west        decimator, beside the transform band
-``rep_*``       west        replica source
-``clk``         west        clock, at mid-height
-``res_*``       east        tracking channels, within 100 um of the north-east
-                            corner
-``reg_*``       south       register bus
-``scan_*``      south       test controller
-resets          south       reset controller
-==============  ==========  ==================================================
+==============  ==========  ===========================================  =============
+Ports           Edge        Neighbour and place                          Budget
+==============  ==========  ===========================================  =============
+``smp_*``       west        decimator, beside the transform band         input 40%
+``rep_*``       west        replica source, beside the transform band    input 40%
+``clk``         west        clock, at mid-height                         clock
+``res_*``       east        tracking channels, within 100 um of the      45% both
+                            north-east corner
+``reg_*``       south       register bus, ``reg_clk``                    45% both
+``scan_*``      south       test controller, shift clock                 40% in shift
+resets          south       reset controller                             none
+==============  ==========  ===========================================  =============
 
 Signals use met1 to met4 only. The block's met5 straps are its supply
 pins (``VPWR`` and ``VGND``) and must be joined by the chip grid. The
@@ -46,11 +49,21 @@ budget its own drop on top of it.
 
 ``clk`` and ``reg_clk`` are asynchronous. The top level balances the
 block's clock insertion delay against the decimator. The specification
-limits it to 3.5 ns at the slow corner; the present layout misses that
-limit, and the figure of the latest run stands in the README's table of
-targets. Port budgets count from the mean clock arrival at the
-block's registers, as the interface document gives them. In scan shift
-both clock ports carry the 20 MHz shift clock.
+limits it to 3.5 ns at the slow corner. The following table gives it for
+layout r65 (``make check-insertion INSERTION_STAGE=final``), as late
+arrivals for the latest register and as the mean of the early and late
+arrivals over the registers, which is the reference of the port budgets.
+
+==================  ==============  ==============
+Corner              Latest          Mean
+==================  ==============  ==============
+ss_100C_1v60        3.416 ns        3.149 ns
+ff_n40C_1v95        1.400 ns        1.284 ns
+==================  ==============  ==============
+
+``reg_clk`` is delayed at its port to within 0.1 ns of the ``clk`` mean
+(3.247 ns and 1.290 ns). In scan shift both clock ports carry the 20 MHz
+shift clock. The ECO revision keeps the clock tree of the first revision.
 
 4 Test
 ======
@@ -60,21 +73,34 @@ Chains 0 to 6 are clocked by ``clk`` and chain 7 by ``reg_clk``. In shift
 mode ``scan_en`` and ``scan_mode`` are 1. ``scan_mode`` also passes the
 reset ports straight to the registers, bypassing the reset synchronizers.
 
-5 Views
+5 Power
+=======
+
+At full load (the bench's ``workload`` run, on the netlist and typical
+extraction of layout r65) the block draws 99.6 mW at tt_025C_1v80, 59.3 mW
+of it in the SRAMs, whose power views are estimates. Standard-cell power is
+40.751 mW at full load and 5.572 mW in idle (the bench's ``idle`` run, clock
+running and no capture), 13.67% against the limit of 15%. The static drop
+is 0.042% a rail with each SRAM taken at 5 mW.
+
+6 Views
 =======
 
 The hand-off views of each revision are the GDS, the LEF abstract, the
 Liberty timing views by corner, the netlist, the SPEF by corner and the
-constraints by mode. ``make signoff`` rebuilds the layout from a clean
-checkout and runs the sign-off, whose extraction ``make handoff`` then
-turns into these views in ``build/flow/handoff``. The SRAM Liberty views
-are typical only, so every timing figure that rests on them is an
-estimate.
+constraints by mode. ``make signoff`` rebuilds both layouts from a clean
+checkout and runs their sign-off, whose extraction ``make handoff`` and
+``make handoff-eco`` turn into these views in ``build/flow/handoff`` and
+``build/flow/eco/handoff``. The SRAM Liberty views are typical only, so
+every timing figure that rests on them is an estimate.
 
 The block is flat, with no hardened partition inside it, so flat timing
-across a hierarchy does not apply to it.
+across a hierarchy does not apply to it. The sign-off DRC did not check
+metal density, and the SRAM macros are black boxes to DRC and LVS. The
+Liberty views of the block were not checked against a top-level flat
+timing run.
 
-6 ECO revision
+7 ECO revision
 ==============
 
 The ECO revision serves the revised top-level floorplan, in which the
@@ -104,5 +130,5 @@ constraints of the first revision.
 database, ``make signoff-eco`` runs its sign-off and checks, and ``make
 handoff-eco`` writes its hand-off views into ``build/flow/eco/handoff``,
 apart from those of the first revision. The views are the same kinds as
-in section 5, and the constraints are ``func.sdc`` (the ECO budgets) and
+in section 6, and the constraints are ``func.sdc`` (the ECO budgets) and
 ``shift.sdc``.

@@ -9,41 +9,46 @@ one Doppler-rate hypothesis (`LANES = 1`). Peaks leave on a 32-bit valid/ready
 result bus. The block is hardened flat as `sorsogon_acq` in sky130 (sky130hd
 cells and the kit's SRAM macros) at 81.84 MHz.
 
-![Routed layout, run r41](runs/r41_final.png)
+![Routed layout, run r65](runs/r65_final.png)
 
-The block passes the whole sign-off run (`SIGNOFF PASS`, 29 checks, both
-modes, three corners) on layout r41. One target of the specification is
-missed, the clock insertion delay; it stands in `signoff/pending`. The
-flow's own aim of 0.10 ns on the SRAM address and mask pins is met on
-layout r54 (0.084 ns at ss_100C_1v60), which has had only the electrical
-and slack checks of sign-off. The RTL is frozen at commit
-`c0c471f` (specification, section 13); after freeze an RTL change needs a
-reason from a report, a review or a failing test.
+The first revision passes the whole sign-off run (`SIGNOFF PASS`, 31
+checks, both modes, three corners) on layout r65, at the 45% outline of RTL
+freeze, and every project check passes on it: clock insertion delay, group
+and port register balance, scan shift, unknown outputs after reset and idle
+power. ECO_SUMMARY The RTL is frozen at commit `c0c471f` (specification,
+section 13); after freeze an RTL change needs a reason from a report, a
+review or a failing test. The tools' versions and the step that each runs
+are in `tools/README.rst`.
 
 ## Targets and results
 
 The targets of the specification are listed against the measured results in
 the following table, with the run that gave each figure. Runs are recorded in
-`runs/` (`runs/runs.rst` lists them; `runs/r41_signoff.rst` holds excerpts of
-the sign-off reports).
+`runs/` (`runs/runs.rst` lists them; `runs/r57_closure.rst` and
+`runs/r55_clock_trunk.rst` hold excerpts of the reports of r65).
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks | r41 |
-| Main clock, setup | 81.84 MHz (12.218 ns), 370 ps uncertainty | +0.577 ns at ss_100C_1v60 | r41 |
-| Hold, every mode and corner | no negative slack | +0.117 ns at ff_n40C_1v95 | r41 |
-| Recovery of the resets | no negative slack | +2.697 ns at ss_100C_1v60 | r41 |
-| Search of one interval | at most 8,192 cycles | 5,208 cycles | bench workload |
-| Cells | about 39,000 planned, 78,000 ceiling | 52,786 synthesized (`LANES = 1`) | r41 |
-| Outline | 3:2 at 45% utilization | core 1,528 x 2,293 um, 43.80% at placement, 45.55% routed | r38, r41 |
-| Region density before the tree | at most 60% | 58.4% | r38 |
-| Clock insertion delay | at most 3.5 ns | 4.241 ns (missed) | r41 |
-| Port registers around the mean arrival | within 300 ps | 0.068 ns | r41 |
-| Static IR drop | at most 3% a rail | 0.042% | r41 |
-| Idle standard-cell power | at most 15% of full load | 14.22% | r41 |
-| Power at full load | no limit | 99.6 mW at tt_025C_1v80 | r41 |
-| Line and branch coverage | at least 90% | 98.9% and 98.4% | r41 |
-| DRC, LVS, antenna | clean | clean | r41 |
+| Target | Limit | First revision | Run | ECO revision | Run |
+|---|---|---|---|---|---|
+| Sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 31 checks | r65 | ECO_SIGNOFF | r66 |
+| Main clock, setup | 81.84 MHz (12.218 ns), 370 ps uncertainty | +0.623 ns at ss_100C_1v60 | r65 | ECO_SETUP | r66 |
+| Hold, every mode and corner | no negative slack | +0.131 ns at ff_n40C_1v95 | r65 | ECO_HOLD | r66 |
+| Port budgets | samples 40%, result 45%, registers 45% (ECO: samples 50%, result 55%) | met in the slack check | r65 | met in the slack check | r66 |
+| Search of one interval | at most 8,192 cycles | 5,208 cycles | bench workload | same RTL | |
+| Cells | about 39,000 planned, 78,000 ceiling | 52,497 synthesized (`LANES = 1`) | r65 | 34 touched, at most 1,574 | r66 |
+| Outline | 3:2 at 45%, die at most 3,543,000 um2 | die 1,540.08 x 2,299.76 um, 3,541,814 um2 | r65 | frozen | r66 |
+| Region density before the tree | at most 60% | 57.6% | r63 | frozen | |
+| Clock insertion delay | at most 3.5 ns at ss_100C_1v60 | 3.416 ns | r65 | ECO_INSERTION | r66 |
+| Group means and port registers | within 300 ps | 0.120 ns and 0.143 ns | r65 | ECO_BALANCE | r66 |
+| SRAM address and mask pin slew | 0.10 ns (flow's aim) | 0.084 ns | r54 | | |
+| Static IR drop | at most 3% a rail | 0.042% | r65 | ECO_IR | r66 |
+| Idle standard-cell power | at most 15% of full load | 13.67% (5.572 of 40.751 mW) | r65 | ECO_IDLE | r66 |
+| Power at full load | no limit | 99.6 mW at tt_025C_1v80 | r65 | ECO_POWER | r66 |
+| Line and branch coverage | at least 90% | 98.9% and 98.4% | r65 | same RTL | |
+| DRC, LVS, antenna | clean | clean | r65 | ECO_DRC | r66 |
+
+Figures that rest on the SRAM views are estimates, because those views are
+typical only. The sign-off DRC does not check density. Release 1.0 is not
+yet declared.
 
 ## Use
 
@@ -58,26 +63,26 @@ with its floorplan and scan checks and their planted faults, proves the
 placed netlist equivalent to the RTL, and runs `signoff run --early` on the
 placed DEF.
 
-`make signoff` rebuilds every result from a clean checkout (synthesis,
-floorplan, placement, clock tree, routing, the antenna and npc.2 stages,
-GDS), runs the whole sign-off with `--record`, and then the project's own
-checks: clock insertion delay, scan shift, unknown outputs after reset and
-idle power. It takes about 35 minutes, most of it in the sign-off DRC.
-`make check-faults` then runs those gate-level checks on planted faults,
-each of which must fail (about 5 minutes).
-`make handoff` then writes the hand-off views (GDS, LEF, Liberty and SPEF by
-corner, netlist, constraints by mode) into `build/flow/handoff`. Each stage
-keeps a database under `build/flow`, and runs again only when the content of
-its inputs changes.
+`make signoff` rebuilds every result of both revisions from a clean
+checkout (synthesis, floorplan, placement, clock tree, routing, the repair
+on routes, GDS, then the ECO stage and its GDS), runs the whole sign-off of
+each revision with `--record`, and the project's own checks on each layout:
+clock insertion delay and balance, scan shift, unknown outputs after reset
+and idle power, and for the ECO revision also its constraint, cell count
+and equivalence checks. It takes about 50 minutes, most of it in the two
+sign-off runs. The planted faults of these checks are registered with the
+sign-off run (`[[fault]]`), and `make check-faults` and `make
+check-eco-faults` run them by hand. `make handoff` then writes the hand-off
+views of both revisions (GDS, LEF, Liberty and SPEF by corner, netlist,
+constraints by mode) into `build/flow/handoff` and `build/flow/eco/handoff`.
+Each stage keeps a database under `build/flow`, and runs again only when
+the content of its inputs changes.
 
-The ECO revision, which moves the result bus to the north edge at the
-budgets of the specification's section 12, is a stage on the first
-revision's final database. `make eco` builds it into `build/flow/eco`,
-`make signoff-eco` runs its own sign-off configuration
-(`signoff/sorsogon_acq_eco.toml`) with its constraint, cell and
-equivalence checks, `make check-eco-faults` runs those checks on planted
-faults, and `make handoff-eco` writes its hand-off views into
-`build/flow/eco/handoff`.
+The ECO revision moves the result bus to the north edge at the budgets of
+the specification's section 12. It is a stage on the first revision's
+final database (`make eco`, into `build/flow/eco`), with its own
+constraints (`constraints/eco`) and sign-off configuration
+(`signoff/sorsogon_acq_eco.toml`).
 
 ## Tools
 
