@@ -1,5 +1,5 @@
 .. ==========================================================================
-.. r49_eco_north_pins.rst
+.. r60_eco_north_pins.rst
 .. ECO revision on layout r41: result bus on the north edge
 .. ==========================================================================
 

@@ -71,6 +71,7 @@ r62    west side of the gap        swap stage       +0.180     0.0          n/a 
 r63    no and2_0, port names       final            +0.089     0.0          +0.132  0         0      n/a
 r64    sign-off of r63             sign-off         -0.198     n/a          +0.131  0         0      n/a
 r65    repair on routes            sign-off         +0.623     0.0          +0.131  0         0      0.624 mm2
+r66    ECO on r65                  sign-off         +0.623     0.0          +0.131  0         0      0.624 mm2
 =====  ==========================  ===============  =========  ===========  ======  ========  =====  =============
 
 Cell area is the standard-cell area, with taps from placement on. From
@@ -104,5 +105,6 @@ Record                              Runs
 ``r54_sram_pin_drivers.rst``        r54: drivers of the SRAM address pins
 ``r55_clock_trunk.rst``             r55, r56: clock trunk and root gates
 ``r57_closure.rst``                 r57 to r65: closure on the 45% outline
+``r66_eco_north_pins.rst``          r66: ECO revision on layout r65
 ``r60_eco_north_pins.rst``          r60: ECO revision, result bus north
 ==================================  ========================================

@@ -153,7 +153,7 @@ release = true
 name    = "eco_register_clock"
 build   = "python3 tests/eco_plant.py tests/cases/eco_cells/register_clock.txt build/flow/eco/final/sorsogon_acq.def build/flow/eco/final/sorsogon_acq.def"
 command = "python3 scripts/check_eco_cells.py --base build/flow/final/sorsogon_acq.def --eco build/flow/eco/final/sorsogon_acq.def --synth build/flow/synth/sorsogon_acq.v --lef build/flow/views/sky130_fd_sc_hd.lef --chains build/flow/global_place/chains.txt"
-says    = "clock net"
+says    = "became"
 needs   = ["build/flow/final/sorsogon_acq.def", "build/flow/eco/final/sorsogon_acq.def", "build/flow/synth/sorsogon_acq.v", "build/flow/views/sky130_fd_sc_hd.lef", "build/flow/global_place/chains.txt"]
 release = true
 

@@ -48,6 +48,12 @@ def main():
                 return index, token
         sys.exit(f"eco_plant: {token} not found")
 
+    def net_start(index):
+        # A net's pins can run over several lines after its "- name" line.
+        while not lines[index].lstrip().startswith("- "):
+            index -= 1
+        return index
+
     if kind == "move":
         for index in counted[:count]:
             move(index)
@@ -59,7 +65,7 @@ def main():
         own, token = net_line(name, "CLK")
         for _, other in registers[1:]:
             line, other_token = net_line(other, "CLK")
-            if line != own:
+            if net_start(line) != net_start(own):
                 break
         lines[own] = lines[own].replace(" " + token, "", 1)
         lines[line] = lines[line].replace(other_token, f"{other_token} {token}", 1)

@@ -7,5 +7,7 @@ set -eu -o pipefail
 
 netlist=build/flow/checks/netlist/sorsogon_acq.v
 sed '/ sky130_fd_sc_hd__sdlclkp_/,/;/s/\.GATE([^)]*)/.GATE(1'"'"'b1)/' "$netlist" > "$netlist.fault"
-[ "$(grep -c "\.GATE(1'b1)" "$netlist.fault")" -eq 3 ]
+gates=$(grep -c " sky130_fd_sc_hd__sdlclkp_" "$netlist")
+[ "$gates" -ge 3 ]
+[ "$(grep -c "\.GATE(1'b1)" "$netlist.fault")" -eq "$gates" ]
 mv "$netlist.fault" "$netlist"

@@ -30,21 +30,21 @@ the following table, with the run that gave each figure. Runs are recorded in
 | Target | Limit | First revision | Run | ECO revision | Run |
 |---|---|---|---|---|---|
 | Sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 31 checks | r65 | ECO_SIGNOFF | r66 |
-| Main clock, setup | 81.84 MHz (12.218 ns), 370 ps uncertainty | +0.623 ns at ss_100C_1v60 | r65 | ECO_SETUP | r66 |
-| Hold, every mode and corner | no negative slack | +0.131 ns at ff_n40C_1v95 | r65 | ECO_HOLD | r66 |
+| Main clock, setup | 81.84 MHz (12.218 ns), 370 ps uncertainty | +0.623 ns at ss_100C_1v60 | r65 | +0.623 ns | r66 |
+| Hold, every mode and corner | no negative slack | +0.131 ns at ff_n40C_1v95 | r65 | +0.131 ns | r66 |
 | Port budgets | samples 40%, result 45%, registers 45% (ECO: samples 50%, result 55%) | met in the slack check | r65 | met in the slack check | r66 |
 | Search of one interval | at most 8,192 cycles | 5,208 cycles | bench workload | same RTL | |
 | Cells | about 39,000 planned, 78,000 ceiling | 52,497 synthesized (`LANES = 1`) | r65 | 34 touched, at most 1,574 | r66 |
 | Outline | 3:2 at 45%, die at most 3,543,000 um2 | die 1,540.08 x 2,299.76 um, 3,541,814 um2 | r65 | frozen | r66 |
 | Region density before the tree | at most 60% | 57.6% | r63 | frozen | |
-| Clock insertion delay | at most 3.5 ns at ss_100C_1v60 | 3.416 ns | r65 | ECO_INSERTION | r66 |
-| Group means and port registers | within 300 ps | 0.120 ns and 0.143 ns | r65 | ECO_BALANCE | r66 |
+| Clock insertion delay | at most 3.5 ns at ss_100C_1v60 | 3.416 ns | r65 | 3.416 ns | r66 |
+| Group means and port registers | within 300 ps | 0.120 ns and 0.143 ns | r65 | 0.120 ns and 0.144 ns | r66 |
 | SRAM address and mask pin slew | 0.10 ns (flow's aim) | 0.084 ns | r54 | | |
-| Static IR drop | at most 3% a rail | 0.042% | r65 | ECO_IR | r66 |
-| Idle standard-cell power | at most 15% of full load | 13.67% (5.572 of 40.751 mW) | r65 | ECO_IDLE | r66 |
-| Power at full load | no limit | 99.6 mW at tt_025C_1v80 | r65 | ECO_POWER | r66 |
+| Static IR drop | at most 3% a rail | 0.042% | r65 | 0.042% | r66 |
+| Idle standard-cell power | at most 15% of full load | 13.67% (5.572 of 40.751 mW) | r65 | 13.68% | r66 |
+| Power at full load | no limit | 99.6 mW at tt_025C_1v80 | r65 | 99.6 mW | r66 |
 | Line and branch coverage | at least 90% | 98.9% and 98.4% | r65 | same RTL | |
-| DRC, LVS, antenna | clean | clean | r65 | ECO_DRC | r66 |
+| DRC, LVS, antenna | clean | clean | r65 | clean | r66 |
 
 Figures that rest on the SRAM views are estimates, because those views are
 typical only. The sign-off DRC does not check density. Release 1.0 is not
