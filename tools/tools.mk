@@ -54,3 +54,6 @@ reference_cmd = $(SYNTHESIS) ref --top $(DESIGN_TOP) $(foreach lib,$(4),--lib $(
 
 # Job of the equivalence check, copied into its working folder
 EQUIVALENCE_JOB := tools/equivalence.yaml
+
+# Job for routed netlists, whose clock tree copies the root gates
+EQUIVALENCE_ROUTED_JOB := tools/equivalence_routed.yaml
