@@ -82,7 +82,7 @@ check-eco-faults: $(ECO_DEF)
 equivalence-eco: $(ECO_DEF)
 	@start=$$(date +%s); \
 	EQUIVALENCE_DIR=$(shell readlink -m $(ECO_DIR))/equivalence PLACED_DEF=$(ECO_DEF) STAGES=$(BUILD_DIR)/synth/stages \
-	    JOB=$(EQUIVALENCE_JOB) LIBERTY='$(EQUIVALENCE_LIBS)' TIMEOUT_S=900 \
+	    JOB=$(EQUIVALENCE_ROUTED_JOB) LIBERTY='$(EQUIVALENCE_LIBS)' TIMEOUT_S=900 \
 	    REFERENCE_CMD='$(call reference_cmd,$(shell readlink -m $(ECO_DIR))/equivalence/in/ref.v,$(shell readlink -m $(ECO_DIR))/equivalence/in/ref.findings,$(abspath $(RTL_FILES)),$(addprefix $(shell readlink -m $(ECO_DIR))/equivalence/in/,$(notdir $(EQUIVALENCE_LIBS))))' \
 	    CHECK_CMD='$(call equivalence_cmd,job.yaml)' \
 	    bash scripts/equivalence.sh; status=$$?; \
