@@ -277,21 +277,30 @@ as built (``make -o``). The stage hashes name the constraints by absolute
 path, which differs in the copy, and make would otherwise rebuild every
 stage.
 
-The eight faults that every run plants were all caught in the run
-``signoff run signoff/sorsogon_acq.toml --only faults,rebuilt`` on layout
-r41, which passed in 109 s. A release run is a whole sign-off run and was
-not made. The two release faults were instead planted by the same entries
-without their release key, with ``--only faults``, and both were caught
-(ratios 100.00% and 89.63% against the limit of 15%).
+The eight faults that every run plants were caught in the whole sign-off
+run of layout r65 (135 s). In the release runs of layout r65 all ten were
+planted (section 5.2). A build folder over 3 GB is copied into a fault's
+tree without its built files of over 1 MB, so each entry names the large
+files that its check reads (``needs``). The planted clock fault ties every
+root gate's enable high, since the clock tree of layout r65 copies each
+root gate once for every tap after the first.
 
-The clock insertion report is not registered. It fails on the clean
-layout (4.241 ns against 3.5 ns), so no fault can turn it from a pass into
-a failure, and the faults check refuses it for that reason. The flow's own
-checks through global placement keep their seven planted faults in CI
-(``make check-flow``) and are not registered either.
+The clock insertion report is not registered. It failed on the clean
+layout until layout r65, and no fault has been written for it since. The
+flow's own checks through global placement keep their seven planted faults
+in CI (``make check-flow``) and are not registered either.
 
 ``make check-faults`` still runs the first three cases of the table on
 the sign-off outputs, with parasitics. On layout r41 each check failed
 with its own message (686 shift mismatches, ``res_valid`` unknown in 644
 samples, idle power 100% of full load). The equivalence fault replaces
 the one that was planted by hand when the check was added.
+
+5.2 Release runs
+----------------
+
+The release runs of both configurations on layouts r65 and r66 planted
+every registered fault, the release-only ones included, and each was
+caught: 10 of 10 faults of the first revision in 892 s, and 4 of 4 of the
+ECO revision (its constraint check and the three cell count cases) in
+16 s. Both runs ended in ``SIGNOFF PASS``.

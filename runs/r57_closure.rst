@@ -90,7 +90,24 @@ DRC, LVS, antenna                  clean           clean
 The SRAM timing and power views are typical only, so every figure that
 rests on them is an estimate. The sign-off DRC did not check density.
 
-3 Not run
+3 Release runs
+==============
+
+``signoff run --release`` on both configurations at commit ``40587ae``,
+on the layouts that ``make signoff`` had built at commit ``dcb727d`` in the
+working checkout, not a fresh clone. The later commits change documents,
+the fault entries of the sign-off configurations, test scripts and the
+ECO's equivalence job, and no input of a layout stage. Both release runs
+passed:
+
+::
+
+  PASS  faults       10 of 10 items passed, 892 s
+  SIGNOFF PASS sorsogon_acq: 32 passed; not applicable: frozen, levels
+  PASS  faults       4 of 4 items passed, 16 s
+  SIGNOFF PASS sorsogon_acq_eco: 32 passed; not applicable: rebuilt, levels
+
+4 Not run
 =========
 
 The clock tree was not tried with more taps for the transform group on

@@ -15,7 +15,14 @@ The first revision passes the whole sign-off run (`SIGNOFF PASS`, 31
 checks, both modes, three corners) on layout r65, at the 45% outline of RTL
 freeze, and every project check passes on it: clock insertion delay, group
 and port register balance, scan shift, unknown outputs after reset and idle
-power. ECO_SUMMARY The RTL is frozen at commit `c0c471f` (specification,
+power. The ECO revision, with the result bus on the north edge at its own
+budgets, passes its sign-off configuration on layout r66 (`SIGNOFF PASS`, 32
+checks), and its project checks pass but one: the project's own equivalence
+job on its routed netlist ends undecided, so the design is not signed off
+in that item (`signoff/pending`), though the sign-off run's equiv and rtl
+checks prove the same netlist. Both configurations passed their release
+runs (`signoff run --release`) at commit `40587ae`, and this README declares
+release 1.0. The RTL is frozen at commit `c0c471f` (specification,
 section 13); after freeze an RTL change needs a reason from a report, a
 review or a failing test. The tools' versions and the step that each runs
 are in `tools/README.rst`.
@@ -29,7 +36,7 @@ the following table, with the run that gave each figure. Runs are recorded in
 
 | Target | Limit | First revision | Run | ECO revision | Run |
 |---|---|---|---|---|---|
-| Sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 31 checks | r65 | ECO_SIGNOFF | r66 |
+| Sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 31 checks, 32 in the release run | r65 | `SIGNOFF PASS`, 32 checks (release run) | r66 |
 | Main clock, setup | 81.84 MHz (12.218 ns), 370 ps uncertainty | +0.623 ns at ss_100C_1v60 | r65 | +0.623 ns | r66 |
 | Hold, every mode and corner | no negative slack | +0.131 ns at ff_n40C_1v95 | r65 | +0.131 ns | r66 |
 | Port budgets | samples 40%, result 45%, registers 45% (ECO: samples 50%, result 55%) | met in the slack check | r65 | met in the slack check | r66 |
@@ -47,8 +54,8 @@ the following table, with the run that gave each figure. Runs are recorded in
 | DRC, LVS, antenna | clean | clean | r65 | clean | r66 |
 
 Figures that rest on the SRAM views are estimates, because those views are
-typical only. The sign-off DRC does not check density. Release 1.0 is not
-yet declared.
+typical only. The sign-off DRC does not check density. Open items stand in
+`signoff/pending`, each with its figure and cause.
 
 ## Use
 
