@@ -27,6 +27,8 @@ more:
 The die area goal is met (3,541,814 um2), so the row was removed, and the
 release run of section 4 judged the ECO again.
 
+The layout picture of the ECO revision is ``runs/r66_eco.png``.
+
 2 Change
 ========
 
