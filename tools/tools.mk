@@ -57,3 +57,6 @@ EQUIVALENCE_JOB := tools/equivalence.yaml
 
 # Job for routed netlists, whose clock tree copies the root gates
 EQUIVALENCE_ROUTED_JOB := tools/equivalence_routed.yaml
+
+# Job of one layout's netlist against another's, registers paired
+EQUIVALENCE_NETLISTS_JOB := tools/equivalence_netlists.yaml
