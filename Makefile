@@ -35,7 +35,7 @@ endef
 
 .PHONY: all ci signoff generated handoff synth floorplan grid global-place place clock-tree picture check-floorplan \
         check-flow ci-flow early versions clean FORCE shift-hold global-route detailed-route route final \
-        gds final-picture check-insertion signoff-timing npc route-repair
+        gds final-picture check-insertion signoff-timing npc route-repair plant-late-tap
 
 all: place
 
@@ -110,7 +110,7 @@ $(PLACE): $(BUILD_DIR)/place/inputs.sha
 	$(call layout_cmd,flow/place.tcl,$(BUILD_DIR)/place/place.log)
 
 $(BUILD_DIR)/clock_tree/inputs.sha: $(PLACE) FORCE
-	$(call hash_inputs,$(PLACE) $(FLOW_COMMON) flow/clock_groups.tcl flow/macro_pins.tcl flow/clock_trunk.tcl flow/clock_tree.tcl tools/tools.mk $(FUNC_SDC))
+	$(call hash_inputs,$(PLACE) $(FLOW_COMMON) flow/clock_groups.tcl flow/macro_pins.tcl flow/clock_trunk.tcl flow/clock_tree.tcl $(FUNC_SDC))
 
 $(CLOCK_TREE): $(BUILD_DIR)/clock_tree/inputs.sha
 	$(call layout_cmd,flow/clock_tree.tcl,$(BUILD_DIR)/clock_tree/clock_tree.log)
@@ -257,14 +257,32 @@ handoff: $(FINAL_DEF) $(FINAL_GDS)
 # fails at the end if any of them failed.
 SIGNOFF_RUN_DIR ?= build/signoff/$(DESIGN_TOP)
 
-signoff: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_PICTURE) generated
+signoff: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_PICTURE) generated $(FAULT_NEEDS)
+	python3 scripts/fault_needs.py --check $(SIGNOFF_CONFIG)
 	@failed=0; \
-	$(SIGNOFF) run signoff/$(DESIGN_TOP).toml --record --out $(SIGNOFF_RUN_DIR) || failed=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_RUN_DIR) || failed=1; \
+	$(MAKE) equivalence equivalence-routed || failed=1; \
 	$(MAKE) check-insertion INSERTION_STAGE=final || failed=1; \
 	$(MAKE) scan-sim xcheck CHECK_DEF=$(FINAL_DEF) SCAN_CHAINS=$(BUILD_DIR)/global_place/chains.txt || failed=1; \
 	$(MAKE) idle-power CHECK_DEF=$(FINAL_DEF) SIGNOFF_OUT=$(SIGNOFF_RUN_DIR) || failed=1; \
 	$(MAKE) signoff-eco || failed=1; \
 	exit $$failed
+
+# Built files that the registered faults read. The sign-off steps take them
+# as prerequisites, so that a fresh build makes each before the faults copy
+# the project. Files that a stage writes beside its main output come with it.
+SIGNOFF_CONFIG := signoff/$(DESIGN_TOP).toml
+FAULT_NEEDS    := $(shell python3 scripts/fault_needs.py $(SIGNOFF_CONFIG))
+
+$(filter $(BUILD_DIR)/views/%,$(FAULT_NEEDS)): $(VIEWS) ;
+$(filter $(BUILD_DIR)/synth/stages/%,$(FAULT_NEEDS)): $(NETLIST) ;
+$(filter $(BUILD_DIR)/global_place/chains.txt,$(FAULT_NEEDS)): $(GLOBAL_PLACE) ;
+$(filter $(addprefix $(BUILD_DIR)/final/$(DESIGN_TOP).,odb spef v),$(FAULT_NEEDS)): $(FINAL_DEF) ;
+
+# Planted fault of the insertion check: a delay cell in front of one tap
+plant-late-tap:
+	$(call layout_cmd,tests/faults/late_tap.tcl,$(BUILD_DIR)/final/late_tap.log) \
+	    || { tail -n 3 $(BUILD_DIR)/final/late_tap.log; exit 1; }
 
 # Generated package and cases, made anew for the sign-off comparison with the
 # committed ones. The generators write beside their own folder, so copies of
@@ -289,7 +307,7 @@ FORCE:
 # Project checks: equivalence, scan shift, unknown outputs, idle power
 # ==============================================================================
 
-.PHONY: equivalence scan-sim xcheck idle-power project-checks check-faults
+.PHONY: equivalence equivalence-routed scan-sim xcheck idle-power project-checks check-faults
 
 CHECK_DIR    := $(BUILD_DIR)/checks
 STA          ?= sta -no_init -no_splash -exit
@@ -321,10 +339,23 @@ $(MODEL_LIST): $(SRAM_MODELS)
 CHECK_DEF     ?= $(PLACE)
 CHECK_NETLIST := $(CHECK_DIR)/netlist/$(basename $(notdir $(CHECK_DEF))).v
 
-$(CHECK_NETLIST): $(CHECK_DEF) scripts/write_netlist.tcl
+define write_check_netlist
 	@mkdir -p $(@D)
 	NETLIST_DEF=$< NETLIST_OUT=$@.new $(call layout_cmd,scripts/write_netlist.tcl,$@.log)
 	mv $@.new $@
+endef
+
+$(CHECK_NETLIST): $(CHECK_DEF) scripts/write_netlist.tcl
+	$(write_check_netlist)
+
+# The final layout's netlist, which the planted faults of the checks read,
+# whatever CHECK_DEF names
+FINAL_CHECK_NETLIST := $(BUILD_DIR)/checks/netlist/$(DESIGN_TOP).v
+
+ifneq ($(abspath $(CHECK_NETLIST)),$(abspath $(FINAL_CHECK_NETLIST)))
+$(FINAL_CHECK_NETLIST): $(FINAL_DEF) scripts/write_netlist.tcl
+	$(write_check_netlist)
+endif
 
 # ------------------------------------------------------------------------------
 # Equivalence of the CI flow's last netlist
@@ -339,6 +370,15 @@ equivalence: $(GLOBAL_PLACE)
 	EQUIVALENCE_DIR=$(EQUIVALENCE_DIR) PLACED_DEF=$(GLOBAL_PLACE) STAGES=$(BUILD_DIR)/synth/stages \
 	    JOB=$(EQUIVALENCE_JOB) LIBERTY='$(EQUIVALENCE_LIBS)' TIMEOUT_S=900 \
 	    REFERENCE_CMD='$(call reference_cmd,$(EQUIVALENCE_DIR)/in/ref.v,$(EQUIVALENCE_DIR)/in/ref.findings,$(abspath $(RTL_FILES)),$(EQUIVALENCE_IN_LIBS))' \
+	    CHECK_CMD='$(call equivalence_cmd,job.yaml)' \
+	    bash scripts/equivalence.sh
+
+# The final layout's netlist against the global placement's, which the job
+# above proves equal to the RTL. Both links together prove the routed netlist.
+equivalence-routed: $(FINAL_DEF) $(GLOBAL_PLACE)
+	EQUIVALENCE_DIR=$(shell readlink -m $(BUILD_DIR))/checks/equivalence_routed \
+	    GOLDEN_DEF=$(GLOBAL_PLACE) PLACED_DEF=$(FINAL_DEF) \
+	    JOB=$(EQUIVALENCE_NETLISTS_JOB) LIBERTY='$(EQUIVALENCE_LIBS)' TIMEOUT_S=900 \
 	    CHECK_CMD='$(call equivalence_cmd,job.yaml)' \
 	    bash scripts/equivalence.sh
 

@@ -2,7 +2,8 @@
 # eco.mk  ECO revision: result bus on the north edge
 # ==============================================================================
 
-.PHONY: eco eco-gds eco-picture eco-ports signoff-eco handoff-eco equivalence-eco \
+.PHONY: eco eco-gds eco-picture eco-ports signoff-eco handoff-eco equivalence-eco equivalence-eco-chain \
+        equivalence-eco-direct \
         check-eco-constraints check-eco-cells check-eco-faults
 
 # The ECO's build folder mirrors the stage folders of the first revision
@@ -79,14 +80,38 @@ check-eco-faults: $(ECO_DEF)
 	    CELL_LEF=$(BUILD_DIR)/views/sky130_fd_sc_hd.lef CHAINS=$(BUILD_DIR)/global_place/chains.txt \
 	    FAULT_DIR=$(ECO_DIR)/faults bash tests/eco_faults.sh
 
-equivalence-eco: $(ECO_DEF)
+# The ECO's netlist against the first revision's routed netlist. With the
+# links of the first revision (RTL to global placement, global placement to
+# the routed layout) it proves the ECO's netlist equal to the RTL.
+equivalence-eco: $(ECO_DEF) $(FINAL_DEF)
+	EQUIVALENCE_DIR=$(shell readlink -m $(ECO_DIR))/equivalence \
+	    GOLDEN_DEF=$(FINAL_DEF) PLACED_DEF=$(ECO_DEF) \
+	    JOB=$(EQUIVALENCE_NETLISTS_JOB) LIBERTY='$(EQUIVALENCE_LIBS)' TIMEOUT_S=900 \
+	    CHECK_CMD='$(call equivalence_cmd,job.yaml)' \
+	    bash scripts/equivalence.sh
+
+# Every link of the chain runs, and the target fails if any of them failed.
+# The links take the three layouts as built, since make passes no -o to a
+# sub-make, and a planted fault would otherwise be built over.
+equivalence-eco-chain: $(GLOBAL_PLACE) $(FINAL_DEF) $(ECO_DEF)
+	@failed=0; \
+	for link in equivalence equivalence-routed equivalence-eco; do \
+	    $(MAKE) $$link $(addprefix -o ,$^) || { echo "EQUIVALENCE CHAIN FAIL at $$link"; failed=1; }; \
+	done; \
+	[ $$failed -eq 0 ] && echo "EQUIVALENCE CHAIN PASS: RTL, global placement, routed layout, ECO layout"; \
+	exit $$failed
+
+# The ECO's netlist against the RTL in one job. It ends undecided, since the
+# checker pairs no copy of a root clock gate with free registers, and is kept
+# as a record, outside sign-off.
+equivalence-eco-direct: $(ECO_DEF)
 	@start=$$(date +%s); \
-	EQUIVALENCE_DIR=$(shell readlink -m $(ECO_DIR))/equivalence PLACED_DEF=$(ECO_DEF) STAGES=$(BUILD_DIR)/synth/stages \
+	EQUIVALENCE_DIR=$(shell readlink -m $(ECO_DIR))/equivalence_direct PLACED_DEF=$(ECO_DEF) STAGES=$(BUILD_DIR)/synth/stages \
 	    JOB=$(EQUIVALENCE_ROUTED_JOB) LIBERTY='$(EQUIVALENCE_LIBS)' TIMEOUT_S=900 \
-	    REFERENCE_CMD='$(call reference_cmd,$(shell readlink -m $(ECO_DIR))/equivalence/in/ref.v,$(shell readlink -m $(ECO_DIR))/equivalence/in/ref.findings,$(abspath $(RTL_FILES)),$(addprefix $(shell readlink -m $(ECO_DIR))/equivalence/in/,$(notdir $(EQUIVALENCE_LIBS))))' \
+	    REFERENCE_CMD='$(call reference_cmd,$(shell readlink -m $(ECO_DIR))/equivalence_direct/in/ref.v,$(shell readlink -m $(ECO_DIR))/equivalence_direct/in/ref.findings,$(abspath $(RTL_FILES)),$(addprefix $(shell readlink -m $(ECO_DIR))/equivalence_direct/in/,$(notdir $(EQUIVALENCE_LIBS))))' \
 	    CHECK_CMD='$(call equivalence_cmd,job.yaml)' \
 	    bash scripts/equivalence.sh; status=$$?; \
-	echo "equivalence of the ECO netlist: $$(( $$(date +%s) - start )) s"; exit $$status
+	echo "equivalence of the ECO netlist against the RTL: $$(( $$(date +%s) - start )) s"; exit $$status
 
 # ------------------------------------------------------------------------------
 # Sign-off and hand-off
@@ -97,10 +122,14 @@ equivalence-eco: $(ECO_DEF)
 # a check folder of its own, since both netlists take the design's name.
 ECO_CHECK_DIR := $(ECO_DIR)/checks
 
-signoff-eco: $(ECO_DEF) $(ECO_GDS) $(ECO_PICTURE)
+ECO_FAULT_NEEDS := $(shell python3 scripts/fault_needs.py $(ECO_CONFIG))
+
+signoff-eco: $(ECO_DEF) $(ECO_GDS) $(ECO_PICTURE) $(ECO_FAULT_NEEDS)
+	python3 scripts/fault_needs.py --check $(ECO_CONFIG)
 	@failed=0; \
 	$(SIGNOFF) run $(ECO_CONFIG) --record --out $(ECO_SIGNOFF_DIR) || failed=1; \
-	$(MAKE) check-eco-constraints check-eco-cells equivalence-eco || failed=1; \
+	$(MAKE) check-eco-constraints check-eco-cells || failed=1; \
+	$(MAKE) equivalence-eco-chain || failed=1; \
 	$(MAKE) check-insertion BUILD_DIR=$(ECO_DIR) FUNC_SDC=$(ECO_FUNC_SDC) INSERTION_STAGE=final || failed=1; \
 	$(MAKE) scan-sim xcheck CHECK_DIR=$(ECO_CHECK_DIR) CHECK_DEF=$(ECO_DEF) \
 	    SCAN_CHAINS=$(BUILD_DIR)/global_place/chains.txt || failed=1; \

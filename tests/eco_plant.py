@@ -3,6 +3,7 @@
 # eco_plant.py  plants a cell fault in a copy of the ECO layout
 # ==============================================================================
 
+import os
 import re
 import sys
 
@@ -15,6 +16,9 @@ def main():
     if len(sys.argv) != 4:
         sys.exit("usage: eco_plant.py CASE LAYOUT_DEF PLANTED_DEF")
     case_file, def_file, planted_file = sys.argv[1:]
+    for path in (case_file, def_file):
+        if not os.path.isfile(path):
+            sys.exit(f"missing {path}, which make signoff builds")
     with open(case_file) as case:
         kind, count = case.read().split()
     count = int(count)

@@ -7,6 +7,7 @@ set -eu -o pipefail
 
 fault=$1
 placed=build/flow/global_place/global_place.def
+[ -f "$placed" ] || { echo "missing $placed, which make signoff builds"; exit 1; }
 cases=build/flow/floorplan_faults
 mkdir -p "$cases"
 python3 tests/floorplan_faults.py "$placed" "$cases"

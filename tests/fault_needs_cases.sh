@@ -1,0 +1,29 @@
+#!/usr/bin/env bash
+# ==============================================================================
+# fault_needs_cases.sh  the fault input check on its own cases
+# ==============================================================================
+
+set -u
+cd "$(dirname "$0")/.."
+
+cases=tests/cases/fault_needs
+failed=0
+
+output=$(python3 scripts/fault_needs.py --check $cases/present.toml 2>&1)
+status=$?
+echo "$output"
+if [ $status -ne 0 ] || ! grep -q "^FAULT INPUTS PASS: 2 files" <<< "$output"; then
+    echo "FAULT NEEDS CASES FAIL: present.toml did not pass"
+    failed=1
+fi
+
+output=$(python3 scripts/fault_needs.py --check $cases/missing.toml 2>&1)
+status=$?
+echo "$output"
+if [ $status -eq 0 ] || ! grep -q "^FAULT INPUTS FAIL: missing build/flow/no_such_stage/no_such_file.def" <<< "$output"; then
+    echo "FAULT NEEDS CASES FAIL: missing.toml was not caught"
+    failed=1
+fi
+
+[ $failed -eq 0 ] && echo "FAULT NEEDS CASES PASS"
+exit $failed
