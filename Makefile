@@ -252,6 +252,19 @@ handoff: $(FINAL_DEF) $(FINAL_GDS)
 	ls $(HANDOFF_DIR)
 	$(MAKE) handoff-eco
 
+# Built files that the registered faults read. The sign-off steps take them
+# as prerequisites, so that a fresh build makes each before the faults copy
+# the project. The list must be read before the rules that take it. Files
+# that a stage writes beside its main output come with that output.
+SIGNOFF_CONFIG := signoff/$(DESIGN_TOP).toml
+FAULT_NEEDS    := $(shell python3 scripts/fault_needs.py $(SIGNOFF_CONFIG))
+ALL_NEEDS      := $(shell python3 scripts/fault_needs.py $(SIGNOFF_CONFIG) $(SIGNOFF_CONFIG:.toml=_eco.toml))
+
+$(filter $(BUILD_DIR)/views/%,$(ALL_NEEDS)): $(VIEWS) ;
+$(filter $(BUILD_DIR)/synth/stages/%,$(ALL_NEEDS)): $(NETLIST) ;
+$(filter $(BUILD_DIR)/global_place/chains.txt,$(ALL_NEEDS)): $(GLOBAL_PLACE) ;
+$(filter $(addprefix $(BUILD_DIR)/final/$(DESIGN_TOP).,odb spef v),$(ALL_NEEDS)): $(FINAL_DEF) ;
+
 # The whole sign-off and the project's own checks on the final layout of each
 # revision, the ECO's built on the first's. Every step runs, and the target
 # fails at the end if any of them failed.
@@ -267,17 +280,6 @@ signoff: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_PICTURE) generated $(FAULT_NEEDS)
 	$(MAKE) idle-power CHECK_DEF=$(FINAL_DEF) SIGNOFF_OUT=$(SIGNOFF_RUN_DIR) || failed=1; \
 	$(MAKE) signoff-eco || failed=1; \
 	exit $$failed
-
-# Built files that the registered faults read. The sign-off steps take them
-# as prerequisites, so that a fresh build makes each before the faults copy
-# the project. Files that a stage writes beside its main output come with it.
-SIGNOFF_CONFIG := signoff/$(DESIGN_TOP).toml
-FAULT_NEEDS    := $(shell python3 scripts/fault_needs.py $(SIGNOFF_CONFIG))
-
-$(filter $(BUILD_DIR)/views/%,$(FAULT_NEEDS)): $(VIEWS) ;
-$(filter $(BUILD_DIR)/synth/stages/%,$(FAULT_NEEDS)): $(NETLIST) ;
-$(filter $(BUILD_DIR)/global_place/chains.txt,$(FAULT_NEEDS)): $(GLOBAL_PLACE) ;
-$(filter $(addprefix $(BUILD_DIR)/final/$(DESIGN_TOP).,odb spef v),$(FAULT_NEEDS)): $(FINAL_DEF) ;
 
 # Planted fault of the insertion check: a delay cell in front of one tap
 plant-late-tap:
