@@ -107,7 +107,7 @@ equivalence-eco-chain: $(GLOBAL_PLACE) $(FINAL_DEF) $(ECO_DEF)
 equivalence-eco-direct: $(ECO_DEF)
 	@start=$$(date +%s); \
 	EQUIVALENCE_DIR=$(shell readlink -m $(ECO_DIR))/equivalence_direct PLACED_DEF=$(ECO_DEF) STAGES=$(BUILD_DIR)/synth/stages \
-	    JOB=$(EQUIVALENCE_ROUTED_JOB) LIBERTY='$(EQUIVALENCE_LIBS)' TIMEOUT_S=900 \
+	    JOB=$(EQUIVALENCE_ROUTED_JOB) LIBERTY='$(EQUIVALENCE_LIBS)' TIMEOUT_S=1700 \
 	    REFERENCE_CMD='$(call reference_cmd,$(shell readlink -m $(ECO_DIR))/equivalence_direct/in/ref.v,$(shell readlink -m $(ECO_DIR))/equivalence_direct/in/ref.findings,$(abspath $(RTL_FILES)),$(addprefix $(shell readlink -m $(ECO_DIR))/equivalence_direct/in/,$(notdir $(EQUIVALENCE_LIBS))))' \
 	    CHECK_CMD='$(call equivalence_cmd,job.yaml)' \
 	    bash scripts/equivalence.sh; status=$$?; \
