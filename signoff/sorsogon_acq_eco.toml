@@ -164,3 +164,12 @@ command = "python3 scripts/check_eco_cells.py --base build/flow/final/sorsogon_a
 says    = "scan position"
 needs   = ["build/flow/final/sorsogon_acq.def", "build/flow/eco/final/sorsogon_acq.def", "build/flow/synth/sorsogon_acq.v", "build/flow/views/sky130_fd_sc_hd.lef", "build/flow/global_place/chains.txt"]
 release = true
+
+# Equivalence chain: a gate of the ECO layout changed, which its last link
+# (the ECO's netlist against the first revision's routed one) must find
+[[fault]]
+name    = "eco_swapped_gate"
+build   = "bash tests/faults/swapped_gate_eco.sh"
+command = "make equivalence-eco-chain -o build/flow/eco/final/sorsogon_acq.def -o build/flow/final/sorsogon_acq.def -o build/flow/global_place/global_place.def"
+says    = "EQUIVALENCE CHAIN FAIL at equivalence-eco"
+needs   = ["build/flow/eco/final/sorsogon_acq.def", "build/flow/final/sorsogon_acq.def", "build/flow/global_place/global_place.def", "build/flow/views/sky130_fd_sc_hd.lef", "build/flow/synth/sorsogon_acq.v", "build/flow/synth/stages/merged.v", "build/flow/synth/stages/sized.v", "build/flow/synth/stages/clean.v", "build/flow/synth/stages/swept.v", "build/flow/synth/stages/tidied.v", "build/flow/synth/stages/filled.v", "build/flow/synth/stages/cells.v", "build/flow/synth/stages/joined.v", "build/flow/synth/stages/gathered.v"]
