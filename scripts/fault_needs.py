@@ -28,7 +28,10 @@ args = parser.parse_args()
 paths = []
 for config in args.configs:
     if not os.path.isfile(config):
-        print(f"FAULT INPUTS FAIL: no configuration {config}")
+        # A listing becomes make's prerequisites, in trees without the
+        # configurations too, so only the check reports the missing file.
+        if args.check:
+            print(f"FAULT INPUTS FAIL: no configuration {config}")
         sys.exit(1)
     paths += [path for path in needs_of(config) if path not in paths]
 

@@ -25,5 +25,13 @@ if [ $status -eq 0 ] || ! grep -q "^FAULT INPUTS FAIL: missing build/flow/no_suc
     failed=1
 fi
 
+output=$(python3 scripts/fault_needs.py --check $cases/no_such_config.toml 2>&1)
+status=$?
+echo "$output"
+if [ $status -eq 0 ] || ! grep -q "^FAULT INPUTS FAIL: no configuration $cases/no_such_config.toml" <<< "$output"; then
+    echo "FAULT NEEDS CASES FAIL: a missing configuration was not caught"
+    failed=1
+fi
+
 [ $failed -eq 0 ] && echo "FAULT NEEDS CASES PASS"
 exit $failed
