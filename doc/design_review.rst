@@ -70,14 +70,16 @@ specification now holds, and the test or run that covers it.
        while the chain shifts.
      - major
      - Leaf gates are ``sdlclkp`` too, and every gate takes ``scan_en``.
-     - Scan shift simulation of the final netlist (not yet run).
+     - Scan shift simulation of the final netlist, every chain shifted
+       with the functional enables idle: passed on r65 and r66.
    * - R7
      - SRAM address and mask pins cannot meet 0.04 ns of transition at the
        slow corner.
      - major
      - A strong buffer beside each pin, an SDC limit of 0.10 ns, and
        ``[[timing.macro_pin]]`` entries with the reason.
-     - Electrical check of the sign-off run (not yet run).
+     - Electrical check of the sign-off run: passed on r65 and r66 (pin
+       slew 0.084 ns at ss_100C_1v60 on r54).
    * - R8
      - Moving result registers from rows 4 and 5 to the north edge in the
        ECO leaves them on a frozen clock leaf with 200 to 340 ps of slew.
@@ -85,7 +87,8 @@ specification now holds, and the test or run that covers it.
      - Result pins and registers stand within 100 um of the north-east
        corner in the first revision.
      - Floorplan check (pin edge and corner distance); the ECO sign-off
-       run (not yet run).
+       run on r66: ``SIGNOFF PASS``, 32 checks with ``--release``, port
+       slack of the result bus +3.069 ns at the ECO budget.
    * - R9
      - About 0.2 mm2 of transform cells in a 0.26 mm2 region gives 75% to
        89% before the tree and repair.
@@ -144,14 +147,19 @@ the rule that the specification settles and the test that covers it.
    * - ``scan_en`` between shift and capture
      - Clock gates pass the clock while ``scan_en`` is high. Capture
        cycles use the functional enables.
-     - Scan shift simulation (not yet run).
+     - Scan shift simulation of the final netlist: shift passed on r65
+       and r66. Capture cycles are not simulated.
    * - Insertion delay of the longest trunk
      - Planned at 3.2 ns against the 3.5 ns limit (9).
-     - Clock insertion script after the clock tree (not yet run).
+     - Clock insertion script after the clock tree and after routing:
+       3.384 ns (r63 tree stage) and 3.416 ns (r65 and r66), within the
+       limit, over the planned 3.2 ns. A planted delay cell in front of
+       one tap fails it (fault ``late_tap``).
    * - Channel between rows 3 and 4
      - About 94 horizontal wires against about 106 tracks, so the channel
        height is set from the congestion map.
-     - Global route overflow (not yet run).
+     - Global route overflow: one gcell at the channel's west mouth on r57,
+       and none on r65 with the mouth blockages.
    * - Macro edges on the routing grid
      - Macro edges are placed 0.8 um above a multiple of 6.9 um.
      - Floorplan script; global route.
@@ -249,7 +257,7 @@ in the following table.
        rows 3 and 4, not between rows 1 and 2.
      - minor
      - The table now gives the bank 2 and 3 write buses to that channel.
-     - Global route overflow (not yet run).
+     - Global route overflow: none on r65.
    * - L4
      - The inverse bounds omitted the twiddle, and a stage-1 case reaches
        1,447, over the stated 1,024.
@@ -274,8 +282,11 @@ in the following table.
      - minor
      - With ``ENABLE`` clear no capture is due, so the wait runs to the
        Doppler phase (2.4).
-     - Bench run ``disable`` (clears ``ENABLE`` in capture; the wait case
-       is not run).
+     - Bench run ``disable``. Its second part holds the first report,
+       clears ``ENABLE`` while the next interval waits for its Doppler
+       phase, and checks the wait state, ``LOST`` at 0, two dwells and
+       both intervals' records against the model. Passed in the sign-off
+       bench check of r65.
    * - L8
      - Three cases of a few cycles had no rule.
      - minor

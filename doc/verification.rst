@@ -225,27 +225,33 @@ time-out:
   scan chain), each of which it catches;
 - the flow's own checks through global placement, run in CI against
   seven planted faults;
-- equivalence of the CI flow's netlist with the RTL, run in CI;
+- equivalence with the RTL: the global placement's netlist against the
+  RTL, run in CI, and a chain of links from there to the routed netlist of
+  each revision (section 5.3);
 - the scan shift simulation, which flushes a pattern through every chain
   of the final netlist;
 - the four-state simulation in which no control output is unknown after
   reset, on the RTL and on the final netlist;
-- the clock insertion delay report, which fails on the present layout
-  (its figure is in the README);
+- the clock insertion delay, group balance and port register report on the
+  final layout;
 - idle against sustained standard-cell power, from the final netlist with
   the sign-off extraction and the activity of the ``idle`` and
-  ``workload`` runs.
+  ``workload`` runs;
+- for the ECO revision, its constraint check and its check of touched
+  cells, clock nets and chain positions.
 
 5.1 Planted faults
 ------------------
 
-Each own check that passes on layout r41 is also run on planted faults by
-the faults check of the sign-off command. A fault is planted in a copy of
-the project and its build, by a patch or by a script under ``tests/faults``
-that damages one built file. The check must pass on a clean copy and fail
-on the fault with the message given. The registered faults are listed in
-the following table, with the message seen and the time that the check
-took on the fault in the run named below.
+Each own check is also run on planted faults by the faults check of the
+sign-off command. A fault is planted in a copy of the project and its
+build, by a patch or by a script under ``tests/faults`` that damages one
+built file. The check must pass on a clean copy and fail on the fault with
+the message given. The registered faults of the first revision are listed
+in the following table, with the message seen and the time that the check
+took on the fault in the run named in each row's source: layout r41 for
+the first four and the floorplan and equivalence rows, and the faults run
+of layout r65 for ``late_tap``.
 
 ======================  ===============  ================================  ==============================  ========
 Fault                   Check            Planted fault                     Message seen                    Time
@@ -258,6 +264,8 @@ Fault                   Check            Planted fault                     Messa
                                          workload
 ``clock_gates_open``    idle power       enables of the three root clock   ratio 89.63%                    4 min
                                          gates tied high
+``late_tap``            insertion        a ``clkdlybuf4s50_2`` in front    4.439 ns over 3.500 ns          5 s
+                                         of the head of tap ``fft_tap2``
 ``macro_orientation``   floorplan        bank 0 flipped                    ``macro_orientation`` fails     5 s
 ``keepouts_dropped``    floorplan        hard keep-outs removed            ``keepouts`` fails              5 s
 ``pin_on_south_edge``   floorplan        ``res_valid`` on the south edge   ``pin_edges`` fails             6 s
@@ -267,40 +275,105 @@ Fault                   Check            Planted fault                     Messa
                                          placement made an OR              the code spectrum macro
 ======================  ===============  ================================  ==============================  ========
 
+The ECO configuration registers five faults: a 45% result budget in its
+constraints, three cell cases of its cell check (cells over the limit, a
+register on another clock net, a register at another chain position), and
+``eco_swapped_gate``, one AND gate of the ECO layout made an OR, which the
+last link of the equivalence chain finds (``EQUIVALENCE CHAIN FAIL at
+equivalence-eco``).
+
 The idle power check takes about four minutes on a quiet machine (220 s
 on layout r41), and longer beside other runs, so its two faults are
-planted only in a release run. In the fault's copy the sign-off outputs
-are absent, and the idle power check there reads the final netlist
-without parasitics, its estimate (13.33% on the clean copy, against
-14.22% with the sign-off extraction). Each command marks its layout input
-as built (``make -o``). The stage hashes name the constraints by absolute
-path, which differs in the copy, and make would otherwise rebuild every
-stage.
+planted only in a release run, as are the three cell cases of the ECO.
+In the fault's copy the sign-off outputs are absent, and the idle power
+check there reads the final netlist without parasitics, its estimate
+(13.33% on the clean copy, against 14.22% with the sign-off extraction on
+r41). Each command marks its layout input as built (``make -o``). The stage
+hashes name the constraints by absolute path, which differs in the copy,
+and make would otherwise rebuild every stage. make passes no ``-o`` to a
+sub-make, so the equivalence chain hands its three layouts to each link
+itself.
 
-The eight faults that every run plants were caught in the whole sign-off
-run of layout r65 (135 s). In the release runs of layout r65 all ten were
-planted (section 5.2). A build folder over 3 GB is copied into a fault's
-tree without its built files of over 1 MB, so each entry names the large
-files that its check reads (``needs``). The planted clock fault ties every
-root gate's enable high, since the clock tree of layout r65 copies each
-root gate once for every tap after the first.
+A build folder over 3 GB is copied into a fault's tree without its built
+files of over 1 MB, so each entry names the large files that its check
+reads (``needs``). ``make signoff`` takes every file named there as a
+prerequisite of each sign-off run, and ``scripts/fault_needs.py`` fails
+the target on any that is missing (its two cases run in CI). Release 1.0
+lacked this. Its sign-off run started before any check had written the
+final netlist, which three faults read, and from a fresh clone the
+``unknown_output`` fault failed to build. The fault scripts now stop with
+the missing file's name.
 
-The clock insertion report is not registered. It failed on the clean
-layout until layout r65, and no fault has been written for it since. The
-flow's own checks through global placement keep their seven planted faults
-in CI (``make check-flow``) and are not registered either.
+The planted clock fault ties every root gate's enable high, since the
+clock tree copies each root gate once for every tap after the first. The
+insertion fault is timed without wire on the delay cell's new net, which
+the final extraction lacks, and the report's parts table books the delay
+to the trunk. The flow's own checks through global placement keep their
+seven planted faults in CI (``make check-flow``) and are not registered.
 
 ``make check-faults`` still runs the first three cases of the table on
 the sign-off outputs, with parasitics. On layout r41 each check failed
 with its own message (686 shift mismatches, ``res_valid`` unknown in 644
-samples, idle power 100% of full load). The equivalence fault replaces
-the one that was planted by hand when the check was added.
+samples, idle power 100% of full load).
 
 5.2 Release runs
 ----------------
 
-The release runs of both configurations on layouts r65 and r66 planted
-every registered fault, the release-only ones included, and each was
-caught: 10 of 10 faults of the first revision in 892 s, and 4 of 4 of the
-ECO revision (its constraint check and the three cell count cases) in
-16 s. Both runs ended in ``SIGNOFF PASS``.
+Run r67 built both revisions from a fresh clone with ``make signoff`` and
+then ran both configurations with ``--release``, which plants every
+registered fault, the release-only ones included. Each was caught: 11 of
+11 faults of the first revision in 830 s, and 5 of 5 of the ECO revision
+in 66 s. Both runs ended in ``SIGNOFF PASS`` (32 checks each). The release
+runs of release 1.0, on layouts r65 and r66, had caught 10 of 10 and 4 of
+4, but were made in the working checkout (section 5.1).
+
+5.3 Equivalence of the routed netlists
+--------------------------------------
+
+The routed netlists are proven equal to the RTL by a chain of three
+equivalence jobs, each of which must end in a proof:
+
+==========================  ================================  ===========================================
+Link                        Golden and candidate              Claim
+==========================  ================================  ===========================================
+``make equivalence``        RTL and global placement          registers free, the RTL's unknown
+                                                              delay-line reads taken as any value
+``make equivalence-routed`` global placement and first        registers paired one to one, copies of a
+                            revision's final layout           root clock gate allowed
+``make equivalence-eco``    first revision's final layout     as the link before
+                            and ECO layout
+==========================  ================================  ===========================================
+
+``make equivalence-eco-chain`` runs the three links, and ``make
+signoff-eco`` runs it. Every link holds the scan inputs at 0 and leaves
+the pulse rule off, since the design has two clocks, so glitches and
+crossings are left to the sign-off checks. The paired links take copies of
+a clock gate to power up alike. On layouts r65 and r66 the links took 21 s,
+29 s and 4 s. The ECO's netlist is the same file as the first revision's,
+since the ECO only moves cells. A swapped gate in the ECO layout fails
+the last link (fault ``eco_swapped_gate``).
+
+A single job of the ECO netlist against the RTL stays undecided. The
+clock tree gives each tap after the first its own copy of the group's root
+gate, and the checker pairs none of the nine copies with the free
+registers that the RTL's unknown reads need. The attempts, all on the
+netlist of r66, are given in the following table.
+
+===  ===============================================  ===========================================
+No.  Job                                              Result
+===  ===============================================  ===========================================
+1    the placed netlist's job                         undecided at its 600 s budget (538 s of
+                                                      search)
+2    as 1, copies of clock gates allowed              undecided, the same
+3    as 2, registers paired                           refused, since the RTL's unknown reads
+                                                      need free registers
+4    as 2, clock gates read as enables, both resets   undecided at 1,273 s of a 1,500 s budget:
+     named and held 4 cycles                          a reset counted in cycles needs one clock
+                                                      to drive every register
+===  ===============================================  ===========================================
+
+A fifth attempt counted the reset in one tick of each clock
+(``settle_on: two_clocks``, reset held 1 cycle) and was undecided at
+1,090 s, with no relation found between the registers. ``make
+equivalence-eco-direct`` runs the fourth job, outside sign-off. On the
+working build of layout r66 it ended undecided again after 1,273 s.

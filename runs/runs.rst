@@ -72,6 +72,7 @@ r63    no and2_0, port names       final            +0.089     0.0          +0.1
 r64    sign-off of r63             sign-off         -0.198     n/a          +0.131  0         0      n/a
 r65    repair on routes            sign-off         +0.623     0.0          +0.131  0         0      0.624 mm2
 r66    ECO on r65                  sign-off         +0.623     0.0          +0.131  0         0      0.624 mm2
+r67    fresh clone, both releases  release          +0.623     0.0          +0.131  0         0      0.624 mm2
 =====  ==========================  ===============  =========  ===========  ======  ========  =====  =============
 
 Cell area is the standard-cell area, with taps from placement on. From
@@ -107,4 +108,5 @@ Record                              Runs
 ``r57_closure.rst``                 r57 to r65: closure on the 45% outline
 ``r66_eco_north_pins.rst``          r66: ECO revision on layout r65
 ``r60_eco_north_pins.rst``          r60: ECO revision, result bus north
+``r67_fresh_clone.rst``             r67: release 1.0.1 from a fresh clone
 ==================================  ========================================

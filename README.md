@@ -16,27 +16,30 @@ checks, both modes, three corners) on layout r65, at the 45% outline of RTL
 freeze, and every project check passes on it: clock insertion delay, group
 and port register balance, scan shift, unknown outputs after reset and idle
 power. The ECO revision, with the result bus on the north edge at its own
-budgets, passes its sign-off configuration on layout r66 (`SIGNOFF PASS`, 32
-checks), and its project checks pass but one: the project's own equivalence
-job on its routed netlist ends undecided, so the design is not signed off
-in that item (`signoff/pending`), though the sign-off run's equiv and rtl
-checks prove the same netlist. Both configurations passed their release
-runs (`signoff run --release`) at commit `40587ae`, and this README declares
-release 1.0. The RTL is frozen at commit `c0c471f` (specification,
-section 13); after freeze an RTL change needs a reason from a report, a
-review or a failing test. The tools' versions and the step that each runs
-are in `tools/README.rst`.
+budgets, passes its sign-off configuration on layout r66 (`SIGNOFF PASS`),
+and every project check passes on it too, its equivalence with the RTL
+included, which a chain of three equivalence jobs proves. Run r67 rebuilt
+both layouts from a fresh clone at commit `1ac7f89`, with `make signoff`,
+and both configurations passed their release runs (`signoff run
+--release`) on that build, so this README declares release 1.0.1. The
+figures below were made on layouts r65 and r66, and r67 repeated each exactly.
+Nothing stands in a pending list. The RTL is frozen at commit `c0c471f`
+(specification, section 13); after freeze an RTL change needs a reason from
+a report, a review or a failing test. The tools' versions and the step that
+each runs are in `tools/README.rst`.
 
 ## Targets and results
 
 The targets of the specification are listed against the measured results in
 the following table, with the run that gave each figure. Runs are recorded in
-`runs/` (`runs/runs.rst` lists them; `runs/r57_closure.rst` and
-`runs/r55_clock_trunk.rst` hold excerpts of the reports of r65).
+`runs/` (`runs/runs.rst` lists them; `runs/r57_closure.rst`,
+`runs/r55_clock_trunk.rst` and `runs/r67_fresh_clone.rst` hold excerpts of
+the reports).
 
 | Target | Limit | First revision | Run | ECO revision | Run |
 |---|---|---|---|---|---|
-| Sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 31 checks, 32 in the release run | r65 | `SIGNOFF PASS`, 32 checks (release run) | r66 |
+| Sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 31 checks, 32 in the release run (faults 11 of 11) | r65, r67 | `SIGNOFF PASS`, 31 checks, 32 in the release run (faults 5 of 5) | r66, r67 |
+| Equivalence with the RTL | proven | chain of two jobs | r67 | chain of three jobs | r67 |
 | Main clock, setup | 81.84 MHz (12.218 ns), 370 ps uncertainty | +0.623 ns at ss_100C_1v60 | r65 | +0.623 ns | r66 |
 | Hold, every mode and corner | no negative slack | +0.131 ns at ff_n40C_1v95 | r65 | +0.131 ns | r66 |
 | Port budgets | samples 40%, result 45%, registers 45% (ECO: samples 50%, result 55%) | met in the slack check | r65 | met in the slack check | r66 |
@@ -54,8 +57,20 @@ the following table, with the run that gave each figure. Runs are recorded in
 | DRC, LVS, antenna | clean | clean | r65 | clean | r66 |
 
 Figures that rest on the SRAM views are estimates, because those views are
-typical only. The sign-off DRC does not check density. Open items stand in
-`signoff/pending`, each with its figure and cause.
+typical only. The sign-off DRC does not check density. Every figure of the
+table was made again by run r67 from a fresh clone, and none moved.
+
+The following items are still open. None of them fails a check.
+
+- The clock insertion delay meets its 3.5 ns limit but not the planned
+  3.2 ns (3.416 ns, r65).
+- A single equivalence job of a routed netlist against the RTL ends
+  undecided (`make equivalence-eco-direct`, after 1,273 s on layout r66), so the
+  routed netlists are proven through the chain instead
+  (`doc/verification.rst`, section 5.3).
+- The locked `cells = 78000` is read by sign-off as the plan, with a bar
+  of 1.5 times it, where its comment calls it a ceiling of twice the
+  planned 39,000. The design is under it either way.
 
 ## Use
 
@@ -64,7 +79,8 @@ The test command, which CI runs on every landing, is:
     make ci
 
 It checks the model and its generated files, runs the unit testbenches
-(`make unit`) and their planted faults, runs `signoff run --only
+(`make unit`) and their planted faults, checks the fault input check on
+its two cases, runs `signoff run --only
 lock,design,bench,coverage,mutants`, takes the flow through global placement
 with its floorplan and scan checks and their planted faults, proves the
 placed netlist equivalent to the RTL, and runs `signoff run --early` on the
@@ -74,10 +90,10 @@ placed DEF.
 checkout (synthesis, floorplan, placement, clock tree, routing, the repair
 on routes, GDS, then the ECO stage and its GDS), runs the whole sign-off of
 each revision with `--record`, and the project's own checks on each layout:
-clock insertion delay and balance, scan shift, unknown outputs after reset
-and idle power, and for the ECO revision also its constraint, cell count
-and equivalence checks. It takes about 50 minutes, most of it in the two
-sign-off runs. The planted faults of these checks are registered with the
+equivalence with the RTL, clock insertion delay and balance, scan shift,
+unknown outputs after reset and idle power, and for the ECO revision also
+its constraint and cell count checks. It took 52 minutes from a fresh clone
+(run r67), most of it in the two sign-off runs. The planted faults of these checks are registered with the
 sign-off run (`[[fault]]`), and `make check-faults` and `make
 check-eco-faults` run them by hand. `make handoff` then writes the hand-off
 views of both revisions (GDS, LEF, Liberty and SPEF by corner, netlist,
