@@ -23,9 +23,11 @@ user runs, with an empty ``HOME``:
 ``make signoff`` exited 0 after 2,873 s. Both release runs ended in
 ``SIGNOFF PASS``. The layouts are those of r65 and r66: the final DEF of
 each revision is byte for byte the file of the working build, and
-``--record`` wrote ``runs/signoff.csv`` back unchanged. The later commit
-``9023743`` changes only what the fault input listing prints where the
-sign-off configurations are absent, which ``make signoff`` never meets.
+``--record`` wrote ``runs/signoff.csv`` back unchanged. The later commits
+change no input of these runs. ``9023743`` changes what the fault input
+listing prints where the sign-off configurations are absent, which ``make
+signoff`` never meets, and removes ``signoff/pending``, whose one row was
+the project's own and was read by no check. The rest are documents.
 
 2 Changes since release 1.0
 ===========================
