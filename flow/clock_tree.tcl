@@ -52,13 +52,9 @@ foreach iterm [$clock_net getITerms] {
 # Trunk
 # ------------------------------------------------------------------------------
 
-# A clkinv_16 driving 360 um of met3 or met4 takes about 0.15 to 0.2 ns at
-# the slow corner, and a clkbuf_16 about 0.45 ns (run r55), so the trunk and
-# branches are runs of inverters. A group is split into taps of up to 2,500
-# loads spanning at most 700 um, and into four taps at most, since six taps
-# a group crowded the channel between the first two macro rows with branch
-# wires and left a read path 0.54 ns short after routing (run r55).
-set stage_length 360.0
+# A group is split into taps of up to 2,500 loads spanning at most 700 um,
+# and into four taps at most. Taps of a whole group took the transform's
+# tree to 2.12 ns (run r69).
 set tap_loads    2500
 set tap_span     700.0
 
@@ -75,40 +71,49 @@ set pin_y [expr {0.5 * ($pin_y0 + $pin_y1)}]
 
 # The clock port is driven by a buf_2 in the constraints, so the cell beside
 # the pin is a clkinv_4, whose input is a quarter of a clkinv_16's, and a
-# clkinv_16 beside it drives the run. The root gates need the true clock, so
-# the trunk has an even count of inverters.
+# clkinv_16 beside it drives the trunk. The root gates need the true clock,
+# so the trunk has an even count of inverters. A clkinv_16 drives the whole
+# trunk wire, about 760 um of double-width met3 and met4, to the gates at the
+# distribution point: two more inverters on the way took 0.22 ns more (run
+# r69), since the wire's own delay is small against a stage's.
+set trunk_stage 900.0
 set root_out [new_clock_cell clkinv_4 clock_root $clock_net [expr {$core_x0 + 2.0}] $pin_y]
 set root_out [new_clock_cell clkinv_16 clock_root_drive $root_out [expr {$core_x0 + 4.0}] $pin_y]
 set trunk_path [list [list [expr {$core_x0 + 4.0}] $pin_y] [list [expr {$core_x0 + 4.0}] $hub_y] [list $hub_x $hub_y]]
-set hub_net [inverter_run clock_trunk $root_out $trunk_path $stage_length even]
+set hub_net [inverter_run clock_trunk $root_out $trunk_path $trunk_stage even]
 set run_nets [list $root_out]
 foreach net [$block getNets] {
     if {[string match clock_trunk_* [$net getName]]} { lappend run_nets $net }
 }
 
 # ------------------------------------------------------------------------------
-# Root gates and branches
+# Root gates and heads
 # ------------------------------------------------------------------------------
 
-# Every tap of a gated group has a root gate of its own at the distribution
-# point, with the group's enable, driving one clkinv_16 beside it, so that
-# the whole branch stops in idle. Free taps start from a clkbuf_16 there,
-# which loads the distribution point less.
-proc branch {name head_in tap head_cell} {
-    global hub_x hub_y stage_length run_nets
+# Every tap starts at the distribution point with a root gate and a clkbuf_16
+# head beside it, and the tree builder builds the branch and the local tree
+# below the head as one tree. Runs of inverters built by the flow to each tap
+# left 0.5 ns of branch and up to 0.3 ns of spread inside a tap that no later
+# stage could balance (runs r55 and r68). The head does not invert, since the
+# tree builder keeps the polarity of the net that it starts from, and its
+# input is a fifth of a clkinv_16's, which takes 0.1 ns off the gate.
+proc head {name head_in tap} {
+    global hub_x hub_y
     lassign $tap tap_x tap_y loads
-    set head_out [new_clock_cell $head_cell ${name}_head $head_in [expr {$hub_x + 3.0}] $hub_y]
-    lappend run_nets $head_out
-    set path [channel_path [list $hub_x $hub_y] [list $tap_x $tap_y]]
-    set parity [expr {$head_cell eq "clkinv_16" ? "odd" : "even"}]
-    set tap_net [inverter_run $name $head_out $path $stage_length $parity]
-    foreach net [[ord::get_db_block] getNets] {
-        if {[string match ${name}_inv* [$net getName]] && $net ne $tap_net} { lappend run_nets $net }
-    }
-    move_loads $loads $tap_net
-    return $tap_net
+    set head_out [new_clock_cell clkbuf_16 ${name}_head $head_in [expr {$hub_x + 3.0}] $hub_y]
+    move_loads $loads $head_out
+    return $head_out
 }
 
+proc place_at_hub {inst dx} {
+    global hub_x hub_y
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    $inst setLocation [expr {round(($hub_x + $dx) * $dbu)}] [expr {round($hub_y * $dbu)}]
+    $inst setPlacementStatus PLACED
+}
+
+# Every tap of a gated group has a root gate of its own, with the group's
+# enable, so that the whole branch stops in idle.
 set tap_nets {}
 set tap_table {}
 dict for {group entry} $gated_loads {
@@ -129,29 +134,41 @@ dict for {group entry} $gated_loads {
             [$gate_inst findITerm SCE] connect $scan_enable
             [$gate_inst findITerm GCLK] connect [new_clock_net ${name}_gate]
         }
-        set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-        $gate_inst setLocation [expr {round(($hub_x - 6.0) * $dbu)}] [expr {round($hub_y * $dbu)}]
-        $gate_inst setPlacementStatus PLACED
-        set gate_net [[$gate_inst findITerm GCLK] getNet]
-        lappend tap_nets [branch $name $gate_net $tap clkinv_16]
+        place_at_hub $gate_inst -6.0
+        lappend tap_nets [head $name [[$gate_inst findITerm GCLK] getNet] $tap]
         lappend tap_table [list $name [$gate_inst getName] [llength [lindex $tap 2]] [lindex $tap 0] [lindex $tap 1]]
         incr index
     }
 }
-set index 0
-foreach tap [split_loads $free_loads $tap_loads $tap_span] {
-    set name clock_free_tap$index
-    lappend tap_nets [branch $name $hub_net $tap clkbuf_16]
-    lappend tap_table [list $name - [llength [lindex $tap 2]] [lindex $tap 0] [lindex $tap 1]]
-    incr index
-}
+
+# The free registers form one tap. It starts from a copy of the root gate
+# whose enable is tied high and whose scan enable is tied low, and the same
+# head, so that it takes the gated taps' delay up to the tree at every corner
+# without delay cells. Four free taps carried one to two delay cells each
+# and drew 2.57 mW in idle (run r65); one tap balanced against the gated ones
+# with its own tree alone (run r69).
+set tie [odb::dbInst_create $block [clock_master conb_1] clock_free_tie]
+place_at_hub $tie -12.0
+set tie_hi [odb::dbNet_create $block clock_free_tie_hi]
+set tie_lo [odb::dbNet_create $block clock_free_tie_lo]
+[$tie findITerm HI] connect $tie_hi
+[$tie findITerm LO] connect $tie_lo
+set free_gate [odb::dbInst_create $block [[lindex [dict values $gated_loads] 0 0] getMaster] clock_free_tap0_gate]
+[$free_gate findITerm CLK] connect $hub_net
+[$free_gate findITerm GATE] connect $tie_hi
+[$free_gate findITerm SCE] connect $tie_lo
+[$free_gate findITerm GCLK] connect [new_clock_net clock_free_tap0_gate]
+place_at_hub $free_gate -6.0
+lassign [split_loads $free_loads [llength $free_loads] 1e9] free_tap
+set free_net [head clock_free_tap0 [[$free_gate findITerm GCLK] getNet] $free_tap]
+lappend tap_table [list clock_free_tap0 [$free_gate getName] [llength [lindex $free_tap 2]] [lindex $free_tap 0] [lindex $free_tap 1]]
 
 set out [open $dir/taps.txt w]
 puts $out [format "%-24s %-40s %6s %9s %9s" tap root_gate loads x_um y_um]
 foreach row $tap_table { puts $out [format "%-24s %-40s %6d %9.1f %9.1f" {*}$row] }
 close $out
 
-# Trunk and branch wires get double width and spacing on met3 and met4.
+# The trunk wires get double width and spacing on met3 and met4.
 create_ndr -name clock_trunk_rule -width {met3:met4 *2} -spacing {met3:met4 *2}
 foreach net $run_nets { assign_ndr -ndr clock_trunk_rule -net [$net getName] }
 
@@ -168,16 +185,33 @@ detailed_placement
 # Local trees
 # ------------------------------------------------------------------------------
 
-# The tree builder builds only below the taps and at reg_clk. Inverters at
-# the root and inside the trees took 0.3 to 0.5 ns off each local tree at the
-# slow corner against clkbuf_16 roots (run r55).
+# The tree builder builds each tap's branch and local tree below its head,
+# and the reg_clk tree. Inverters at the root and inside the trees took 0.3
+# to 0.5 ns off each local tree at the slow corner against clkbuf_16 roots
+# (run r55).
 estimate_parasitics -placement
+set tree_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 \
+                sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
 set tree_nets [list [[$block findBTerm reg_clk] getNet]]
 foreach net $tap_nets { lappend tree_nets $net }
+# The gated trees leave the distribution point in twelve branches through
+# the central channel, and with the tree builder's default non-default rule
+# on their upper levels signal nets beside the read hub detoured up to 3 mm
+# and missed their slew limit after the repair on routes (run r70). They take
+# no such rule. The free tree keeps it.
 clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] -root_buf sky130_fd_sc_hd__clkinv_16 \
-    -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 \
-               sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16} \
-    -max_skew 0.300 -tree_buf sky130_fd_sc_hd__clkinv_16
+    -buf_list $tree_cells -max_skew 0.300 -tree_buf sky130_fd_sc_hd__clkinv_16 -apply_ndr none
+
+# The free tree runs in idle too, and its 646 registers lie spread over the
+# whole block. Clusters of up to 40 registers within 200 um take fewer cells
+# and less wire than the default ones: 1.73 against 2.08 mW on the tree
+# stage's estimate, at 0.2 ns less delay (run r70). A second call of the tree
+# builder keeps the trees of the first.
+set built [llength [get_cells clkbuf_*]]
+clock_tree_synthesis -clk_nets [list [$free_net getName]] -root_buf sky130_fd_sc_hd__clkinv_16 \
+    -buf_list $tree_cells -max_skew 0.300 -tree_buf sky130_fd_sc_hd__clkinv_16 \
+    -sink_clustering_size 40 -sink_clustering_max_diameter 200
+if {[llength [get_cells clkbuf_*]] <= $built} { error "the free tree's call of the tree builder removed cells of the other trees" }
 
 # ------------------------------------------------------------------------------
 # SRAM clock pins
@@ -234,41 +268,28 @@ detailed_placement
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
-# reg_clk delay
+# reg_clk
 # ------------------------------------------------------------------------------
 
-# In scan shift one tester clock drives both clock ports, and the register
-# port paths between the domains are timed on it. Delay cells at the reg_clk
-# port bring the small reg_clk tree to the mean arrival of the clk tree.
-set register_port [$block findBTerm reg_clk]
-lassign [box_um [[lindex [$register_port getBPins] 0] getBBox]] pin_x0 pin_y0
-set clk_sinks [concat {*}[dict values [clock_groups]]]
-set reg_clk_sinks [clock_sinks [$register_port getNet]]
-set clk_mean [mean_register_arrival clk slow $clk_sinks]
-set reg_clk_mean [mean_register_arrival reg_clk slow $reg_clk_sinks]
-# Long delay cells take the bulk, and clkbuf_2 cells of about 0.2 ns the rest,
-# so that reg_clk ends within 0.1 ns of clk without passing it.
-set delay_cells 0
-while {$clk_mean - $reg_clk_mean > 0.1} {
-    if {$delay_cells >= 40} { error "reg_clk stays [expr {$clk_mean - $reg_clk_mean}] ns ahead of clk" }
-    set cell [expr {$clk_mean - $reg_clk_mean > 0.9 ? "clkdlybuf4s50_1" : "clkbuf_2"}]
-    insert_buffer -buffer_cell sky130_fd_sc_hd__$cell -net [get_nets -of_objects [get_ports reg_clk]] \
-        -location [list $pin_x0 [expr {$core_y0 + 3.0 * $delay_cells}]] \
-        -buffer_name reg_clk_delay -net_name reg_clk_delay
-    incr delay_cells
-    estimate_parasitics -placement
-    set reg_clk_mean [mean_register_arrival reg_clk slow $reg_clk_sinks]
-}
-detailed_placement
-puts [format "reg_clk: %d delay cells, mean arrival %.3f ns against %.3f ns of clk" $delay_cells $reg_clk_mean $clk_mean]
+# The reg_clk tree is left at its own delay. No check times it against clk
+# with both latencies: in functional mode the two clocks are asynchronous and
+# their crossings are bounded with the latency ignored, and in shift mode
+# each clock port has a shift clock of its own, with the same bounds, and no
+# scan chain crosses between the trees (chain 7 is reg_clk's alone). Delay
+# cells that brought reg_clk to clk's mean date from a shift mode with one
+# clock on both ports (run r08), and made a reg_clk register the latest clock
+# pin of layout r65.
 
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 
+# Setup is repaired to a margin of 0.45 ns here, ahead of routing: without
+# it, the flow's repair on routes left the transform's twiddle multipliers
+# at +0.40 ns (run r69), and with it they ended at +0.81 ns (run r70).
 estimate_parasitics -placement
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin 0.450
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

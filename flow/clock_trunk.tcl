@@ -1,5 +1,5 @@
 # ==============================================================================
-# clock_trunk.tcl  trunk, root gates and branches of the clock
+# clock_trunk.tcl  trunk, taps, parts and balance of the clock tree
 # ==============================================================================
 
 # ------------------------------------------------------------------------------
@@ -152,50 +152,8 @@ proc kmeans {points count} {
 }
 
 # ------------------------------------------------------------------------------
-# Paths through the channels
+# Runs of inverters
 # ------------------------------------------------------------------------------
-
-proc region_centre {region} {
-    lassign [dict get [plan_regions] $region] x0 y0 x1 y1
-    list [expr {0.5 * ($x0 + $x1)}] [expr {0.5 * ($y0 + $y1)}]
-}
-
-# Corner points of a path from the distribution point in the spine to a tap.
-# The path runs along the spine to the channel nearest the tap, and then
-# along that channel. South of the first macro row it crosses that row in
-# the logic area, the gap between its macros or the east strip, whichever is
-# nearest the tap. In the gap it keeps to the west side, because the code
-# unit's buses to its macro fill the east side: a branch there crowded the
-# gap's south mouth, where a 60 um net of the code multiplier was routed
-# over 1.9 mm and missed setup by 0.55 ns (run r59).
-proc channel_path {from to} {
-    set regions [plan_regions]
-    lassign $from fx fy
-    lassign [clear_of_macros {*}$to] tx ty
-    set to [list $tx $ty]
-    lassign [dict get $regions channel1] - ch1_y0 - ch1_y1
-    set ch1_y [expr {0.5 * ($ch1_y0 + $ch1_y1)}]
-    if {$ty >= $ch1_y0} {
-        set best_y $fy
-        set best_distance 1e9
-        dict for {name box} $regions {
-            if {![string match channel* $name] || $name eq "channel0"} continue
-            lassign $box - y0 - y1
-            set y [expr {$name eq "channel4" ? min($ty, $y1 - 10.0) : 0.5 * ($y0 + $y1)}]
-            if {abs($y - $ty) < $best_distance} { set best_y $y; set best_distance [expr {abs($y - $ty)}] }
-        }
-        return [list $from [list $fx $best_y] [list $tx $best_y] $to]
-    }
-    set crossings {}
-    foreach region {row1_logic row1_gap row1_east} {
-        if {![dict exists $regions $region]} continue
-        lassign [dict get $regions $region] x0 - x1
-        set x [expr {$region eq "row1_gap" ? $x0 + 15.0 : min(max($tx, $x0 + 5.0), $x1 - 5.0)}]
-        lappend crossings [list [expr {abs($x - $tx)}] $x]
-    }
-    set cross_x [lindex [lsort -real -index 0 $crossings] 0 1]
-    return [list $from [list $fx $ch1_y] [list $cross_x $ch1_y] [list $cross_x $ty] $to]
-}
 
 proc path_length {points} {
     set length 0.0
@@ -221,9 +179,8 @@ proc point_along {points distance} {
 
 # Inverters spread evenly along a path from its driver, each driving about
 # stage_length of wire, their count even or odd as the polarity at the end
-# needs. The last one drives the final segment, so that the tree builder's
-# root buffer at the tap or the loads at the hub end the run. Returns the net
-# of the last stage.
+# needs. The last one drives the final segment, so that the loads at the
+# distribution point end the run. Returns the net of the last stage.
 proc inverter_run {name in_net points stage_length parity} {
     set length [path_length $points]
     set best ""
@@ -277,13 +234,28 @@ proc output_net {inst} {
     error "[$inst getName] has no output"
 }
 
-# For each tap: the trunk up to the root gate (or the branch head of a free
-# tap), the root gate, the head with any balancing delay cells, the branch
-# run to the tap, and the local tree to the registers (mean and latest), as
-# late arrivals at one corner. Returns the lines of the table.
+# The clock input of a cell of the tree.
+proc clock_input {inst} {
+    foreach name {CLK A} {
+        set iterm [$inst findITerm $name]
+        if {$iterm ne "NULL"} { return $iterm }
+    }
+    error "[$inst getName] has no clock input"
+}
+
+proc trunk_cell {inst} {
+    expr {[string match clock_root* [$inst getName]] || [string match clock_trunk* [$inst getName]]}
+}
+
+# For each tap, as late arrivals at one corner: the trunk from the pin to the
+# first cell of the tap, the root gate (or the free tap's copy of it), every
+# other cell between the trunk and the head (balancing delay cells, or any
+# cell put there), the head, and the tree below the head to the registers
+# (mean and latest). Each cell is booked to its part by walking back from the
+# head to the trunk. Returns the lines of the table.
 proc tree_parts {corner} {
     set block [ord::get_db_block]
-    set lines [list [format "%-18s %6s %6s %6s %6s %6s %6s %6s %6s %6s" tap loads trunk gate head branch tree tree mean latest]]
+    set lines [list [format "%-18s %6s %6s %6s %6s %6s %6s %6s %6s %6s" tap loads trunk gate delay head tree tree mean latest]]
     lappend lines [format "%-18s %6s %6s %6s %6s %6s %6s %6s %6s %6s" "" "" "" "" "" "" mean latest "" ""]
     set heads {}
     foreach inst [$block getInsts] {
@@ -293,27 +265,34 @@ proc tree_parts {corner} {
         set tap [string range $head 0 end-5]
         set head_inst [$block findInst $head]
 
-        # walk back through the balancing delay cells
+        # walk back from the head to the trunk
         set first $head_inst
+        set gate ""
         while 1 {
             set driver ""
-            foreach iterm [[[$first findITerm A] getNet] getITerms] {
+            foreach iterm [[[clock_input $first] getNet] getITerms] {
                 if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
             }
-            if {$driver eq "" || ![string match ${tap}_delay* [$driver getName]]} break
+            if {$driver eq ""} { error "no driver in front of [$first getName]" }
+            if {[trunk_cell $driver]} break
+            if {[string match *sdlclkp* [[$driver getMaster] getName]]} {
+                if {$gate ne ""} { error "tap $tap has two root gates" }
+                set gate $driver
+            }
             set first $driver
         }
-        set gate [expr {$driver ne "" && [string match *sdlclkp* [[$driver getMaster] getName]] ? $driver : ""}]
 
-        set start [clock_edge_arrival $corner [expr {$gate ne "" ? "[$gate getName]/CLK" : "[$first getName]/A"}]]
-        set gate_out [expr {$gate ne "" ? [clock_edge_arrival $corner "[$gate getName]/GCLK"] : $start}]
+        set start [clock_edge_arrival $corner "[$first getName]/[[[clock_input $first] getMTerm] getName]"]
+        set gate_delay 0.0
+        if {$gate ne ""} {
+            set gate_delay [expr {[clock_edge_arrival $corner "[$gate getName]/GCLK"] - [clock_edge_arrival $corner "[$gate getName]/CLK"]}]
+        }
+        set head_in [clock_edge_arrival $corner "$head/A"]
         set head_out [clock_edge_arrival $corner [output_pin $head_inst]]
-        set last [tap_last_stage $tap]
-        set tap_out [clock_edge_arrival $corner [output_pin $last]]
         set sum 0.0
         set latest 0.0
         set count 0
-        foreach iterm [clock_sinks [output_net $last]] {
+        foreach iterm [clock_sinks [output_net $head_inst]] {
             if {[[[$iterm getInst] getMaster] isBlock]} continue
             set arrival [clock_edge_arrival $corner [sink_name $iterm]]
             set sum [expr {$sum + $arrival}]
@@ -323,8 +302,8 @@ proc tree_parts {corner} {
         if {!$count} { error "tap $tap reaches no register" }
         set mean [expr {$sum / $count}]
         lappend lines [format "%-18s %6d %6.3f %6.3f %6.3f %6.3f %6.3f %6.3f %6.3f %6.3f" \
-            [string range $tap 6 end] $count $start [expr {$gate_out - $start}] [expr {$head_out - $gate_out}] \
-            [expr {$tap_out - $head_out}] [expr {$mean - $tap_out}] [expr {$latest - $tap_out}] $mean $latest]
+            [string range $tap 6 end] $count $start $gate_delay [expr {$head_in - $start - $gate_delay}] \
+            [expr {$head_out - $head_in}] [expr {$mean - $head_out}] [expr {$latest - $head_out}] $mean $latest]
     }
     return $lines
 }
@@ -333,21 +312,10 @@ proc tree_parts {corner} {
 # Balance
 # ------------------------------------------------------------------------------
 
-proc tap_last_stage {tap} {
-    set block [ord::get_db_block]
-    set last [$block findInst ${tap}_head]
-    set stage 1
-    while {[set next [$block findInst ${tap}_inv$stage]] ne "NULL"} {
-        set last $next
-        incr stage
-    }
-    return $last
-}
-
 proc tap_mean {tap corner} {
     set sum 0.0
     set count 0
-    foreach iterm [clock_sinks [output_net [tap_last_stage $tap]]] {
+    foreach iterm [clock_sinks [output_net [[ord::get_db_block] findInst ${tap}_head]]] {
         if {[[[$iterm getInst] getMaster] isBlock]} continue
         set sum [expr {$sum + [clock_edge_arrival $corner [sink_name $iterm]]}]
         incr count

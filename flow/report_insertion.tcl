@@ -12,6 +12,9 @@ set report  [expr {[info exists ::env(INSERTION_REPORT)] ? $::env(INSERTION_REPO
 # Limits of the specification. A test run may lower one through the
 # environment to see the check fail.
 set insertion_limit  [expr {[info exists ::env(INSERTION_LIMIT_NS)] ? $::env(INSERTION_LIMIT_NS) : 3.5}]
+# The plan's aim after routing (specification, section 9), which the report
+# states and which does not fail the check.
+set insertion_aim    3.2
 set balance_limit    [expr {[info exists ::env(BALANCE_LIMIT_NS)] ? $::env(BALANCE_LIMIT_NS) : 0.300}]
 set port_skew_limit  [expr {[info exists ::env(PORT_SKEW_LIMIT_NS)] ? $::env(PORT_SKEW_LIMIT_NS) : 0.300}]
 
@@ -76,6 +79,8 @@ foreach {clock sink_lists} [list clk [dict values $groups] reg_clk [list $reg_cl
 }
 lappend lines [format "insertion  %-8s %6d pins  latest %.3f ns (late, %s)  limit %.3f" \
     $slow_corner $count $worst_late $worst_pin $insertion_limit]
+lappend lines [format "aim        %-8s latest %.3f ns against the aim of %.3f: %s" \
+    $slow_corner $worst_late $insertion_aim [expr {$worst_late <= $insertion_aim ? "met" : "missed"}]]
 if {$worst_late > $insertion_limit} {
     lappend faults [format "insertion delay %.3f ns at %s over %.3f ns" $worst_late $worst_pin $insertion_limit]
 }
@@ -164,9 +169,10 @@ foreach corner [dict keys $timing_corners] {
 # Parts of the tree
 # ------------------------------------------------------------------------------
 
-# Late arrivals by part for each tap: trunk to the root gate, root gate and
-# head, branch run, and local tree (mean and latest). The design has no leaf
-# clock gates, so the local tree ends at the registers.
+# Late arrivals by part for each tap: the trunk, the root gate, any other
+# cell in front of the head, the head, and the tree below the head (mean and
+# latest). The design has no leaf clock gates, so the tree ends at the
+# registers.
 foreach corner [dict keys $timing_corners] {
     lappend lines "parts      $corner"
     foreach line [tree_parts $corner] { lappend lines "  $line" }

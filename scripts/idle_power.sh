@@ -6,6 +6,10 @@
 set -u -o pipefail
 
 limit_pct=15
+# Release 1.1 aims at 11% and no more full-load power than layout r65's; the
+# report states both, and neither fails the check.
+aim_pct=11
+aim_workload_mw=40.751
 
 fail() {
     echo "IDLE POWER FAIL $*"
@@ -89,4 +93,5 @@ ratio=$(awk -v i="${cell_mw[idle]}" -v w="${cell_mw[workload]}" 'BEGIN { if (w <
     || fail "the workload run shows no standard-cell power"
 echo "idle standard-cell power ${cell_mw[idle]} mW, workload ${cell_mw[workload]} mW, ratio $ratio% (limit $limit_pct%)"
 awk -v r="$ratio" -v l="$limit_pct" 'BEGIN { exit !(r <= l) }' || fail "idle power is $ratio% of full load, above $limit_pct%"
+echo "aim: ratio $ratio% against $aim_pct% ($(awk -v r="$ratio" -v a="$aim_pct" 'BEGIN { print (r <= a) ? "met" : "missed" }')), workload ${cell_mw[workload]} mW against $aim_workload_mw mW ($(awk -v w="${cell_mw[workload]}" -v a="$aim_workload_mw" 'BEGIN { print (w <= a) ? "met" : "missed" }'))"
 echo "IDLE POWER PASS"

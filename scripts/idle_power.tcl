@@ -28,12 +28,13 @@ report_power -digits 6 > $::env(POWER_REPORT)
 # ------------------------------------------------------------------------------
 
 # Total power of the clock cells of each part: the trunk to the distribution
-# point, the free branches with their local trees, and the root gates with
-# the gated branches and trees. Register clock pins are not in these sums.
+# point, the free tap (its gate copy, tie cell, head and tree), and the root
+# gates with the gated heads and trees. Register clock pins are not in these
+# sums.
 set clock_parts [list \
     trunk   [get_cells -quiet {clock_root* clock_trunk*}] \
-    ungated [get_cells -quiet {*clock_free_tap*}] \
-    gated   [concat [get_cells -quiet -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*" *] \
+    ungated [get_cells -quiet {*clock_free_tap* clock_free_tie}] \
+    gated   [concat [get_cells -quiet -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*" *u_gate_*] \
                     [get_cells -quiet {*clock_fft_tap* *clock_corner_tap* *clock_lane*_tap*}]]]
 set out [open $::env(POWER_REPORT) a]
 foreach {part cells} $clock_parts {
