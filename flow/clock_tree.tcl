@@ -157,7 +157,7 @@ set free_gate [odb::dbInst_create $block [[lindex [dict values $gated_loads] 0 0
 [$free_gate findITerm CLK] connect $hub_net
 [$free_gate findITerm GATE] connect $tie_hi
 [$free_gate findITerm SCE] connect $tie_lo
-[$free_gate findITerm GCLK] connect [new_clock_net clock_free_tap0_gate]
+[$free_gate findITerm GCLK] connect [new_clock_net clock_free_tap0_gate_out]
 place_at_hub $free_gate -6.0
 lassign [split_loads $free_loads [llength $free_loads] 1e9] free_tap
 set free_net [head clock_free_tap0 [[$free_gate findITerm GCLK] getNet] $free_tap]
