@@ -138,17 +138,20 @@ foreach corner [dict keys $timing_corners] {
         set sum 0.0
         set count 0
         set ports {}
+        set latest 0.0
         foreach iterm $sinks {
             set inst [$iterm getInst]
-            if {[[$inst getMaster] isBlock]} continue
             set name [sink_name $iterm]
             lassign [rising_arrival $clock $corner $name] early late
+            set latest [expr {max($latest, $late)}]
+            if {[[$inst getMaster] isBlock]} continue
             set value [expr {($early + $late) / 2}]
             set sum [expr {$sum + $value}]
             incr count
             if {[dict exists $port_registers [plain_name [$inst getName]]]} { dict set ports $name $value }
         }
         set mean [expr {$sum / $count}]
+        lappend lines [format "arrival    %-8s %-8s latest %.3f ns  mean %.3f ns" $corner $clock $latest $mean]
         set worst 0.0
         set worst_pin ""
         dict for {name value} $ports {
