@@ -284,9 +284,9 @@ estimate_parasitics -placement
 # Repair
 # ------------------------------------------------------------------------------
 
-# Setup is repaired to a margin of 0.45 ns here, ahead of routing: without
-# it, the flow's repair on routes left the transform's twiddle multipliers
-# at +0.40 ns (run r69), and with it they ended at +0.81 ns (run r70).
+# Setup is repaired to a margin of 0.45 ns ahead of routing. Without it the
+# repair on routes left the transform's twiddle multipliers at +0.40 ns, and
+# with it the worst path ended at +0.81 ns (run r69).
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0.450

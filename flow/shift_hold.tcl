@@ -20,9 +20,10 @@ set hold_margin 0.150
 # Repair
 # ------------------------------------------------------------------------------
 
-# In shift the reset ports drive the registers directly and both clock ports
-# carry one clock, so the reset synchronizers and the register port meet
-# removal and hold checks that functional mode does not have.
+# In shift the reset ports drive the registers directly, and each clock port
+# carries a shift clock of its own, so the reset synchronizers and the
+# register port meet removal and hold checks that functional mode does not
+# have.
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
