@@ -35,7 +35,7 @@ endef
 
 .PHONY: all ci signoff generated handoff synth floorplan grid global-place place clock-tree picture check-floorplan \
         check-flow ci-flow early versions clean FORCE shift-hold global-route detailed-route route final \
-        gds final-picture check-insertion signoff-timing npc route-repair plant-late-tap
+        gds final-picture check-insertion signoff-timing npc route-repair plant-late-tap plant-free-gate-enable
 
 all: place
 
@@ -285,6 +285,12 @@ signoff: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_PICTURE) generated $(FAULT_NEEDS)
 plant-late-tap:
 	$(call layout_cmd,tests/faults/late_tap.tcl,$(BUILD_DIR)/final/late_tap.log) \
 	    || { tail -n 3 $(BUILD_DIR)/final/late_tap.log; exit 1; }
+
+# Planted fault of the routed equivalence link: the ungated tap's gate copy
+# on the lane enable
+plant-free-gate-enable:
+	$(call layout_cmd,tests/faults/free_gate_enable.tcl,$(BUILD_DIR)/final/free_gate_enable.log) \
+	    || { tail -n 3 $(BUILD_DIR)/final/free_gate_enable.log; exit 1; }
 
 # Generated package and cases, made anew for the sign-off comparison with the
 # committed ones. The generators write beside their own folder, so copies of
