@@ -152,9 +152,9 @@ the rule that the specification settles and the test that covers it.
    * - Insertion delay of the longest trunk
      - Planned at 3.2 ns against the 3.5 ns limit (9).
      - Clock insertion script after the clock tree and after routing:
-       3.384 ns (r63 tree stage) and 3.416 ns (r65 and r66), within the
-       limit, over the planned 3.2 ns. A planted delay cell in front of
-       one tap fails it (fault ``late_tap``).
+       3.003 ns on r71 and r72, within the planned 3.2 ns (r65: 3.416 ns).
+       A planted delay cell in front of one tap fails it (fault
+       ``late_tap``).
    * - Channel between rows 3 and 4
      - About 94 horizontal wires against about 106 tracks, so the channel
        height is set from the congestion map.
@@ -346,3 +346,96 @@ cover are given in the following table.
        branches and the gated branches separately.
      - Idle power check in the same run as the tree: 13.67% with the
        trunk at 0.112 mW and the free branches at 2.559 mW (r65).
+
+6 Review of the redesigned clock distribution
+=============================================
+
+Section 9 of the specification was rewritten for release 1.1, after run
+r65 left the latest clock pin at 3.416 ns against the aim of 3.2 ns and
+idle power at 13.67%, and was reviewed against the requirements and the
+rest of the specification before the layout was signed off. The findings
+and their cover are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The plan changes only the ungated tree, and the rest of idle power
+       (mostly the ungated registers' own clock power) leaves the 11% aim
+       out of reach. Section 9 gave no idle budget.
+     - major
+     - An idle budget by part against r65 in section 9. The aim stays
+       missed, and the README and run record say so with the figure.
+     - Idle power check of ``make signoff`` on r71: 11.86% (4.730 of
+       39.879 mW), ungated tap 1.838 mW against 2.559 mW on r65. Two
+       further changes to the ungated tree raised its power (runs r70a
+       and r71b).
+   * - K2
+     - Section 12 kept the first revision's scripts unchanged and the
+       tree frozen, so the ECO revision of release 1.0.1 (on r65) and a
+       rebuilt one both fit the text.
+     - major
+     - The ECO is applied to the first revision of the same release, and
+       release 1.1 applies it to r71 (section 12).
+     - ``make signoff`` rebuilds the ECO stage on r71 (run r72) with its
+       sign-off, constraint, cell and equivalence checks.
+   * - K3
+     - The gate copy has no counterpart in the RTL, and the routed links
+       read clock gates as enables. No planted fault showed that the
+       links still find a fault in the clock gating.
+     - major
+     - Registered fault ``free_gate_enable``: the copy's enable moved to
+       the lane's enable in the final layout. Verification section 5.3
+       describes the reading.
+     - The fault fails ``make equivalence-routed`` (undecided, exit 2, on
+       ``g_lane[0].u_rst_lane.reset_stage1`` whose data differs), in the
+       sign-off fault runs.
+   * - K4
+     - The copy's scan enable is tied low, against "every gate takes
+       ``scan_en``", and the ungated registers were called "not gated".
+     - minor
+     - Text changed: every root gate takes ``scan_en``, the copy passes
+       the clock through its enable, tied high, in every mode (6.3, 9).
+       The layout keeps the copy as signed off. Its scan enable on
+       ``scan_en`` was routed once (run r71a, setup +0.54 ns in the flow
+       against +0.83 ns) and not taken.
+     - Scan shift simulation of the final netlist, every chain (r71).
+   * - K5
+     - The 0.2 ns balance rule holds only at the tree stage; after
+       routing three taps lie 0.23 to 0.25 ns early, and a delay step of
+       0.2 ns overshoots.
+     - minor
+     - Section 9 states the rule as a tree-stage target and the routed
+       limits as those of the check.
+     - ``make check-insertion INSERTION_STAGE=final`` on r71: group means
+       within 0.147 ns, port registers within 0.124 ns (slow) and
+       0.075 ns (fast).
+   * - K6
+     - The ``reg_clk`` argument rested on the chains alone, while in
+       shift the data inputs are still timed and one tester clock drives
+       both ports, so the hold exception between the shift clocks needs
+       its reason.
+     - minor
+     - Section 9 rests the exception on the floorplan check's chain test
+       and the sign-off crossing check, section 11 gives the capture
+       rule, and the shift hold stage's comment names both shift clocks.
+     - Floorplan check ``scan_chains`` with its planted fault
+       ``scan_chain_cut``; sign-off ``crossings`` on r71; shift timing of
+       the sign-off run on r71.
+   * - K7
+     - The table gave 0.99 ns for the shortest gated tree; corner_tap2
+       has 0.910 ns.
+     - minor
+     - Table corrected.
+     - Parts table of the insertion report on r71.
+   * - K8
+     - Runs r68 to r71 had no record.
+     - minor
+     - Run records and rows in the run table.
+     - ``runs/r71_clock_distribution.rst``.

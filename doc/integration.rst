@@ -50,20 +50,28 @@ budget its own drop on top of it.
 ``clk`` and ``reg_clk`` are asynchronous. The top level balances the
 block's clock insertion delay against the decimator. The specification
 limits it to 3.5 ns at the slow corner. The following table gives it for
-layout r65 (``make check-insertion INSERTION_STAGE=final``), as late
-arrivals for the latest register and as the mean of the early and late
-arrivals over the registers, which is the reference of the port budgets.
+layout r71 (``make check-insertion INSERTION_STAGE=final``), as the late
+arrival at the latest register or macro clock pin and as the mean of the
+early and late arrivals over the registers, which is the reference of the
+port budgets.
 
-==================  ==============  ==============
-Corner              Latest          Mean
-==================  ==============  ==============
-ss_100C_1v60        3.416 ns        3.149 ns
-ff_n40C_1v95        1.400 ns        1.284 ns
-==================  ==============  ==============
+==========  ==================  ==============  ==============
+Clock       Corner              Latest          Mean
+==========  ==================  ==============  ==============
+``clk``     ss_100C_1v60        3.003 ns        2.698 ns
+``clk``     ff_n40C_1v95        1.225 ns        1.102 ns
+``reg_clk`` ss_100C_1v60        1.212 ns        1.146 ns
+``reg_clk`` ff_n40C_1v95        0.475 ns        0.449 ns
+==========  ==================  ==============  ==============
 
-``reg_clk`` is delayed at its port to within 0.1 ns of the ``clk`` mean
-(3.247 ns and 1.290 ns). In scan shift both clock ports carry the 20 MHz
-shift clock. The ECO revision keeps the clock tree of the first revision.
+The ``reg_clk`` tree is not delayed to ``clk``'s mean, so its latency is
+about 1.6 ns less at the slow corner. In scan shift both clock ports carry
+the 20 MHz shift clock and no chain crosses between the trees. The block's
+sign-off modes are ``func`` and ``shift``. A capture cycle in which one
+tester clock drives both ports would time the register port's crossings
+with that skew, and is not a sign-off mode. In capture the test program
+must mask the crossing registers or pulse the two clocks apart. The ECO
+revision keeps the clock tree of the first revision.
 
 4 Test
 ======
@@ -77,11 +85,11 @@ reset ports straight to the registers, bypassing the reset synchronizers.
 =======
 
 At full load (the bench's ``workload`` run, on the netlist and typical
-extraction of layout r65) the block draws 99.6 mW at tt_025C_1v80, 59.3 mW
-of it in the SRAMs, whose power views are estimates. Standard-cell power is
-40.751 mW at full load and 5.572 mW in idle (the bench's ``idle`` run, clock
-running and no capture), 13.67% against the limit of 15%. The static drop
-is 0.042% a rail with each SRAM taken at 5 mW.
+extraction of layout r71) the block draws 98.9 mW at tt_025C_1v80, most of
+it in the SRAMs, whose power views are estimates. Standard-cell power is
+39.879 mW at full load and 4.730 mW in idle (the bench's ``idle`` run,
+clock running and no capture), 11.86% against the limit of 15%. The static
+drop is 0.04% a rail with each SRAM taken at 5 mW.
 
 6 Views
 =======

@@ -510,8 +510,9 @@ domain alone does the following.
 ---------
 
 The sign-off modes are ``func`` and ``shift``. In ``func``, ``scan_en``
-and ``scan_mode`` are 0. In ``shift`` both are 1, and every clock gate
-passes the clock through its scan enable.
+and ``scan_mode`` are 0. In ``shift`` both are 1, and every root gate
+passes the clock through its scan enable. The ungated tap's gate copy
+passes it through its enable, which is tied high (section 9).
 
 6.4 Register port crossing
 --------------------------
@@ -738,27 +739,57 @@ met1 to met4, and met5 carries chip power.
 Root clock gates (``sdlclkp_4``) stop whole groups: the transform with its
 two macros, the corner-turn and keystone with the banks, and each lane with
 its surfaces. The sequencer, register bank, sample counter and result path
-are not gated at the root, so a record that waits on ``res_ready`` is never
-frozen on the bus. Synthesis may add leaf gates of the same type for
-register enables, and at the effort that the flow uses it adds none, so the
-root gates alone stop the groups. Every gate takes its scan enable from
+are never stopped, so a record that waits on ``res_ready`` is never frozen
+on the bus. Synthesis may add leaf gates of the same type for register
+enables, and at the effort that the flow uses it adds none, so the root
+gates alone stop the groups. Every root gate takes its scan enable from
 ``scan_en``, so every chain shifts.
 
 The trunk is built by the flow, not by the tree builder. A ``clkinv_4``
-and a ``clkinv_16`` beside the ``clk`` pin drive a run of ``clkinv_16``
-cells, about one per 360 um, to the distribution point in the central
-channel at the read hub. Each group is split into at most four taps of up
-to 2,500 loads by their places. Every tap of a gated group has a root gate
-of its own at the distribution point, all on the group's enable, and the
-gate drives one ``clkinv_16`` that starts the branch, so the whole branch
-stops in idle. A free tap starts from a ``clkbuf_16`` there. Branches run
-along the central channel and the channels between the macro rows, and
-cross the first row in its logic area, on the west side of the gap between
-its macros, or in the east strip. Trunk and branch wires have double width
-and spacing on met3 and met4. The tree builder builds only the local tree
-below each tap, with inverter roots, and the ``reg_clk`` tree. Early taps
-get delay cells in front of their head until every tap's mean arrival lies
-within 0.2 ns of the latest.
+and a ``clkinv_16`` beside the ``clk`` pin drive the trunk wire, about
+60 um north and 760 um east on met3 and met4 at double width and spacing,
+to the distribution point in the central channel at the read hub. Each
+gated group is split into at most four taps of up to 2,500 loads by their
+places (twelve taps on r71). Every tap of a gated group has a root gate of
+its own at the distribution point, all on the group's enable, so the whole
+tap stops in idle. The ungated registers form one tap. It starts from a
+copy of the root gate whose enable is tied high and whose scan enable is
+tied low, so that it passes the clock in every mode. The copy and its tie
+cell are there only to give the ungated tap the gated taps' delay up to
+its head at every corner (0.39 ns against 0.36 to 0.40 ns at the slow
+corner and 0.12 ns against 0.11 to 0.12 ns at the fast one on r71). The
+copy has no counterpart in the RTL, and the equivalence links of the
+routed netlists read it as an enable tied high. Each gate drives a
+``clkbuf_16`` head beside it, which drives the branch wire to the root of
+its tree. The tree builder builds the whole tree below each head, branch
+and local tree together, with inverter roots, and chooses where the
+branches cross the first macro row. The gated trees and the ``reg_clk``
+tree take no non-default rule, because with the rule on the gated trees'
+upper levels too few tracks were left in the central channel beside the
+read hub for the signal nets. The trunk and the ungated tree keep double
+width and spacing. The ungated tap's tree is built with clusters of at
+most 40 registers within 200 um, which takes less wire and fewer cells in
+idle.
+
+At the tree stage, on placement estimates at the slow corner, taps whose
+mean arrival lies more than 0.2 ns before the latest tap's get delay cells
+in front of their head, whose smallest step is about 0.2 ns. Routing then
+moves the tap means by up to 0.14 ns. On the routed layout the check holds
+the group means to within 300 ps at the slow corner and the registers on
+port paths to within 300 ps of the mean at every corner.
+
+The ``reg_clk`` tree keeps its own delay. In functional mode the two
+clocks are asynchronous and their crossings are bounded with the latency
+ignored (section 6.4). In shift mode the tester drives both clock ports
+from one source, and the constraints give each port a shift clock of its
+own with the same bounds and no hold check between them. That exception
+holds because no timed input of one tree is written from the other in
+shift. The floorplan check shows that every scan chain holds the
+registers of one clock alone and that every scan flip-flop is on a chain
+(section 11), and the sign-off crossing check shows that every functional
+path between the trees ends on a scan flip-flop's data input, which
+``scan_en`` deselects in shift. The hand-off constraints of the shift mode
+carry the exception.
 
 The group enables are registered in the sequencer and are set one cycle
 before the first cycle that the group needs. Every group clock also runs
@@ -775,23 +806,44 @@ lane ``l``     Doppler, report
 =============  =================================================
 
 The insertion delay is at most 3.5 ns at the slow corner to every
-register and macro clock pin. Its parts on the routed layout r65 are
-given in the following table, as late arrivals at ss_100C_1v60 over the
-12 gated and 4 free taps. Most of the time in the heads of early taps is
-their balancing delay cells.
+register and macro clock pin, and the plan aims at 3.2 ns after routing.
+Its parts on the routed layout r71 are given in the following table, as
+late arrivals at ss_100C_1v60 over the 12 gated taps and the ungated one.
+The delay cells stand only in front of the lane and corner taps' heads.
 
 =====================================  =================  =================
-Part                                   Gated taps         Free taps
+Part                                   Gated taps         Ungated tap
 =====================================  =================  =================
-Trunk, pin to distribution point       0.92 ns            0.92 ns
-Root gate                              0.31 to 0.48 ns    none
-Head and delay cells                   0.21 to 0.98 ns    0.91 to 1.83 ns
-Branch run                             0.12 to 0.51 ns    up to 0.67 ns
-Local tree, mean                       0.83 to 1.26 ns    0.50 to 1.32 ns
+Trunk, pin to distribution point       0.72 ns            0.72 ns
+Root gate or its copy                  0.36 to 0.40 ns    0.39 ns
+Delay cells                            up to 0.54 ns      none
+Head                                   0.28 to 0.50 ns    0.35 ns
+Tree below the head, mean              0.91 to 1.50 ns    1.27 ns
+Latest register                        3.003 ns           2.773 ns
 =====================================  =================  =================
 
 Gated and ungated groups are balanced to within 300 ps, and registers on
 port paths lie within 300 ps of the mean arrival.
+
+Idle standard-cell power is at most 15% of full load, and the plan aims
+at 11% without more full-load power than layout r65's 40.751 mW. Its parts
+on layouts r65 and r71 are given in the following table, from the bench's
+``idle`` and ``workload`` runs on the sign-off netlist and typical
+extraction. The rest is mostly the internal clock power of the 646
+ungated registers, which no tree change removes. On r71 the aim is missed
+by 0.34 mW of idle power.
+
+=====================================  ===============  ===============
+Part                                   r65              r71
+=====================================  ===============  ===============
+Trunk                                  0.112 mW         0.078 mW
+Ungated taps, gates and trees          2.559 mW         1.838 mW
+Root gates and gated trees             0.040 mW         0.039 mW
+Rest of the standard cells             2.861 mW         2.775 mW
+Idle, total                            5.572 mW         4.730 mW
+Full load                              40.751 mW        39.879 mW
+Idle against full load                 13.67%           11.86%
+=====================================  ===============  ===============
 
 10 Power grid
 =============
@@ -812,16 +864,23 @@ the first global placement, and no chain ends on a synchronizer's first
 stage. The scan ports stand in the RTL, with ``scan_out`` tied low until
 the chains are stitched.
 
+Capture is not a sign-off mode. The ``reg_clk`` tree arrives about 1.6 ns
+before the ``clk`` tree at the slow corner (section 9), so a capture cycle
+in which one tester clock drives both ports must mask the registers at the
+ends of the register port's crossings, or pulse the two clocks apart.
+
 12 ECO revision
 ===============
 
 The second revision moves the result bus to the north edge, raises its
 output delay and the ``res_ready`` input delay to 55%, and raises the
-sample input delay to 50%. The clock tree, macros and outline stay
-frozen. The RTL, the constraints and the scripts of the first revision
-are not changed, so that its layout can always be rebuilt. The ECO is a
-stage of its own on the routed and filled layout of the first revision,
-and its logic stays equivalent to the frozen RTL. No RTL or bench change
+sample input delay to 50%. It is applied to the routed and filled layout
+of the first revision of the same release, whose clock tree, macros and
+outline it keeps frozen. Each release rebuilds both revisions, so release
+1.1 applies the ECO to layout r71, with the clock tree of section 9. The
+ECO changes neither the RTL nor the constraints and scripts of the first
+revision, so that the first revision can always be rebuilt. The ECO is a
+stage of its own, and its logic stays equivalent to the frozen RTL. No RTL or bench change
 is needed, so no patch is applied.
 
 12.1 Pins and budgets

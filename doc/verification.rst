@@ -262,8 +262,8 @@ Fault                   Check            Planted fault                     Messa
                                          the final netlist                 samples
 ``idle_runs_workload``  idle power       the idle run simulates the        ratio 100.00%                   13 min
                                          workload
-``clock_gates_open``    idle power       enables of the three root clock   ratio 89.63%                    4 min
-                                         gates tied high
+``clock_gates_open``    idle power       enables of every root gate and    ratio 89.63%                    4 min
+                                         gate copy tied high
 ``late_tap``            insertion        a ``clkdlybuf4s50_2`` in front    4.439 ns over 3.500 ns          5 s
                                          of the head of tap ``fft_tap2``
 ``macro_orientation``   floorplan        bank 0 flipped                    ``macro_orientation`` fails     5 s
@@ -273,6 +273,9 @@ Fault                   Check            Planted fault                     Messa
 ``scan_chain_cut``      floorplan        one scan data pin unconnected     ``scan_chains`` fails           6 s
 ``swapped_gate``        equivalence      one AND gate of the global        difference at a data input of   75 s
                                          placement made an OR              the code spectrum macro
+``free_gate_enable``    routed           the ungated tap's gate copy on    undecided (exit 2), data of     30 s
+                        equivalence      the lane's enable in the final    ``g_lane[0].u_rst_lane.``
+                                         layout                            ``reset_stage1`` differs
 ======================  ===============  ================================  ==============================  ========
 
 The ECO configuration registers five faults: a 45% result budget in its
@@ -307,8 +310,12 @@ the missing file's name.
 The planted clock fault ties every root gate's enable high, since the
 clock tree copies each root gate once for every tap after the first. The
 insertion fault is timed without wire on the delay cell's new net, which
-the final extraction lacks, and the report's parts table books the delay
-to the trunk. The flow's own checks through global placement keep their
+the final extraction lacks. Up to release 1.0.1 the report's parts table
+booked that cell to the trunk. It now walks back from each head to the
+trunk and books every cell on the way to its part, so the fault's cell
+shows in the delay column. The ``free_gate_enable`` row was seen on
+layout r71 in a copy of the build. The link fails on it undecided rather
+than with a counterexample, and the check counts that as a failure. The flow's own checks through global placement keep their
 seven planted faults in CI (``make check-flow``) and are not registered.
 
 ``make check-faults`` still runs the first three cases of the table on
@@ -339,7 +346,8 @@ Link                        Golden and candidate              Claim
 ``make equivalence``        RTL and global placement          registers free, the RTL's unknown
                                                               delay-line reads taken as any value
 ``make equivalence-routed`` global placement and first        registers paired one to one, copies of a
-                            revision's final layout           root clock gate allowed
+                            revision's final layout           root clock gate allowed, clock gates read
+                                                              as enables
 ``make equivalence-eco``    first revision's final layout     as the link before
                             and ECO layout
 ==========================  ================================  ===========================================
@@ -348,8 +356,13 @@ Link                        Golden and candidate              Claim
 signoff-eco`` runs it. Every link holds the scan inputs at 0 and leaves
 the pulse rule off, since the design has two clocks, so glitches and
 crossings are left to the sign-off checks. The paired links take copies of
-a clock gate to power up alike. On layouts r65 and r66 the links took 21 s,
-29 s and 4 s. The ECO's netlist is the same file as the first revision's,
+a clock gate to power up alike. Since release 1.1 the ungated tap starts
+from a copy of a root gate whose enable is tied high, which has no partner
+in the placed netlist, so the paired links read every library clock gate
+as the enable of its registers. The copy then stands for an enable tied
+high, and a copy on another enable fails the link (fault
+``free_gate_enable``). On layouts r65 and r66 the links took 21 s, 29 s
+and 4 s. The ECO's netlist is the same file as the first revision's,
 since the ECO only moves cells. A swapped gate in the ECO layout fails
 the last link (fault ``eco_swapped_gate``).
 
@@ -357,7 +370,8 @@ A single job of the ECO netlist against the RTL stays undecided. The
 clock tree gives each tap after the first its own copy of the group's root
 gate, and the checker pairs none of the nine copies with the free
 registers that the RTL's unknown reads need. The attempts, all on the
-netlist of r66, are given in the following table.
+netlist of r66 of release 1.0.1, are given in the following table. The
+ECO netlist of release 1.1 has ten copies and was not tried.
 
 ===  ===============================================  ===========================================
 No.  Job                                              Result

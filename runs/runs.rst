@@ -73,6 +73,10 @@ r64    sign-off of r63             sign-off         -0.198     n/a          +0.1
 r65    repair on routes            sign-off         +0.623     0.0          +0.131  0         0      0.624 mm2
 r66    ECO on r65                  sign-off         +0.623     0.0          +0.131  0         0      0.624 mm2
 r67    fresh clone, both releases  release          +0.623     0.0          +0.131  0         0      0.624 mm2
+r68    inverter runs to sub-taps   clock tree       n/a        n/a          n/a     n/a       n/a    n/a
+r69    tree below buffer heads     final            +0.399     0.0          +0.159  0         0      n/a
+r70    free tree clusters          final            +0.467     0.0          +0.154  0         0      n/a
+r71    no rule on gated trees      sign-off         +0.934     0.0          +0.145  0         0      0.629 mm2
 =====  ==========================  ===============  =========  ===========  ======  ========  =====  =============
 
 Cell area is the standard-cell area, with taps from placement on. From
@@ -109,4 +113,5 @@ Record                              Runs
 ``r66_eco_north_pins.rst``          r66: ECO revision on layout r65
 ``r60_eco_north_pins.rst``          r60: ECO revision, result bus north
 ``r67_fresh_clone.rst``             r67: release 1.0.1 from a fresh clone
+``r71_clock_distribution.rst``      r68 to r72: clock distribution of release 1.1
 ==================================  ========================================
