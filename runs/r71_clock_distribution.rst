@@ -147,7 +147,28 @@ Power at tt_025C_1v80                  99.56 mW         98.88 mW
 Wire length                            3.130 m          3.126 m
 =====================================  ===============  ===============
 
-4 Open
+4 ECO revision r72
+==================
+
+``make signoff`` applied the ECO stage to layout r71 in the same run
+(run r72), with r71's clock tree, macros and outline frozen. Its checks
+ended:
+
+::
+
+  SIGNOFF PASS sorsogon_acq_eco: 31 passed; not applicable: rebuilt, levels, record
+  ECO CONSTRAINTS PASS: 46 port budgets at clk period 12.218 ns, 34 result pins on the north edge within 100.0 um of the corner
+  ECO CELLS PASS: 34 of at most 1574 cells touched, 0 registers moved, every register on its clock net and chain position
+  EQUIVALENCE CHAIN PASS: RTL, global placement, routed layout, ECO layout
+  insertion  slow       9296 pins  latest 3.003 ns (late, g_lane[0].u_lane.g_power[0].u_power.power[25]$_DFFE_PP_/CLK)  limit 3.500
+  idle standard-cell power 4.7304 mW, workload 39.8796 mW, ratio 11.86% (limit 15%)
+
+The ECO revision's sign-off figures equal r71's: setup +0.934 ns at
+ss_100C_1v60, hold +0.145 ns at ff_n40C_1v95, 98.88 mW at tt_025C_1v80.
+``make signoff`` took 2,657 s on the working build, both revisions
+included.
+
+5 Open
 ======
 
 The idle aim of 11% is missed by 0.34 mW at r71's full load. Most of the

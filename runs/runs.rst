@@ -77,6 +77,7 @@ r68    inverter runs to sub-taps   clock tree       n/a        n/a          n/a 
 r69    tree below buffer heads     final            +0.399     0.0          +0.159  0         0      n/a
 r70    free tree clusters          final            +0.467     0.0          +0.154  0         0      n/a
 r71    no rule on gated trees      sign-off         +0.934     0.0          +0.145  0         0      0.629 mm2
+r72    ECO on r71                  sign-off         +0.934     0.0          +0.145  0         0      0.629 mm2
 =====  ==========================  ===============  =========  ===========  ======  ========  =====  =============
 
 Cell area is the standard-cell area, with taps from placement on. From
