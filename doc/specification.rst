@@ -786,8 +786,9 @@ own with the same bounds and no hold check between them. That exception
 holds because no timed input of one tree is written from the other in
 shift. The floorplan check shows that every scan chain holds the
 registers of one clock alone and that every scan flip-flop is on a chain
-(section 11), and the sign-off crossing check shows that every functional
-path between the trees ends on a scan flip-flop's data input, which
+(section 11). The sign-off crossing check finds no crossing but the two
+synchronizers and the two qualified buses of section 6.4, each ending on
+registers, and every register is a scan flip-flop whose data input
 ``scan_en`` deselects in shift. The hand-off constraints of the shift mode
 carry the exception.
 
