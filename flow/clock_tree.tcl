@@ -145,7 +145,7 @@ dict for {group entry} $gated_loads {
 # whose enable is tied high and whose scan enable is tied low, and the same
 # head, so that it takes the gated taps' delay up to the tree at every corner
 # without delay cells. Four free taps carried one to two delay cells each
-# and drew 2.57 mW in idle (run r65); one tap balanced against the gated ones
+# and drew 2.56 mW in idle (run r65); one tap balanced against the gated ones
 # with its own tree alone (run r69).
 set tie [odb::dbInst_create $block [clock_master conb_1] clock_free_tie]
 place_at_hub $tie -12.0
