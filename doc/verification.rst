@@ -251,7 +251,7 @@ the message given. The registered faults of the first revision are listed
 in the following table, with the message seen and the time that the check
 took on the fault in the run named in each row's source: layout r41 for
 the first four and the floorplan and equivalence rows, and the faults run
-of layout r65 for ``late_tap``.
+of run r73 (release 1.1) for ``late_tap`` and ``free_gate_enable``.
 
 ======================  ===============  ================================  ==============================  ========
 Fault                   Check            Planted fault                     Message seen                    Time
@@ -264,8 +264,9 @@ Fault                   Check            Planted fault                     Messa
                                          workload
 ``clock_gates_open``    idle power       enables of every root gate and    ratio 89.63%                    4 min
                                          gate copy tied high
-``late_tap``            insertion        a ``clkdlybuf4s50_2`` in front    4.439 ns over 3.500 ns          5 s
-                                         of the head of tap ``fft_tap2``
+``late_tap``            insertion        a ``clkdlybuf4s50_2`` in front    3.792 ns over 3.500 ns, the     7 s
+                                         of the head of tap ``fft_tap2``   cell's 0.942 ns in the delay
+                                                                           column
 ``macro_orientation``   floorplan        bank 0 flipped                    ``macro_orientation`` fails     5 s
 ``keepouts_dropped``    floorplan        hard keep-outs removed            ``keepouts`` fails              5 s
 ``pin_on_south_edge``   floorplan        ``res_valid`` on the south edge   ``pin_edges`` fails             6 s
@@ -273,7 +274,7 @@ Fault                   Check            Planted fault                     Messa
 ``scan_chain_cut``      floorplan        one scan data pin unconnected     ``scan_chains`` fails           6 s
 ``swapped_gate``        equivalence      one AND gate of the global        difference at a data input of   75 s
                                          placement made an OR              the code spectrum macro
-``free_gate_enable``    routed           the ungated tap's gate copy on    undecided (exit 2), data of     30 s
+``free_gate_enable``    routed           the ungated tap's gate copy on    undecided (exit 2), data of     89 s
                         equivalence      the lane's enable in the final    ``g_lane[0].u_rst_lane.``
                                          layout                            ``reset_stage1`` differs
 ======================  ===============  ================================  ==============================  ========
@@ -313,9 +314,9 @@ insertion fault is timed without wire on the delay cell's new net, which
 the final extraction lacks. Up to release 1.0.1 the report's parts table
 booked that cell to the trunk. It now walks back from each head to the
 trunk and books every cell on the way to its part, so the fault's cell
-shows in the delay column. The ``free_gate_enable`` row was seen on
-layout r71 in a copy of the build. The link fails on it undecided rather
-than with a counterexample, and the check counts that as a failure. The flow's own checks through global placement keep their
+shows in the delay column. The link fails on ``free_gate_enable``
+undecided rather than with a counterexample, and the check counts that as
+a failure. The flow's own checks through global placement keep their
 seven planted faults in CI (``make check-flow``) and are not registered.
 
 ``make check-faults`` still runs the first three cases of the table on
@@ -326,13 +327,15 @@ samples, idle power 100% of full load).
 5.2 Release runs
 ----------------
 
-Run r67 built both revisions from a fresh clone with ``make signoff`` and
-then ran both configurations with ``--release``, which plants every
-registered fault, the release-only ones included. Each was caught: 11 of
-11 faults of the first revision in 830 s, and 5 of 5 of the ECO revision
-in 66 s. Both runs ended in ``SIGNOFF PASS`` (32 checks each). The release
-runs of release 1.0, on layouts r65 and r66, had caught 10 of 10 and 4 of
-4, but were made in the working checkout (section 5.1).
+Run r73 built both revisions of release 1.1 from a fresh clone with
+``make signoff`` and then ran both configurations with ``--release``,
+which plants every registered fault, the release-only ones included. Each
+was caught: 12 of 12 faults of the first revision in 1,052 s, and 5 of 5
+of the ECO revision in 62 s. Both runs ended in ``SIGNOFF PASS`` (32
+checks each). Run r67 had done the same for release 1.0.1 (11 of 11 and
+5 of 5), and the release runs of release 1.0, on layouts r65 and r66, had
+caught 10 of 10 and 4 of 4, but were made in the working checkout
+(section 5.1).
 
 5.3 Equivalence of the routed netlists
 --------------------------------------

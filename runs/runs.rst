@@ -78,6 +78,7 @@ r69    tree below buffer heads     final            +0.399     0.0          +0.1
 r70    free tree clusters          final            +0.467     0.0          +0.154  0         0      n/a
 r71    no rule on gated trees      sign-off         +0.934     0.0          +0.145  0         0      0.629 mm2
 r72    ECO on r71                  sign-off         +0.934     0.0          +0.145  0         0      0.629 mm2
+r73    fresh clone, both releases  release          +0.934     0.0          +0.145  0         0      0.629 mm2
 =====  ==========================  ===============  =========  ===========  ======  ========  =====  =============
 
 Cell area is the standard-cell area, with taps from placement on. From
@@ -115,4 +116,5 @@ Record                              Runs
 ``r60_eco_north_pins.rst``          r60: ECO revision, result bus north
 ``r67_fresh_clone.rst``             r67: release 1.0.1 from a fresh clone
 ``r71_clock_distribution.rst``      r68 to r72: clock distribution of release 1.1
+``r73_fresh_clone.rst``             r73: release 1.1 from a fresh clone
 ==================================  ========================================
