@@ -2,8 +2,13 @@
 // sorsogon_acq.sv  acquisition engine top level
 // ==============================================================================
 
+// Lane count of the build, set by its design file
+`ifndef ACQ_LANES
+`define ACQ_LANES 1
+`endif
+
 module sorsogon_acq #(
-  parameter int LANES = 1
+  parameter int LANES = `ACQ_LANES
 ) (
   input  logic        clk,
   input  logic        rst_n,
