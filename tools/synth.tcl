@@ -46,7 +46,11 @@ set_reset_inputs {rst_n reg_rst_n}
 
 set_clock_gating -cells sky130_fd_sc_hd__sdlclkp_1
 
-read_rtl -top $top {*}$sources
+# Defines of the build's design file, such as its lane count
+set defines {}
+foreach define $::env(RTL_DEFINES) { lappend defines -define $define }
+
+read_rtl -top $top {*}$defines {*}$sources
 
 # The root gates that the RTL instantiates are kept whole.
 set_dont_touch [get_cells -hierarchical *u_gate_*]

@@ -49,7 +49,7 @@ activity_sim_cmd = $(call gate_sim_cmd,$(1),$(2)) --activity $(3) --activity-sco
 # Reference of RTL files $(3) for the equivalence check, written to $(1) with
 # its findings in $(2). The scan outputs are tied low in the RTL and are
 # compared nowhere, so the reference drops them. Liberty files: $(4)
-reference_cmd = $(SYNTHESIS) ref --top $(DESIGN_TOP) $(foreach lib,$(4),--lib $(lib)) \
+reference_cmd = $(SYNTHESIS) ref --top $(DESIGN_TOP) $(foreach lib,$(4),--lib $(lib)) $(foreach define,$(RTL_DEFINES),-D $(define)) \
     --remove-port scan_out --findings $(2) -o $(1) $(3)
 
 # Job of the equivalence check, copied into its working folder
