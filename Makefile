@@ -6,20 +6,26 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 
+# Configuration: the first revision (sorsogon_acq, one lane) or the two-lane
+# build (sorsogon_acq_dual). Each has its own design file, build folder and
+# sign-off configuration; the top module is the same.
+DESIGN       ?= sorsogon_acq
 DESIGN_TOP   ?= sorsogon_acq
-BUILD_DIR    ?= build/flow
+DESIGN_FILE  ?= $(if $(filter sorsogon_acq,$(DESIGN)),design.json,designs/$(DESIGN).json)
+BUILD_DIR    ?= $(if $(filter sorsogon_acq,$(DESIGN)),build/flow,build/dual/flow)
 FUNC_SDC     ?= constraints/func.sdc
 SHIFT_SDC    ?= constraints/shift.sdc
 OPENROAD     ?= openroad
 
-RTL_FILES ?= $(shell if [ -f design.json ]; then \
-    python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; \
-    else ls rtl/*_pkg.sv 2>/dev/null; ls rtl/*.sv | grep -v '_pkg\.sv$$'; fi)
+design_key = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)")).get("$(1)", [])))')
+
+RTL_FILES   ?= $(call design_key,files)
+RTL_DEFINES ?= $(call design_key,defines)
 
 FLOW_COMMON := flow/setup.tcl flow/views.tcl flow/plan.tcl flow/checks.tcl
 SCAN_SCRIPT := flow/scan.tcl
 
-export BUILD_DIR DESIGN_TOP
+export BUILD_DIR DESIGN_TOP DESIGN RTL_DEFINES
 export FLOW_DIR := $(CURDIR)/flow
 export FUNC_SDC := $(abspath $(FUNC_SDC))
 export SHIFT_SDC := $(abspath $(SHIFT_SDC))
@@ -59,7 +65,7 @@ $(VIEWS): $(BUILD_DIR)/views/inputs.sha
 NETLIST := $(BUILD_DIR)/synth/$(DESIGN_TOP).v
 
 $(BUILD_DIR)/synth/inputs.sha: FORCE
-	$(call hash_inputs,$(RTL_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC) flow/views.tcl)
+	$(call hash_inputs,$(RTL_FILES) $(DESIGN_FILE) $(SYNTH_SCRIPT) $(FUNC_SDC) flow/views.tcl)
 
 $(NETLIST): $(BUILD_DIR)/synth/inputs.sha $(VIEWS)
 	@printf '%s\n' $(abspath $(RTL_FILES)) > $(BUILD_DIR)/synth/files.f
@@ -206,7 +212,7 @@ check-insertion:
 SIGNOFF ?= signoff
 
 signoff-timing: $(FINAL_DEF) $(FINAL_GDS)
-	$(SIGNOFF) run signoff/$(DESIGN_TOP).toml --only slack,electrical,clocks --out build/signoff/timing
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out build/signoff/$(DESIGN)_timing
 
 # The placed stage that the checks and the early sign-off read: the global
 # placement in CI, the legal placement with PLACED_STAGE=place.
@@ -256,7 +262,7 @@ handoff: $(FINAL_DEF) $(FINAL_GDS)
 # as prerequisites, so that a fresh build makes each before the faults copy
 # the project. The list must be read before the rules that take it. Files
 # that a stage writes beside its main output come with that output.
-SIGNOFF_CONFIG := signoff/$(DESIGN_TOP).toml
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 FAULT_NEEDS    := $(shell python3 scripts/fault_needs.py $(SIGNOFF_CONFIG))
 ALL_NEEDS      := $(shell python3 scripts/fault_needs.py $(SIGNOFF_CONFIG) $(SIGNOFF_CONFIG:.toml=_eco.toml))
 
@@ -268,7 +274,7 @@ $(filter $(addprefix $(BUILD_DIR)/final/$(DESIGN_TOP).,odb spef v),$(ALL_NEEDS))
 # The whole sign-off and the project's own checks on the final layout of each
 # revision, the ECO's built on the first's. Every step runs, and the target
 # fails at the end if any of them failed.
-SIGNOFF_RUN_DIR ?= build/signoff/$(DESIGN_TOP)
+SIGNOFF_RUN_DIR ?= build/signoff/$(DESIGN)
 
 signoff: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_PICTURE) generated $(FAULT_NEEDS)
 	python3 scripts/fault_needs.py --check $(SIGNOFF_CONFIG)
@@ -338,8 +344,8 @@ $(CHECK_DIR)/models/%.v: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog
 # The cell models are read without timing, but flip-flops keep a 1 ns
 # clock-to-output delay (UNIT_DELAY), so that no buffer of the clock tree can
 # race the data in the simulation.
-$(MODEL_LIST): $(SRAM_MODELS)
-	printf '%s\n' +define+FUNCTIONAL '+define+UNIT_DELAY=#1' \
+$(MODEL_LIST): $(SRAM_MODELS) $(DESIGN_FILE)
+	printf '%s\n' +define+FUNCTIONAL '+define+UNIT_DELAY=#1' $(addprefix +define+,$(RTL_DEFINES)) \
 	    $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v $(SRAM_MODELS) > $@
 
 # The netlist that the scan, unknown-output and power checks simulate. Set
@@ -410,7 +416,7 @@ xcheck: $(CHECK_NETLIST) $(MODEL_LIST)
 
 # Power comes from the final netlist and its extracted parasitics once sign-off
 # has written them, and is an estimate on the placed netlist before that.
-SIGNOFF_OUT   ?= build/signoff/$(DESIGN_TOP)
+SIGNOFF_OUT   ?= build/signoff/$(DESIGN)
 FINAL_NETLIST := $(SIGNOFF_OUT)/layout/final.v
 FINAL_SPEF    := $(SIGNOFF_OUT)/parasitics/tt_025C_1v80.spef
 POWER_NETLIST := $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(CHECK_NETLIST))

@@ -18,8 +18,8 @@ ECO_SHIFT_SDC   := $(abspath constraints/shift.sdc)
 ECO_DEF         := $(ECO_FINAL_DIR)/$(DESIGN_TOP).def
 ECO_GDS         := $(ECO_FINAL_DIR)/$(DESIGN_TOP).gds
 ECO_PICTURE     := $(ECO_FINAL_DIR)/$(DESIGN_TOP).png
-ECO_CONFIG      := signoff/$(DESIGN_TOP)_eco.toml
-ECO_SIGNOFF_DIR := build/signoff/eco
+ECO_CONFIG      := signoff/$(DESIGN)_eco.toml
+ECO_SIGNOFF_DIR := build/signoff/$(patsubst sorsogon_acq%,eco%,$(DESIGN))
 ECO_HANDOFF_DIR := $(ECO_DIR)/handoff
 
 # ------------------------------------------------------------------------------

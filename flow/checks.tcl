@@ -365,8 +365,14 @@ proc pin_span {edge span} {
                  return [list [expr {$middle - 20}] [expr {$middle + 20}]] }
         row1   { set first [box_um [[find_macro [lindex $macro_rows 0 0 0]] getBBox]]
                  return [list $cy0 [lindex $first 3]] }
+        hub    { lassign [dict get [plan_regions] channel2] - y0 - y1
+                 set middle [expr {($y0 + $y1) / 2}]
+                 return [list [expr {$middle - 20}] [expr {$middle + 20}]] }
         north  { return [list [expr {$dy1 - $north_pin_span}] $cy1] }
         all    { if {$edge in {top bottom}} { return [list $cx0 $cx1] } else { return [list $cy0 $cy1] } }
+        inner  { global edge_strip
+                 if {$edge in {top bottom}} { return [list [expr {$cx0 + $edge_strip}] [expr {$cx1 - $edge_strip}]] }
+                 return [list [expr {$cy0 + $edge_strip}] [expr {$cy1 - $edge_strip}]] }
     }
     error "unknown pin span $span"
 }

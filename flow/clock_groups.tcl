@@ -40,7 +40,7 @@ proc clock_groups {} {
     foreach gate [root_gates] {
         set name [get_full_name $gate]
         regexp {u_gate_([a-z]+)} $name -> group
-        if {[string match {g_lane\[*} $name]} { regexp {^g_lane\[([0-9]+)\]} $name -> lane; append group $lane }
+        if {$::dual && [regexp {^g_lane\\?\[([0-9]+)} $name -> lane]} { append group $lane }
         set sinks [clock_sinks [[[$block findInst $name] findITerm GCLK] getNet]]
         if {![llength $sinks]} { error "root gate $name drives no register" }
         dict lappend groups $group {*}$sinks

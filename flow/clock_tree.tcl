@@ -31,10 +31,8 @@ set gate_pins {}
 foreach gate $root_gates {
     set inst [$block findInst [get_full_name $gate]]
     regexp {u_gate_([a-z]+)} [$inst getName] -> group
-    if {[string match {g_lane\[*} [$inst getName]]} {
-        regexp {^g_lane\[([0-9]+)\]} [$inst getName] -> lane
-        append group $lane
-    }
+    # Each lane is a group of its own where there are two.
+    if {$::dual && [regexp {^g_lane\\?\[([0-9]+)} [$inst getName] -> lane]} { append group $lane }
     set loads {}
     foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
         if {![$iterm isOutputSignal]} { lappend loads $iterm }

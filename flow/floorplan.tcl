@@ -145,7 +145,7 @@ foreach inst [macro_insts] {
 # sides. The rest of each channel stays open to logic.
 set mouth_reach 20.0
 set regions [plan_regions]
-foreach channel {channel2 channel3} {
+foreach channel $mouth_channels {
     lassign [dict get $regions $channel] x0 y0 x1 y1
     lassign [dict get $regions spine2] spine_x0 - spine_x1
     set blockage [odb::dbBlockage_create $block [expr {round(($spine_x0 - $mouth_reach) * $dbu)}] [expr {round($y0 * $dbu)}] \
@@ -158,7 +158,7 @@ foreach channel {channel2 channel3} {
 # placed in them detoured those wires (run r31: a 26-pin net within 150 um
 # routed over 2,741 um in the east strip beside the east surface macro), so
 # soft blockages keep the placer out of them as well.
-foreach strip {west_strip2 west_strip3 west_strip4 east_strip2 east_strip3 east_strip4} {
+foreach strip $blocked_strips {
     lassign [dict get $regions $strip] x0 y0 x1 y1
     set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
         [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]

@@ -16,7 +16,7 @@ set_routing_layers -signal $signal_layers -clock met3-met4
 
 pad_npc_cells
 
-global_placement -timing_driven -density $region_density -routability_target_rc_metric 0.85
+global_placement -timing_driven -density $place_density -routability_target_rc_metric 0.85
 
 # ------------------------------------------------------------------------------
 # Scan chains

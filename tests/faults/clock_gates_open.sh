@@ -5,7 +5,7 @@
 
 set -eu -o pipefail
 
-netlist=build/flow/checks/netlist/sorsogon_acq.v
+netlist=${BUILD_DIR:-build/flow}/checks/netlist/sorsogon_acq.v
 [ -f "$netlist" ] || { echo "missing $netlist, which make signoff builds"; exit 1; }
 sed '/ sky130_fd_sc_hd__sdlclkp_/,/;/s/\.GATE([^)]*)/.GATE(1'"'"'b1)/' "$netlist" > "$netlist.fault"
 gates=$(grep -c " sky130_fd_sc_hd__sdlclkp_" "$netlist")

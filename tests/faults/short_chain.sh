@@ -5,7 +5,7 @@
 
 set -eu -o pipefail
 
-chains=build/flow/global_place/chains.txt
+chains=${BUILD_DIR:-build/flow}/global_place/chains.txt
 [ -f "$chains" ] || { echo "missing $chains, which make signoff builds"; exit 1; }
 awk '$1 == "chain" && $2 == 3 { $3 = $3 - 1 } { print }' "$chains" > "$chains.fault"
 if cmp -s "$chains" "$chains.fault"; then

@@ -5,7 +5,7 @@
 
 set -eu -o pipefail
 
-netlist=build/flow/checks/netlist/sorsogon_acq.v
+netlist=${BUILD_DIR:-build/flow}/checks/netlist/sorsogon_acq.v
 [ -f "$netlist" ] || { echo "missing $netlist, which make signoff builds"; exit 1; }
 [ "$(grep -c '\.X(res_valid));' "$netlist")" -eq 1 ]
 sed -e 's/\.X(res_valid));/.X(fault_res_valid));/' \
