@@ -394,3 +394,130 @@ A fifth attempt counted the reset in one tick of each clock
 1,090 s, with no relation found between the registers. ``make
 equivalence-eco-direct`` runs the fourth job, outside sign-off. On the
 working build of layout r66 it ended undecided again after 1,273 s.
+
+6 Two-lane bench
+================
+
+The two-lane build is the same RTL with ``LANES`` of 2, which the define
+``ACQ_LANES`` of its design file selects. The testbench takes ``LANES``
+from the same define, and 1 when the define is absent, so one testbench
+and the same twelve runs serve both builds. With two lanes it reads each
+case from a folder named with ``_lanes2`` (``tests/cases/cap_lanes2``, for
+example). The case generator writes these folders from the model with two
+lanes, with the inputs of the one-lane cases, whose files stay unchanged.
+Its check mode compares both sets.
+
+6.1 Checks and cases
+--------------------
+
+With two lanes every record of both lanes is compared in order with the
+model's. This checks the lane field, each lane's rate from the ``RATE``
+fields, each lane's cap from the ``CAP`` fields, and lane 0's records
+before lane 1's. ``LOST`` and ``CAPPED`` are compared at the end of each
+case. In both builds a monitor also holds every report to its order from
+the record fields alone: the peaks of the lanes in lane order, then the
+threshold records of lane 0, then those of lane 1. The reset runs
+(``main_reset`` and ``reg_reset``, each reset alone, in mid-traffic and
+with an access right after it) run unchanged with two lanes.
+
+The two-lane cases are given in the following table.
+
+================  =======  ====  ======  ==============  ==============
+Case              Records  LOST  CAPPED  Rates, lane 0   Caps, lane 0
+                                         and 1           and 1
+================  =======  ====  ======  ==============  ==============
+``workload``      63       0     0       1 and 9         40 and 40
+``single``        34       0     28      0 and 5         16 and 16
+``cap``           10       0     4,086   2 and 0         3 and 5
+``backpressure``  37       1     0       1 and 7         16 and 16
+``scale``         11       0     0       0 and 3         16 and 16
+``long_dwell``    63       0     56      1 and 0         16 and 16
+``saturation``    66       33    65,535  0 and 0         0 and 0
+================  =======  ====  ======  ==============  ==============
+
+With two lanes ``CAPPED`` saturates at the 17th of the 33 reports of
+``saturation``, and its unsaturated sum of 135,102 would wrap to 4,030.
+
+Both lanes must write their surfaces in the same cycles. The top-level
+testbench may not reach inside the design, so the unit testbench
+``acq_surfaces_tb`` checks it. It runs the whole engine with two lanes on
+the four pairs of the ``workload`` case of the two-lane build, and logs
+every write of the four surface macros at the macro's own gated clock.
+Each surface must be written 2,048 times, in the cycles and at the
+addresses of lane 0's surface a, and lane 1 (rate 9) must write other data
+than lane 0 (rate 1). The run took 0.4 s.
+
+6.2 Results
+-----------
+
+The function checks of both builds were run with the following commands,
+each on four cores of a shared machine:
+
+- ``signoff run signoff/sorsogon_acq_dual.toml --only
+  lock,design,bench,coverage,mutants --out build/signoff/bench_dual``
+- ``signoff run signoff/sorsogon_acq.toml --only
+  lock,design,bench,coverage,mutants --out build/signoff/bench_one``
+
+Every check of both calls passed. Their figures are given in the
+following table. No coverage exclusion was needed.
+
+============================  =========================  =========================
+Figure                        One lane                   Two lanes
+============================  =========================  =========================
+Runs passed                   12 of 12                   12 of 12
+RTL simulation, all runs      6.8 s                      7.2 s
+Lines covered                 98.9% (1,234 of 1,248)     99.1% (1,237 of 1,248)
+Branches covered              98.4% (562 of 571)         98.6% (563 of 571)
+Mutants caught, all modules   29 of 30                   29 of 30
+Mutants caught, control       19 of 20                   19 of 20
+``search_cycles``             5,208                      5,208
+============================  =========================  =========================
+
+The two-lane draw leaves two survivors.
+
+- ``u_corner.sampled_valid`` never reset, as in the one-lane draw
+  (section 3).
+- The condition that loads ``merged_c`` in lane 1 inverted. The register
+  is read only in the cycle after an odd surface word is written, and
+  every odd word follows, in the next cycle, the even word of the same
+  code phase, which loads the same value in the mutant. No input separates
+  the two words, so no test can reach the mutant. This rests on reasoning
+  and was not proved.
+
+6.3 Checks seen to fail
+-----------------------
+
+The new checks were run on altered copies of the tree, and each failed as
+given in the following table.
+
+================  ======================================  ==============================================
+Run               Fault                                   Message seen
+================  ======================================  ==============================================
+``cap``           expected ``CAPPED`` of ``cap_lanes2``   ``register 0a CAPPED: expected 00000ff5, got
+                  set to 4,085                            00000ff6``
+``backpressure``  expected ``LOST`` of                    ``register 09 LOST: expected 00000000, got
+                  ``backpressure_lanes2`` set to 0        00000001``
+``cap``           lane field of every threshold record    ``record 2: expected 0000010b, got 4000010b``
+                  inverted in the RTL
+``cap``           as before, with the expected records    ``record 00000149 of lane 0 follows lane 1``
+                  altered to match the fault
+``acq_surfaces``  lane 1's Doppler inputs registered      every write of lane 1 one cycle late, 4,096
+                  one cycle more in the RTL               errors
+case check        one record of ``cap_lanes2`` changed,   ``cap_lanes2/records.hex differs`` and
+                  one file of ``scale_lanes2`` removed    ``scale_lanes2/ready.hex missing``
+================  ======================================  ==============================================
+
+6.4 Misses and open items
+-------------------------
+
+- ``make unit`` does not run ``acq_surfaces_tb`` yet. The script that
+  judges the unit logs knows a pass line only for the runs of section 2.1,
+  and would fail an unknown run. The run is made by the unit rules with
+  ``make build/unit/acq_surfaces.log``, and its log ends with ``BENCH
+  PASS``.
+- Both lanes of ``saturation`` have rate 0 and give the same peaks, so
+  only the other cases tell the lanes' rates apart.
+- The order monitor does not count threshold records against each lane's
+  cap. Only the comparison with the model's records checks the caps.
+- The testbench was not run with two lanes on the derivative's netlists
+  (the sign-off check ``gatesim``), only on its RTL.
