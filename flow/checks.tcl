@@ -269,11 +269,33 @@ proc plan_regions {} {
     return $regions
 }
 
+# Two lanes: the channels between rows 3 and 4, between rows 4 and 5 and the
+# north band are split at the middle of the core, lane 0 taking the west half
+# and lane 1 the east half, where the result path also stands. The central
+# channel beside rows 4 and 5 stays whole, since the placer puts lane 1
+# beside row 4 and lane 0 beside row 5 there (run r75).
+proc lane_halves {regions} {
+    lassign [core_box] cx0 cy0 cx1 cy1
+    set middle [expr {0.5 * ($cx0 + $cx1)}]
+    set split {}
+    dict for {name box} $regions {
+        lassign $box x0 y0 x1 y1
+        if {$name in {channel3 channel4 channel5}} {
+            dict set split ${name}_west [list $x0 $y0 $middle $y1]
+            dict set split ${name}_east [list $middle $y0 $x1 $y1]
+        } else {
+            dict set split $name $box
+        }
+    }
+    return $split
+}
+
 # Cell area over free area (less macros and hard blockages) of each region.
 # A cell counts in the region that holds its centre.
 proc region_densities {} {
     set block [ord::get_db_block]
     set regions [plan_regions]
+    if {$::dual} { set regions [lane_halves $regions] }
     set hard {}
     foreach blockage [$block getBlockages] {
         if {[$blockage isSoft]} continue
