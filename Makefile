@@ -456,7 +456,7 @@ check-faults: $(CHECK_NETLIST) $(POWER_NETLIST) $(MODEL_LIST)
 # top of the tree.
 UNIT_DIR       ?= build/unit
 UNIT_TIMEOUT_S ?= 300
-UNIT_RUNS      := acq_code acq_corner acq_fft acq_lane \
+UNIT_RUNS      := acq_code acq_corner acq_fft acq_lane acq_surfaces \
                   $(foreach bench,acq_ctrl acq_regs acq_result,$(bench)_lanes1 $(bench)_lanes2)
 
 unit_top    = $(word 1,$(subst _lanes, ,$(1)))_tb

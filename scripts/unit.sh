@@ -19,7 +19,7 @@ fi
 # Lines that each bench prints on success
 pass_line() {
     case $1 in
-        acq_code | acq_corner | acq_fft | acq_lane | acq_result_lanes[12])
+        acq_code | acq_corner | acq_fft | acq_lane | acq_surfaces | acq_result_lanes[12])
             echo '^BENCH PASS$' ;;
         acq_ctrl_lanes[12])
             echo "^acq_ctrl_tb LANES=${1#acq_ctrl_lanes}: PASS\$" ;;
