@@ -39,7 +39,7 @@ define hash_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all ci signoff generated handoff synth floorplan grid global-place place clock-tree picture check-floorplan \
+.PHONY: all ci signoff signoff-design generated handoff handoff-design synth floorplan grid global-place place clock-tree picture check-floorplan \
         check-flow ci-flow early versions clean FORCE shift-hold global-route detailed-route route final \
         gds final-picture check-insertion signoff-timing npc route-repair plant-late-tap plant-free-gate-enable
 
@@ -245,7 +245,12 @@ ci:
 HANDOFF_DIR     := $(BUILD_DIR)/handoff
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
-handoff: $(FINAL_DEF) $(FINAL_GDS)
+handoff:
+	@failed=0; \
+	for design in $(DESIGNS); do $(MAKE) handoff-design DESIGN=$$design || failed=1; done; \
+	exit $$failed
+
+handoff-design: $(FINAL_DEF) $(FINAL_GDS)
 	@mkdir -p $(HANDOFF_DIR)
 	@for corner in $(HANDOFF_CORNERS); do \
 	    test -f $(SIGNOFF_RUN_DIR)/parasitics/$$corner.spef || { echo "no extraction for $$corner: run make signoff first"; exit 1; }; \
@@ -272,11 +277,18 @@ $(filter $(BUILD_DIR)/global_place/chains.txt,$(ALL_NEEDS)): $(GLOBAL_PLACE) ;
 $(filter $(addprefix $(BUILD_DIR)/final/$(DESIGN_TOP).,odb spef v),$(ALL_NEEDS)): $(FINAL_DEF) ;
 
 # The whole sign-off and the project's own checks on the final layout of each
-# revision, the ECO's built on the first's. Every step runs, and the target
-# fails at the end if any of them failed.
+# revision, the ECO's built on the first's, for both configurations one after
+# the other. Every step runs, and the target fails at the end if any of them
+# failed.
+DESIGNS         := sorsogon_acq sorsogon_acq_dual
 SIGNOFF_RUN_DIR ?= build/signoff/$(DESIGN)
 
-signoff: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_PICTURE) generated $(FAULT_NEEDS)
+signoff:
+	@failed=0; \
+	for design in $(DESIGNS); do $(MAKE) signoff-design DESIGN=$$design || failed=1; done; \
+	exit $$failed
+
+signoff-design: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_PICTURE) generated $(FAULT_NEEDS)
 	python3 scripts/fault_needs.py --check $(SIGNOFF_CONFIG)
 	@failed=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_RUN_DIR) || failed=1; \

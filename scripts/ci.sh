@@ -43,6 +43,7 @@ step unit              make unit
 step unit_faults       bash tests/unit_faults.sh
 step fault_inputs      bash tests/fault_needs_cases.sh
 step signoff_function  signoff run signoff/sorsogon_acq.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+step signoff_function_dual  signoff run signoff/sorsogon_acq_dual.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_dual
 
 # ------------------------------------------------------------------------------
 # Flow through global placement
@@ -51,6 +52,11 @@ step signoff_function  signoff run signoff/sorsogon_acq.toml --only lock,design,
 step flow              make ci-flow
 step equivalence       make equivalence
 step signoff_early     signoff run signoff/sorsogon_acq.toml --early build/flow/placed.def --out build/signoff/ci_early
+
+# Two-lane derivative
+step flow_dual         make ci-flow DESIGN=sorsogon_acq_dual
+step equivalence_dual  make equivalence DESIGN=sorsogon_acq_dual
+step signoff_early_dual  signoff run signoff/sorsogon_acq_dual.toml --early build/dual/flow/placed.def --out build/signoff/ci_early_dual
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
