@@ -55,14 +55,14 @@ arrival at the latest register or macro clock pin and as the mean of the
 early and late arrivals over the registers, which is the reference of the
 port budgets.
 
-==========  ==================  ==============  ==============
-Clock       Corner              Latest          Mean
-==========  ==================  ==============  ==============
-``clk``     ss_100C_1v60        3.003 ns        2.698 ns
-``clk``     ff_n40C_1v95        1.225 ns        1.102 ns
-``reg_clk`` ss_100C_1v60        1.212 ns        1.146 ns
-``reg_clk`` ff_n40C_1v95        0.475 ns        0.449 ns
-==========  ==================  ==============  ==============
+============  ==================  ==============  ==============
+Clock         Corner              Latest          Mean
+============  ==================  ==============  ==============
+``clk``       ss_100C_1v60        3.003 ns        2.698 ns
+``clk``       ff_n40C_1v95        1.225 ns        1.102 ns
+``reg_clk``   ss_100C_1v60        1.212 ns        1.146 ns
+``reg_clk``   ff_n40C_1v95        0.475 ns        0.449 ns
+============  ==================  ==============  ==============
 
 The ``reg_clk`` tree is not delayed to ``clk``'s mean, so its latency is
 about 1.6 ns less at the slow corner. In scan shift both clock ports carry

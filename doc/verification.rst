@@ -343,17 +343,17 @@ caught 10 of 10 and 4 of 4, but were made in the working checkout
 The routed netlists are proven equal to the RTL by a chain of three
 equivalence jobs, each of which must end in a proof:
 
-==========================  ================================  ===========================================
-Link                        Golden and candidate              Claim
-==========================  ================================  ===========================================
-``make equivalence``        RTL and global placement          registers free, the RTL's unknown
-                                                              delay-line reads taken as any value
-``make equivalence-routed`` global placement and first        registers paired one to one, copies of a
-                            revision's final layout           root clock gate allowed, clock gates read
-                                                              as enables
-``make equivalence-eco``    first revision's final layout     as the link before
-                            and ECO layout
-==========================  ================================  ===========================================
+============================  ================================  ===========================================
+Link                          Golden and candidate              Claim
+============================  ================================  ===========================================
+``make equivalence``          RTL and global placement          registers free, the RTL's unknown
+                                                                delay-line reads taken as any value
+``make equivalence-routed``   global placement and first        registers paired one to one, copies of a
+                              revision's final layout           root clock gate allowed, clock gates read
+                                                                as enables
+``make equivalence-eco``      first revision's final layout     as the link before
+                              and ECO layout
+============================  ================================  ===========================================
 
 ``make equivalence-eco-chain`` runs the three links, and ``make
 signoff-eco`` runs it. Every link holds the scan inputs at 0 and leaves

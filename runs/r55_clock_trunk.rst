@@ -96,13 +96,13 @@ at full load, 13.67% against the limit of 15% (r41: 14.22%). The clock
 cells of each part of the tree are summed separately in the following
 table. Register clock pins are not in these sums.
 
-================================  =====  ==========  ==========
-Part                              Cells  Idle        Workload
-================================  =====  ==========  ==========
-Trunk, pin to distribution point  4      0.112 mW    0.112 mW
-Free branches and their trees     92     2.559 mW    2.559 mW
-Root gates, gated branches, trees 688    0.040 mW    10.351 mW
-================================  =====  ==========  ==========
+==================================  =====  ==========  ==========
+Part                                Cells  Idle        Workload
+==================================  =====  ==========  ==========
+Trunk, pin to distribution point    4      0.112 mW    0.112 mW
+Free branches and their trees       92     2.559 mW    2.559 mW
+Root gates, gated branches, trees   688    0.040 mW    10.351 mW
+==================================  =====  ==========  ==========
 
 The free branches carry the balancing delay cells of the four free taps,
 and they are most of what the tree draws in idle.
