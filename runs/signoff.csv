@@ -13,6 +13,35 @@ sorsogon_acq,setup_slack_ns,0.934492
 sorsogon_acq,synth_cells,52497
 sorsogon_acq,timed_endpoints,38838
 sorsogon_acq,wire_length_um,3.12612e+06
+sorsogon_acq_dual,bench_search_cycles,5208
+sorsogon_acq_dual,cell_area_um2,752639
+sorsogon_acq_dual,core_area_um2,4.33075e+06
+sorsogon_acq_dual,die_area_um2,4.41741e+06
+sorsogon_acq_dual,excepted_endpoints,538
+sorsogon_acq_dual,exceptions,16
+sorsogon_acq_dual,hold_slack_ns,0.153176
+sorsogon_acq_dual,max_delays_ns,12.218
+sorsogon_acq_dual,period_ns,12.218
+sorsogon_acq_dual,power_mw,112.565
+sorsogon_acq_dual,setup_slack_ns,0.418383
+sorsogon_acq_dual,synth_cells,63723
+sorsogon_acq_dual,timed_endpoints,45510
+sorsogon_acq_dual,wire_length_um,3.88046e+06
+sorsogon_acq_dual_eco,bench_search_cycles,5208
+sorsogon_acq_dual_eco,cell_area_um2,752639
+sorsogon_acq_dual_eco,core_area_um2,4.33075e+06
+sorsogon_acq_dual_eco,die_area_um2,4.41741e+06
+sorsogon_acq_dual_eco,eco_cells_touched,34
+sorsogon_acq_dual_eco,excepted_endpoints,538
+sorsogon_acq_dual_eco,exceptions,16
+sorsogon_acq_dual_eco,hold_slack_ns,0.153176
+sorsogon_acq_dual_eco,max_delays_ns,12.218
+sorsogon_acq_dual_eco,period_ns,12.218
+sorsogon_acq_dual_eco,power_mw,112.565
+sorsogon_acq_dual_eco,setup_slack_ns,0.418383
+sorsogon_acq_dual_eco,synth_cells,63723
+sorsogon_acq_dual_eco,timed_endpoints,45510
+sorsogon_acq_dual_eco,wire_length_um,3.87935e+06
 sorsogon_acq_eco,bench_search_cycles,5208
 sorsogon_acq_eco,cell_area_um2,628806
 sorsogon_acq_eco,core_area_um2,3.46426e+06
