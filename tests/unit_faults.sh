@@ -16,7 +16,7 @@ copy_tree() {
     mkdir -p "$tree/tests/cases"
     cp -r Makefile design.json tools eco rtl scripts "$tree/"
     cp -r tests/unit "$tree/tests/"
-    cp -r tests/cases/unit_* "$tree/tests/cases/"
+    cp -r tests/cases/unit_* tests/cases/workload_lanes2 "$tree/tests/cases/"
 }
 
 failed=0
