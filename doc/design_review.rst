@@ -439,3 +439,130 @@ and their cover are given in the following table.
      - minor
      - Run records and rows in the run table.
      - ``runs/r71_clock_distribution.rst``.
+
+7 Review of the two-lane derivative
+===================================
+
+The plan of the two-lane derivative (``sorsogon_acq_dual``) was reviewed
+against its budgets before its layout, with the first revision's measured
+floorplan, and gave D1 and D2. Section 14 of the specification, written
+after the derivative's first placement (run r74), was then reviewed
+against the requirements and the rest of the specification alone, and
+gave V1 to V8. The findings and their cover are given in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - With the first revision's channel heights carried over, five rows
+       leave about 290 um of height for the transform band, the new lane
+       channel and the north band. The transform needs about 123 um of
+       band at 60%, and lane 1 with the result path about 174 um of lane
+       channel and band, so the north-east lane region would reach 61% to
+       66%.
+     - major
+     - Each lane also takes its half of the channel between rows 3 and 4
+       and the central channel beside row 3 where needed, and the
+       specification tables the derivative's regions, the lane channel
+       included, from its first placement (section 14.4).
+     - Region table of r75: every region at most 59.4%, the lane halves
+       at most 42.0%; global routing with no edge over; the floorplan
+       check's ``region_density`` in CI.
+   * - D2
+     - The plan expected the idle ratio to fall with the gated second
+       lane, but its clock runs in under 13% of the workload's cycles, so
+       full load rises little, while the taller field lengthens the
+       ungated tree.
+     - minor
+     - ``clk`` stands level with the distribution point, so the trunk
+       runs straight east. The idle budget is set in lines from the
+       derivative's own trunk and ungated tap, with no gain counted for
+       the second lane (section 14.6).
+     - Idle power check of ``make signoff`` on r75: 13.54% (5.714 of 42.212 mW), within 15%; trunk 0.087 mW, ungated tap 2.614 mW.
+   * - V1
+     - The lanes' regions in the text could not hold both lanes under
+       60%: about 60,000 um2 more than the first revision sits in the
+       regions given to the corner unit, so lane logic stood beside rows
+       2 and 3, which the text and table did not show.
+     - major
+     - Registers by unit and region tabled for r75: about a fifth of the
+       lanes' registers stand beside row 3, which the lanes now share
+       (section 14.4). The half-cycle surface reads are met with that
+       placement.
+     - Region and unit tables of r75; sign-off slack of r75
+       (+0.418 ns at ss_100C_1v60).
+   * - V2
+     - The idle lines summed to 5.34 mW, not 5.3 mW; full load was raised
+       to 42 mW against the rule that the second lane is no gain; the 11%
+       aim was not mentioned; the measured column was empty.
+     - minor
+     - Expected lines restated against the first revision's full load,
+       the measured column filled from r75, and the aim's miss stated
+       (section 14.6).
+     - Idle power check on r75 (parts table of the check).
+   * - V3
+     - Keeping the south ports 22 um from the corners, counted from the
+       die corner, does not clear the east strip (10.1 to 32.2 um from
+       the corner), and the code spectrum's port 1, named as the cause,
+       is not used.
+     - minor
+     - The ports lie between the strips' inner edges, 32.2 um from each
+       die corner, as the flow places them, and the cause names the scan
+       inputs' wires alone (section 14.4).
+     - Floorplan check ``pin_edges`` on the derivative in CI and in the
+       release runs.
+   * - V4
+     - The channel between rows 1 and 2 was labelled bank writes but
+       given to the transform alone, which left the write registers of
+       banks 0 and 1 without a region.
+     - minor
+     - The channel holds the transform's last stage and the corner
+       unit's write registers of banks 0 and 1 (section 14.4).
+     - Unit table of r75: transform 403 and corner 93 registers there.
+   * - V5
+     - "No gcell over" stood beside "123% of what detailed routing can
+       fill" with no capacity model, and no routing violation count was
+       given.
+     - minor
+     - The capacity model (every track, no adjustment) and the router's
+       fill estimate are told apart, and the detailed route's count is
+       given (section 14.4).
+     - Global route and detailed route reports of r75: no edge over, 0
+       violations; sign-off DRC of r75.
+   * - V6
+     - The clock table came from the flow's extraction, left 23 ps to the
+       aim, and gave no macro clock pin arrival or group mean, so the
+       300 ps balance could not be checked.
+     - minor
+     - Group means, the latest macro clock pin and the arrivals of both
+       clocks at both corners are given from the insertion check of
+       ``make signoff`` (sections 14.5 and the integration notes).
+     - ``make check-insertion INSERTION_STAGE=final`` on r75:
+       latest 3.177 ns, group means within 0.123 ns, port registers within 0.121 ns.
+   * - V7
+     - The outline was fixed after RTL freeze and was not shown as
+       locked, the define change had no stated reason, and the cut to
+       whole sites and rows puts the sizing area at 45.06%.
+     - minor
+     - The die area joins the derivative's locked limits at their next
+       review, and the floorplan check holds the specification's figure
+       until then; section 13 gives the define change its reason; the
+       45.06% and the 50% check limit are stated (section 14.2).
+     - Floorplan check ``die_area`` and ``core_area`` with their planted
+       faults, on the derivative in CI.
+   * - V8
+     - Six small statements were wrong: one root gate for lane 1 (four
+       taps), the register port in the ungated tap (it is on
+       ``reg_clk``), the taller field for the trunk (the wider one), the
+       north band of 39.5 um (39.4 um), the search cycles without a run,
+       and two trunk figures for one wire.
+     - minor
+     - Each corrected in section 14.
+     - Section 14 as committed with this table.

@@ -140,3 +140,45 @@ handoff-eco`` writes its hand-off views into ``build/flow/eco/handoff``,
 apart from those of the first revision. The views are the same kinds as
 in section 6, and the constraints are ``func.sdc`` (the ECO budgets) and
 ``shift.sdc``.
+
+8 Two-lane derivative
+=====================
+
+The derivative ``sorsogon_acq_dual`` is the same block with two rate
+lanes and ten SRAM macros (specification, section 14). Its die is 1,719.48
+x 2,569.04 um (4,417,413 um2) around a core of 1,699.24 x 2,548.64 um,
+and its ports keep the edges and budgets of section 2, with the positions
+of the following table (die coordinates of layout r75).
+
+==============  ==========  ================================================
+Ports           Edge        Position
+==============  ==========  ================================================
+``clk``         west        y = 1,112.8 um, level with the read hub
+``smp_*``       west        y = 559.3 to 572.9 um
+``rep_*``       west        y = 557.9 to 571.5 um
+``res_*``       east        y = 2,470.1 to 2,549.0 um, within 100 um of the
+                            north-east corner
+``reg_*``,      south       x = 32.9 to 1,687.1 um, off the edge strips
+``scan_*``,
+resets
+==============  ==========  ================================================
+
+Its ECO revision moves the result bus to the north edge as in section 7.
+The clock insertion delay of layout r75 (``make check-insertion
+INSERTION_STAGE=final``) is given in the following table, as in section 3.
+
+============  ==================  ==============  ==============
+Clock         Corner              Latest          Mean
+============  ==================  ==============  ==============
+``clk``       ss_100C_1v60        3.177 ns        2.844 ns
+``clk``       ff_n40C_1v95        1.317 ns        1.152 ns
+``reg_clk``   ss_100C_1v60        1.105 ns        1.040 ns
+``reg_clk``   ff_n40C_1v95        0.458 ns        0.426 ns
+============  ==================  ==============  ==============
+
+At full load the derivative draws 112.6 mW at tt_025C_1v80 (sign-off run
+of r75, SRAM power views estimates). Standard-cell power is 42.212 mW at
+full load and 5.714 mW in idle, 13.54% against the limit of 15%. The
+static drop is 0.04% a rail with each of the ten SRAMs taken at 5 mW.
+``make handoff`` writes the derivative's views into
+``build/dual/flow/handoff`` and ``build/dual/flow/eco/handoff``.

@@ -952,3 +952,276 @@ on.
 The block is hardened flat, with no partition inside it, so flat timing
 across a hierarchy does not apply: sign-off times the whole block as one
 netlist.
+
+The top level reads its lane count from the ``ACQ_LANES`` define from
+commit ``46d80f5`` on (section 14.1), so that one RTL and one testbench
+build both configurations. That change reads the define and nothing else,
+and leaves the first revision's netlist unchanged. No
+two-lane test has failed, so no other RTL change was made for the
+derivative.
+
+14 Two-lane derivative
+======================
+
+The derivative ``sorsogon_acq_dual`` is the same RTL built with
+``LANES = 2``: two Doppler-rate lanes, two rate hypotheses per interval,
+and the ten macros of the first plan (eight 512x32, two 256x32). Lane 1
+adds its root clock gate (split into four taps by the layout, section
+14.5), its two surfaces and its reports, which follow lane 0's with the
+lane in the record (section 3.9). The lanes run side by side on the same
+slow-time samples from the read hub, so the search of an interval takes
+the same 5,208 cycles (the bench's workload run in the derivative's
+function sign-off). The first revision (``LANES = 1``) is unchanged.
+
+14.1 Build
+----------
+
+The lane count is the define ``ACQ_LANES`` of the design file, which the
+RTL and the testbench read, and which is 1 where no design file sets it.
+The derivative's design file (``designs/sorsogon_acq_dual.json``) sets it
+to 2. Synthesis, the equivalence reference and every simulation of the
+project take the defines of the design file. The layout is built by the
+same flow scripts with ``DESIGN=sorsogon_acq_dual``, into a build folder of
+its own, and the first revision's synthesized netlist and final DEF are
+byte for byte those of release 1.1. The first synthesis of the derivative
+gave 63,733 cells (63,723 standard cells and the ten macros), 10,880
+registers and 0.632 mm2 of cell area.
+
+14.2 Outline
+------------
+
+The outline follows the rule of section 8.2. The derivative's first
+placement (run r74, on a provisional core of 1,698 um by 2,548 um) placed
+753,867 um2 of cells and taps, and the ten macros cover 8 x 683.1 x 416.54
++ 2 x 479.78 x 397.5 = 2,657,733 um2. At 45% the cells need 1,675,260 um2
+of free area, so the core may cover at most 4,332,993 um2, which is
+1,699.6 um by 2,549.4 um at 3:2. The outline that results is given in the
+following table.
+
+====================  ===================================  ========================
+Item                  Rule                                 Value
+====================  ===================================  ========================
+Core origin, x        next site at or above 10 um          10.12 um
+Core origin, y        next met1 track at or above 10 um    10.20 um
+Core width            whole sites within 1,699.6 um        3,694 sites, 1,699.24 um
+Core height           whole rows within 2,549.4 um         937 rows, 2,548.64 um
+Core area             at most 4,332,993 um2                4,330,751 um2
+Height over width     1.5 within 0.2%                      1.4999
+Die                   core and its origin on both sides    1,719.48 x 2,569.04 um
+Die area              at most 4,419,000 um2                4,417,413 um2
+====================  ===================================  ========================
+
+The die area of at most 4,419,000 um2 is the derivative's goal from run
+r75 on, and the outline does not move again. It joins the derivative's
+locked limits at their next review, and until then the floorplan check
+holds the layout to this figure, with the core area, the sides and the
+aspect ratio above. As in section 8.2, cutting the sides down to whole
+sites and rows puts the sizing area at 45.06% of the free core (753,867
+of 1,673,018 um2). The 45% is the sizing target, and the floorplan check
+holds the placed utilization to at most 50%.
+
+14.3 Macro rows
+---------------
+
+The macros stand in five rows, with each lane in one column, as given in
+the following table. Rows 1 to 3 are those of the first revision. Surface
+a of each lane faces port 1 north and surface b is mirrored to face it
+south, so each lane's 64 read data bits meet in the channel between rows
+4 and 5, inside its own column. The east macros are mirrored about the
+vertical axis, so every port 1 address pin faces the central channel.
+
+=====  ==============================  ==============================  =============================
+Row    West                            East                            Band or channel below
+=====  ==============================  ==============================  =============================
+1      transform logic, ``u_delay``    70 um, ``u_codespec``           165.8 um, transform
+2      ``u_bank0`` (R0)                ``u_bank1`` (MY)                59.6 um, bank writes
+3      ``u_bank2`` (MX)                ``u_bank3`` (R180)              87.2 um, read hub
+4      lane 0 surface a (R0)           lane 1 surface a (MY)           59.6 um, bank and surface a writes
+5      lane 0 surface b (MX)           lane 1 surface b (R180)         73.4 um, lane reads
+=====  ==============================  ==============================  =============================
+
+The rows take 397.5 + 4 x 416.54 = 2,063.7 um of the 2,548.6 um core, and
+the north band above row 5 takes the last 39.4 um, where surface b's write
+pins face north. Across, the two macro columns leave a central channel of
+288.9 um and edge strips of 22.1 um. The transform band was 131 um on run
+r74, and the transform's regions reached 66%, so it takes 166 um. The
+channels between rows 1 and 2 and between rows 3 and 4 overflowed global
+routing by one or two tracks at 52.7 um, so each is one macro grid step
+(6.9 um) higher. Soft blockages keep cells out of the edge strips beside
+rows 2 to 5 and out of the mouths of the channels between rows 2 and 3, 3
+and 4, and 4 and 5, where the write and read buses turn out of the
+central channel.
+
+14.4 Regions and pins
+---------------------
+
+The transform takes the south band and the row 1 area west of the small
+macros. The channel between rows 1 and 2 holds the transform's last
+stage and the corner unit's write registers of banks 0 and 1. The
+corner-turn unit and the keystone take the central channel beside row 2
+and the read hub. Each lane takes its half of the channels between rows
+3 and 4 and between rows 4 and 5 and of the north band, lane 0 the west
+half and lane 1 the east half, and the lanes share the central channel
+beside rows 3, 4 and 5. There the placer puts lane 1 beside rows 3 and 4,
+nearer the read hub, and lane 0 beside row 5, so those regions are tabled
+whole. The result path takes the east half of the channel between rows 4
+and 5, reaching the north-east corner.
+
+The registers of each unit by region of the legal placement of run r75
+are given in the following table, for the regions that hold more than 20
+of a unit's registers. Cells other than registers lose their unit's name
+in synthesis and are not counted by unit.
+
+=================  ==========================================================
+Region             Registers by unit
+=================  ==========================================================
+channel0           transform 2,263, code 35, register port 40
+row1_logic         transform 2,534
+row1_gap           code 131, transform 49
+channel1           transform 403, code 106, corner 93, sequencer 39
+spine2             keystone 478, corner 287, code 170
+channel2           keystone 271, register bank 204, corner 137, sequencer 93
+spine3             lane 1 384, lane 0 222, corner 28
+channel3_west      lane 0 128, corner 26
+channel3_east      lane 1 70, register bank 45, corner 42, result 36
+spine4             lane 1 810, lane 0 42
+channel4_west      lane 0 316
+channel4_east      result 167, lane 1 103
+spine5             lane 0 656, lane 1 124
+channel5_west      lane 0 160
+channel5_east      lane 1 67, result 33
+=================  ==========================================================
+
+About a fifth of the lanes' registers stand beside row 3, between the
+read hub and the surfaces. The half-cycle surface reads are met at
+sign-off with the placement as it is (section 14.5).
+
+Standard-cell area against placeable area for each region of the legal
+placement of run r75 is given in the following table, counted as in
+section 8.4. No region is above 60%.
+
+===============  ==========================================  ==========  ===========  =======
+Region           Area                                        Cells       Placeable    Density
+===============  ==========================================  ==========  ===========  =======
+channel0         transform band, south edge                  158,997     271,338      58.6%
+row1_logic       row 1, west of ``u_delay``                  147,066     253,295      58.1%
+row1_gap         row 1, between the two small macros         10,409      20,026       52.0%
+row1_east        row 1, east of ``u_codespec``               863         4,802        18.0%
+channel1         between rows 1 and 2                        38,208      76,349       50.0%
+spine2           central channel beside row 2                62,182      111,999      55.5%
+channel2         read hub, between rows 2 and 3              49,110      119,182      41.2%
+spine3           central channel beside row 3                64,454      111,999      57.5%
+channel3_west    between rows 3 and 4, lane 0 half           14,449      36,141       40.0%
+channel3_east    between rows 3 and 4, lane 1 half           11,220      36,141       31.0%
+spine4           central channel beside row 4                66,531      111,999      59.4%
+channel4_west    between rows 4 and 5, lane 0 half           16,510      47,866       34.5%
+channel4_east    between rows 4 and 5, lane 1 half           17,815      47,866       37.2%
+spine5           central channel beside row 5                63,137      111,999      56.4%
+channel5_west    north band, lane 0 half                     11,061      26,363       42.0%
+channel5_east    north band, lane 1 half                     10,015      26,363       38.0%
+===============  ==========================================  ==========  ===========  =======
+
+Areas are in um2. The edge strips beside rows 2 to 5 hold 6.5% to 8.7%
+each, their taps and a few cells. Global routing of run r75 takes every
+track of a gcell edge as capacity, with no adjustment, and left no edge
+with more wires than tracks. The router also estimates the share of each
+gcell that detailed routing can fill, and 2.3% of the die lies above it
+(the tightest at 123%, in the channel between rows 1 and 2). Detailed
+routing ended with 0 violations, and the sign-off DRC found none.
+
+The pins keep the edges of the first revision. ``clk`` stands on the west
+edge level with the distribution point at the read hub, within 20 um of
+the middle of the channel between rows 2 and 3, so that the trunk runs
+straight east. Samples and replica enter the west edge beside the
+transform, and the result bus leaves the east edge within 100 um of the
+north-east corner. The register port, scan, reset and ``reg_clk`` ports
+sit on the south edge between the inner edges of the two edge strips
+(32.2 um from each corner of the die), since the pin placer packed the
+scan inputs into the south-east corner and their wires ran up the east
+strip.
+
+14.5 Clock tree
+---------------
+
+The tree has the structure of section 9. The trunk runs from the ``clk``
+pin straight east, about 850 um, to the distribution point in the central
+channel at the read hub. There are four gated groups (transform, corner
+turn and keystone, lane 0, lane 1), each split into four taps with root
+gates of their own, and one ungated tap behind the gate copy, 17 taps in
+all. The insertion delay is at most 3.5 ns at the slow corner, with 3.2
+ns as the aim, and group means and port registers lie within 300 ps. Its
+parts on the routed layout r75 are given in the following table as late
+arrivals at ss_100C_1v60, from the insertion check of ``make signoff``
+over every register and macro clock pin (10,900 pins).
+
+=====================================  =================  =================
+Part                                   Gated taps         Ungated tap
+=====================================  =================  =================
+Trunk, pin to distribution point       0.72 ns            0.72 ns
+Root gate or its copy                  0.36 to 0.39 ns    0.40 ns
+Delay cells                            up to 0.75 ns      none
+Head                                   0.27 to 0.50 ns    0.33 ns
+Tree below the head, mean              0.85 to 1.68 ns    1.62 ns
+Latest register                        3.149 ns           3.177 ns
+=====================================  =================  =================
+
+The group means are given in the following table. Their spread is
+0.123 ns, and the port registers lie within 0.121 ns of the mean at the
+slow corner and 0.073 ns at the fast one.
+
+===========  =========  ==============  ==============
+Group        Pins       Mean            Latest
+===========  =========  ==============  ==============
+transform    5,679      2.837 ns        3.134 ns
+corner       1,343      2.800 ns        3.017 ns
+lane 0       1,565      2.849 ns        3.069 ns
+lane 1       1,565      2.870 ns        3.149 ns
+ungated      685        2.923 ns        3.177 ns
+===========  =========  ==============  ==============
+
+The ungated tap is the latest, because its 685 registers (register bank,
+sequencer, sample counter and result path) lie from the transform band to
+the north band, and its tree spans them. The aim of 3.2 ns is met by
+23 ps. The sign-off run of r75 also passes its own clock checks, with a
+clock skew of 0.474 ns and a port skew of 0.189 ns.
+
+14.6 Idle power
+---------------
+
+Idle standard-cell power is at most 15% of full load. The second lane is
+not counted as a gain: its clock runs only in the Doppler phase and the
+report, under 13% of the workload's cycles, so it raises full load by
+little, while the wider field lengthens the trunk (850 um against 820
+um) and the taller one the ungated tree, both of which switch in idle.
+The budget is set in lines from the derivative's own trunk and ungated
+tap, as given in the following table. The expected column scales the
+first revision's lines of run r71 by the lengths and loads of the
+derivative and keeps r71's full load. The measured column is from the
+bench's ``idle`` and ``workload`` runs on the sign-off netlist and
+typical extraction of r75 (``make signoff``).
+
+=====================================  ===============  ===============
+Part                                   Expected         Measured (r75)
+=====================================  ===============  ===============
+Trunk                                  0.09 mW          0.087 mW
+Ungated tap, gate and tree             2.10 mW          2.614 mW
+Root gates and gated trees             0.05 mW          0.051 mW
+Rest of the standard cells             3.10 mW          2.962 mW
+Idle, total                            5.34 mW          5.714 mW
+Full load                              39.879 mW        42.212 mW
+Idle against full load                 13.4%            13.54%
+=====================================  ===============  ===============
+
+The ratio is within the 15% limit and misses the first revision's aim of
+11%. The ungated tap draws 0.5 mW more than expected, because its tree
+below the head is 1.62 ns deep against 1.27 ns on r71, with 126 cells,
+to reach registers from the south band to the north band.
+
+14.7 ECO revision
+-----------------
+
+The derivative has its own ECO revision, made by the stage of section 12
+on the derivative's routed layout, with the same pins, budgets and rules.
+Its base is the derivative's 63,723 synthesized standard cells, so at most
+1,911 cells may be touched. On layout r76 (the ECO on r75) it moves 34 result pins and
+their 34 port buffers, resizes none, and reroutes 68 nets.

@@ -79,6 +79,10 @@ r70    free tree clusters          final            +0.467     0.0          +0.1
 r71    no rule on gated trees      sign-off         +0.934     0.0          +0.145  0         0      0.629 mm2
 r72    ECO on r71                  sign-off         +0.934     0.0          +0.145  0         0      0.629 mm2
 r73    fresh clone, both releases  release          +0.934     0.0          +0.145  0         0      0.629 mm2
+r74    two lanes, first placement  placement        +0.580     0.0          n/a     n/a       n/a    0.754 mm2
+r75    two lanes, fixed outline    sign-off         +0.418     0.0          +0.153  0         0      0.753 mm2
+r76    two-lane ECO on r75         sign-off         +0.418     0.0          +0.153  0         0      0.753 mm2
+r77    one lane after the change   final            +0.833     0.0          +0.155  0         0      0.629 mm2
 =====  ==========================  ===============  =========  ===========  ======  ========  =====  =============
 
 Cell area is the standard-cell area, with taps from placement on. From
@@ -92,7 +96,10 @@ stopped at the swap stage and give the slack of global routing. Overflow counts
 gcells; r35 stopped at the first route with the router's own congestion
 error.
 Synthesis slack is the synthesis tool's own figure, with ideal clocks and
-wire loads from fan-out, before any repair.
+wire loads from fan-out, before any repair. Runs r75 and r76 give the sign-off
+run's slack. Run r77 is the first revision rebuilt by the flow after the
+configuration change, whose synthesized netlist and final and ECO DEFs
+are byte for byte those of release 1.1, so its figures are r71's.
 
 2 Records
 =========
@@ -117,4 +124,6 @@ Record                              Runs
 ``r67_fresh_clone.rst``             r67: release 1.0.1 from a fresh clone
 ``r71_clock_distribution.rst``      r68 to r72: clock distribution of release 1.1
 ``r73_fresh_clone.rst``             r73: release 1.1 from a fresh clone
+``r74_dual_floorplan.rst``          r74, r75: floorplan of the two lanes
+``r75_dual_signoff.rst``            r75 to r77: two-lane sign-off, ECO
 ==================================  ========================================
