@@ -12,7 +12,6 @@ include tools/tools.mk
 DESIGN       ?= sorsogon_acq
 DESIGN_TOP   ?= sorsogon_acq
 DESIGN_FILE  ?= $(if $(filter sorsogon_acq,$(DESIGN)),design.json,designs/$(DESIGN).json)
-BUILD_DIR    ?= $(if $(filter sorsogon_acq,$(DESIGN)),build/flow,build/dual/flow)
 FUNC_SDC     ?= constraints/func.sdc
 SHIFT_SDC    ?= constraints/shift.sdc
 OPENROAD     ?= openroad
@@ -20,7 +19,17 @@ OPENROAD     ?= openroad
 design_key = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)")).get("$(1)", [])))')
 
 RTL_FILES   ?= $(call design_key,files)
-RTL_DEFINES ?= $(call design_key,defines)
+
+# The build folder and the defines follow the configuration of each make
+# call. They are exported for the layout scripts, so a make called from
+# another would otherwise take the caller's (CI's two-lane flow ran in the
+# one-lane folder); only a value on the command line is kept.
+ifneq ($(origin BUILD_DIR),command line)
+BUILD_DIR   := $(if $(filter sorsogon_acq,$(DESIGN)),build/flow,build/dual/flow)
+endif
+ifneq ($(origin RTL_DEFINES),command line)
+RTL_DEFINES := $(call design_key,defines)
+endif
 
 FLOW_COMMON := flow/setup.tcl flow/views.tcl flow/plan.tcl flow/checks.tcl
 SCAN_SCRIPT := flow/scan.tcl
