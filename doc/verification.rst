@@ -510,14 +510,24 @@ case check        one record of ``cap_lanes2`` changed,   ``cap_lanes2/records.h
 6.4 Misses and open items
 -------------------------
 
-- ``make unit`` does not run ``acq_surfaces_tb`` yet. The script that
-  judges the unit logs knows a pass line only for the runs of section 2.1,
-  and would fail an unknown run. The run is made by the unit rules with
-  ``make build/unit/acq_surfaces.log``, and its log ends with ``BENCH
-  PASS``.
 - Both lanes of ``saturation`` have rate 0 and give the same peaks, so
   only the other cases tell the lanes' rates apart.
 - The order monitor does not count threshold records against each lane's
   cap. Only the comparison with the model's records checks the caps.
-- The testbench was not run with two lanes on the derivative's netlists
-  (the sign-off check ``gatesim``), only on its RTL.
+- ``make unit`` runs ``acq_surfaces_tb`` with the other unit testbenches,
+  and each tree of the unit faults (``tests/unit_faults.sh``) carries the
+  two-lane workload case that it reads.
+
+6.5 Project checks on the derivative
+------------------------------------
+
+``make signoff-design DESIGN=sorsogon_acq_dual`` runs the project checks
+of section 5 on the derivative's layouts r75 and r76, with the two-lane
+testbench for the idle power check, and registers their planted faults in
+the derivative's sign-off configurations, with the configuration named in
+each make call. The sign-off run of r75 caught its 10 faults (two more
+are planted only at a release), and that of r76 its 2. The sign-off
+``gatesim`` check ran the twelve runs of the two-lane testbench on the
+derivative's synthesized and final netlists (24 of 24 items). The CI
+flow of the derivative keeps the seven planted faults of the flow's own
+checks and the seven of the floorplan check.
