@@ -5,9 +5,10 @@ captures 4-bit complex samples at 20.46 Msps in coherent intervals of eight
 256-sample blocks, correlates each block with the code spectrum through a
 256-point transform with block floating point, corrects range migration with
 a keystone resampler, and accumulates code-phase by Doppler power surfaces for
-one Doppler-rate hypothesis (`LANES = 1`). Peaks leave on a 32-bit valid/ready
-result bus. The block is hardened flat as `sorsogon_acq` in sky130 (sky130hd
-cells and the kit's SRAM macros) at 81.84 MHz.
+one Doppler-rate hypothesis (`LANES = 1`), or two in the derivative
+`sorsogon_acq_dual` (`LANES = 2`, ten macros). Peaks leave on a 32-bit
+valid/ready result bus. The block is hardened flat as `sorsogon_acq` in
+sky130 (sky130hd cells and the kit's SRAM macros) at 81.84 MHz.
 
 ![Routed layout, run r71](runs/r71_final.png)
 
@@ -32,39 +33,85 @@ layout of release 1.0.1 (r65 and r66) can still be rebuilt from commit
 reason from a report, a review or a failing test. The tools' versions and
 the step that each runs are in `tools/README.rst`.
 
+The two-lane derivative is built from the same RTL, testbench and flow
+scripts, with the lane count set by its design file
+(`designs/sorsogon_acq_dual.json`) and its own outline, five macro rows
+and sign-off configurations (specification, section 14). Its first
+revision passes the whole sign-off run (`SIGNOFF PASS`, 31 checks) on
+layout r75, and its ECO revision, with the result bus on the north edge,
+on layout r76, and every project check passes on both. The first
+revision of the one-lane build is unchanged by the derivative: rebuilt
+after the change (run r77), its synthesized netlist and its final and ECO
+DEFs are byte for byte those of release 1.1. Both halves of `make signoff` were run from fresh clones with empty
+`HOME`: the one-lane half at commit `c9f703c` (both revisions `SIGNOFF
+PASS`, every project check passing) and the two-lane half at commit
+`bfff5ce` (`make signoff-design DESIGN=sorsogon_acq_dual`, exit 0 after
+3,664 s, both revisions `SIGNOFF PASS`, every project check passing, final
+DEF byte for byte r75's). The release run of the derivative's first
+revision (`signoff run --release`, working build of r75) gave `SIGNOFF
+PASS` with 32 checks. Release 1.2 is not declared yet (see the open items);
+release 1.1 (`16dd4cc`) can still be rebuilt and is unchanged.
+
 ## Targets and results
 
 The targets of the specification are listed against the measured results in
 the following table, with the run that gave each figure. Runs are recorded in
 `runs/` (`runs/runs.rst` lists them; `runs/r57_closure.rst`,
-`runs/r71_clock_distribution.rst` and `runs/r73_fresh_clone.rst` hold
-excerpts of the reports).
+`runs/r71_clock_distribution.rst`, `runs/r73_fresh_clone.rst`,
+`runs/r74_dual_floorplan.rst` and `runs/r75_dual_signoff.rst` hold excerpts
+of the reports).
 
-| Target | Limit | First revision | Run | ECO revision | Run |
-|---|---|---|---|---|---|
-| Sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 31 checks, 32 in the release run (faults 12 of 12) | r71, r73 | `SIGNOFF PASS`, 31 checks, 32 in the release run (faults 5 of 5) | r72, r73 |
-| Equivalence with the RTL | proven | chain of two jobs | r71 | chain of three jobs | r72 |
-| Main clock, setup | 81.84 MHz (12.218 ns), 370 ps uncertainty | +0.934 ns at ss_100C_1v60 | r71 | +0.934 ns | r72 |
-| Hold, every mode and corner | no negative slack | +0.145 ns at ff_n40C_1v95 | r71 | +0.145 ns | r72 |
-| Port budgets | samples 40%, result 45%, registers 45% (ECO: samples 50%, result 55%) | met in the slack check | r71 | met in the slack check | r72 |
-| Search of one interval | at most 8,192 cycles | 5,208 cycles | bench workload | same RTL | |
-| Cells | about 39,000 planned, 78,000 ceiling | 52,497 synthesized (`LANES = 1`) | r71 | 34 touched, at most 1,574 | r72 |
-| Outline | 3:2 at 45%, die at most 3,543,000 um2 | die 1,540.08 x 2,299.76 um, 3,541,814 um2 | r71 | frozen | r72 |
-| Region density before the tree | at most 60% | 57.6% | r63 | frozen | |
-| Clock insertion delay | at most 3.5 ns at ss_100C_1v60, 3.2 ns planned | 3.003 ns | r71 | 3.003 ns | r72 |
-| Group means and port registers | within 300 ps | 0.147 ns and 0.124 ns | r71 | 0.147 ns and 0.124 ns | r72 |
-| SRAM address and mask pin slew | 0.10 ns (flow's aim) | 0.084 ns | r54 | | |
-| Static IR drop | at most 3% a rail | 0.04% | r71 | 0.04% | r72 |
-| Idle standard-cell power | at most 15% of full load, 11% planned | 11.86% (4.730 of 39.879 mW) | r71 | 11.86% | r72 |
-| Power at full load | no limit | 98.9 mW at tt_025C_1v80 | r71 | 98.9 mW | r72 |
-| Line and branch coverage | at least 90% | 98.9% and 98.4% | r65 | same RTL and bench | |
-| DRC, LVS, antenna | clean | clean | r71 | clean | r72 |
+| Target | Limit | First revision | Run | ECO revision | Run | Two lanes | Run | Two-lane ECO | Run |
+|---|---|---|---|---|---|---|---|---|---|
+| Sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 31 checks, 32 in the release run (faults 12 of 12) | r71, r73 | `SIGNOFF PASS`, 31 checks, 32 in the release run (faults 5 of 5) | r72, r73 | `SIGNOFF PASS`, 31 checks | r75 | `SIGNOFF PASS`, 31 checks | r76 |
+| Equivalence with the RTL | proven | chain of two jobs | r71 | chain of three jobs | r72 | chain of two jobs | r75 | chain of three jobs | r76 |
+| Main clock, setup | 81.84 MHz (12.218 ns), 370 ps uncertainty | +0.934 ns at ss_100C_1v60 | r71 | +0.934 ns | r72 | +0.418 ns | r75 | +0.418 ns | r76 |
+| Hold, every mode and corner | no negative slack | +0.145 ns at ff_n40C_1v95 | r71 | +0.145 ns | r72 | +0.153 ns | r75 | +0.153 ns | r76 |
+| Port budgets | samples 40%, result 45%, registers 45% (ECO: samples 50%, result 55%) | met in the slack check | r71 | met in the slack check | r72 | met in the slack check | r75 | met in the slack check | r76 |
+| Search of one interval | at most 8,192 cycles | 5,208 cycles | bench workload | same RTL | | 5,208 cycles | bench workload | same RTL |  |
+| Cells | about 39,000 planned, 78,000 ceiling | 52,497 synthesized (`LANES = 1`) | r71 | 34 touched, at most 1,574 | r72 | 63,723 synthesized (`LANES = 2`) | r75 | 34 touched, at most 1,911 | r76 |
+| Outline | 3:2 at 45%, die at most 3,543,000 um2 (two lanes: 4,419,000 um2) | die 1,540.08 x 2,299.76 um, 3,541,814 um2 | r71 | frozen | r72 | die 1,719.48 x 2,569.04 um, 4,417,413 um2 (at most 4,419,000) | r75 | frozen | r76 |
+| Region density before the tree | at most 60% | 57.6% | r63 | frozen | | 59.4% | r75 | frozen |  |
+| Clock insertion delay | at most 3.5 ns at ss_100C_1v60, 3.2 ns planned | 3.003 ns | r71 | 3.003 ns | r72 | 3.177 ns | r75 | 3.177 ns | r76 |
+| Group means and port registers | within 300 ps | 0.147 ns and 0.124 ns | r71 | 0.147 ns and 0.124 ns | r72 | 0.123 ns and 0.121 ns | r75 | 0.123 ns and 0.121 ns | r76 |
+| SRAM address and mask pin slew | 0.10 ns (flow's aim) | 0.084 ns | r54 | | | not measured | | |  |
+| Static IR drop | at most 3% a rail | 0.04% | r71 | 0.04% | r72 | 0.04% | r75 | 0.04% | r76 |
+| Idle standard-cell power | at most 15% of full load, 11% planned | 11.86% (4.730 of 39.879 mW) | r71 | 11.86% | r72 | 13.54% (5.714 of 42.212 mW) | r75 | 13.54% | r76 |
+| Power at full load | no limit | 98.9 mW at tt_025C_1v80 | r71 | 98.9 mW | r72 | 112.6 mW at tt_025C_1v80 | r75 | 112.6 mW | r76 |
+| Line and branch coverage | at least 90% | 98.9% and 98.4% | r65 | same RTL and bench | | 99.1% and 98.6% | bench, two lanes | same RTL and bench |  |
+| DRC, LVS, antenna | clean | clean | r71 | clean | r72 | clean | r75 | clean | r76 |
 
 Figures that rest on the SRAM views are estimates, because those views are
 typical only. The sign-off DRC does not check density. Every figure of the
-table was made again by run r73 from a fresh clone, and none moved.
+one-lane columns was made again by run r73 from a fresh clone, and none
+moved. The two-lane figures are from the working build of `make
+signoff` (runs r75 and r76).
 
 The following items are still open. None of them fails a check.
+
+- Release 1.2 (the two-lane derivative beside release 1.1) is not
+  declared. The release runs of the other three
+  configurations (both one-lane revisions and the derivative's ECO
+  revision) were not run on this commit, and the two halves of `make
+  signoff` ran from fresh clones of two commits (the later one fixes the
+  build folder of a make called from another make), not as one run.
+- The derivative's idle standard-cell power is 13.54% of full load (r75),
+  within the 15% limit but over the first revision's 11% aim, since its
+  ungated tree spans a taller field (2.614 mW in idle against 1.838 mW on
+  r71); the second lane adds little to full load (specification, section
+  14.6).
+- The lanes share the central channel beside rows 3 to 5 in the placement
+  of r75, and about a fifth of their registers stand beside row 3 rather
+  than in their own columns (specification, section 14.4). The region
+  limit and timing are met with that placement.
+- The derivative's die area joins its locked limits at their next review;
+  until then the floorplan check holds it to the specification's 4,419,000
+  um2.
+- The SRAM address and mask pin slew was not measured on the derivative;
+  its sign-off electrical check holds those pins to the design limit.
+- One mutant of the two-lane bench survives (an inverted load condition
+  of lane 1's `merged_c`), which no test reaches by the reasoning in
+  `doc/verification.rst`, section 6; it is not proved.
 
 - Idle standard-cell power is 11.86% of full load (r71), within the 15%
   limit but over the 11% that release 1.1 aimed at, by 0.34 mW. Most of the
@@ -93,31 +140,45 @@ The test command, which CI runs on every landing, is:
 It checks the model and its generated files, runs the unit testbenches
 (`make unit`) and their planted faults, checks the fault input check on
 its two cases, runs `signoff run --only
-lock,design,bench,coverage,mutants`, takes the flow through global placement
-with its floorplan and scan checks and their planted faults, proves the
-placed netlist equivalent to the RTL, and runs `signoff run --early` on the
-placed DEF.
+lock,design,bench,coverage,mutants` for both configurations, takes the flow
+of each configuration through global placement with its floorplan and
+scan checks and their planted faults, proves each placed netlist
+equivalent to the RTL, and runs `signoff run --early` on each placed DEF.
+CI took 927 s from a clean clone with the derivative included (on a
+loaded machine; run of commit `bfff5ce`).
 
-`make signoff` rebuilds every result of both revisions from a clean
-checkout (synthesis, floorplan, placement, clock tree, routing, the repair
-on routes, GDS, then the ECO stage and its GDS), runs the whole sign-off of
-each revision with `--record`, and the project's own checks on each layout:
-equivalence with the RTL, clock insertion delay and balance, scan shift,
-unknown outputs after reset and idle power, and for the ECO revision also
-its constraint and cell count checks. It took 55 minutes from a fresh clone
-(run r73), most of it in the two sign-off runs. The planted faults of these checks are registered with the
+Every flow and check target builds the one-lane first revision by
+default, and the two-lane derivative with `DESIGN=sorsogon_acq_dual`
+(for example `make final DESIGN=sorsogon_acq_dual`), into `build/flow` and
+`build/dual/flow`. The configuration chooses the design file, the plan's
+outline, macro rows and pins, and the sign-off configurations
+(`signoff/sorsogon_acq.toml` and `signoff/sorsogon_acq_dual.toml`, each
+with its `_eco` revision).
+
+`make signoff` rebuilds every result of both configurations and both
+revisions of each from a clean checkout (synthesis, floorplan, placement,
+clock tree, routing, the repair on routes, GDS, then the ECO stage and its
+GDS), runs the whole sign-off of each of the four with `--record`, and the
+project's own checks on each layout: equivalence with the RTL, clock
+insertion delay and balance, scan shift, unknown outputs after reset and
+idle power, and for the ECO revisions also their constraint and cell count
+checks. The one-lane half took 55 minutes from a fresh clone (run r73),
+and the two-lane half 48 minutes on the working build (run r75), most of
+it in the sign-off runs. `make signoff-design DESIGN=...` runs one
+configuration. The planted faults of these checks are registered with the
 sign-off run (`[[fault]]`), and `make check-faults` and `make
-check-eco-faults` run them by hand. `make handoff` then writes the hand-off
-views of both revisions (GDS, LEF, Liberty and SPEF by corner, netlist,
-constraints by mode) into `build/flow/handoff` and `build/flow/eco/handoff`.
-Each stage keeps a database under `build/flow`, and runs again only when
-the content of its inputs changes.
+check-eco-faults` run them by hand. `make handoff` then writes the
+hand-off views of every layout (GDS, LEF, Liberty and SPEF by corner,
+netlist, constraints by mode) into `handoff` and `eco/handoff` under each
+build folder. Each stage keeps a database, and runs again only when the
+content of its inputs changes.
 
 The ECO revision moves the result bus to the north edge at the budgets of
 the specification's section 12. It is a stage on the first revision's
 final database (`make eco`, into `build/flow/eco`), with its own
 constraints (`constraints/eco`) and sign-off configuration
-(`signoff/sorsogon_acq_eco.toml`).
+(`signoff/sorsogon_acq_eco.toml`, and `signoff/sorsogon_acq_dual_eco.toml`
+for the derivative).
 
 ## Tools
 
