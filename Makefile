@@ -137,7 +137,7 @@ $(SHIFT_HOLD): $(BUILD_DIR)/shift_hold/inputs.sha
 	$(call layout_cmd,flow/shift_hold.tcl,$(BUILD_DIR)/shift_hold/shift_hold.log)
 
 $(BUILD_DIR)/global_route/inputs.sha: $(SHIFT_HOLD) FORCE
-	$(call hash_inputs,$(SHIFT_HOLD) $(FLOW_COMMON) flow/global_route.tcl $(FUNC_SDC))
+	$(call hash_inputs,$(SHIFT_HOLD) $(FLOW_COMMON) flow/global_route.tcl flow/congestion.tcl $(FUNC_SDC))
 
 $(GLOBAL_ROUTE): $(BUILD_DIR)/global_route/inputs.sha
 	$(call layout_cmd,flow/global_route.tcl,$(BUILD_DIR)/global_route/global_route.log)
@@ -158,7 +158,7 @@ $(NPC): $(BUILD_DIR)/npc/inputs.sha
 # Timing and slew repaired on the routed layout, and the touched nets routed
 # again.
 $(BUILD_DIR)/route_repair/inputs.sha: $(NPC) FORCE
-	$(call hash_inputs,$(NPC) $(FLOW_COMMON) flow/route_repair.tcl $(FUNC_SDC))
+	$(call hash_inputs,$(NPC) $(FLOW_COMMON) flow/route_repair.tcl flow/congestion.tcl $(FUNC_SDC))
 
 $(ROUTE_REPAIR): $(BUILD_DIR)/route_repair/inputs.sha
 	$(call layout_cmd,flow/route_repair.tcl,$(BUILD_DIR)/route_repair/route_repair.log)
@@ -235,6 +235,7 @@ check-floorplan: $(PLACED_DEF)
 
 check-flow: $(GLOBAL_PLACE)
 	bash tests/flow_faults.sh
+	bash tests/congestion_faults.sh
 	OPENROAD=$(OPENROAD) bash tests/floorplan_faults.sh $(GLOBAL_PLACE)
 
 $(BUILD_DIR)/placed.def: $(PLACED_DEF)

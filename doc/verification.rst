@@ -318,6 +318,16 @@ shows in the delay column. The link fails on ``free_gate_enable``
 undecided rather than with a counterexample, and the check counts that as
 a failure. The flow's own checks through global placement keep their
 seven planted faults in CI (``make check-flow``) and are not registered.
+The same target runs the reader of the global router's congestion report,
+which the global route, route repair and ECO stages share, on nine cases
+(``tests/congestion_faults.sh``, reports in ``tests/cases/congestion``): a
+missing report and a report of edges at capacity pass where each stage
+allows them, and an edge over its capacity, a line of unknown form, an
+entry without its capacity and usage, and an empty report each stop it
+with their own message. Before the reader was shared, the route repair
+stage counted entries without reading the lines between them, and the
+other two counted only entry headers, so a report of an unknown form read
+as no overflow.
 
 ``make check-faults`` still runs the first three cases of the table on
 the sign-off outputs, with parasitics. On layout r41 each check failed

@@ -31,7 +31,7 @@ $(ECO_DIR)/views:
 	ln -sfn ../views $@
 
 $(ECO_DIR)/inputs.sha: $(FINAL_DEF) FORCE
-	$(call hash_inputs,$(ECO_START_DEF) $(FLOW_COMMON) flow/eco.tcl $(ECO_FUNC_SDC))
+	$(call hash_inputs,$(ECO_START_DEF) $(FLOW_COMMON) flow/eco.tcl flow/congestion.tcl $(ECO_FUNC_SDC))
 
 $(ECO_DEF): $(ECO_DIR)/inputs.sha | $(ECO_DIR)/views
 	@mkdir -p $(ECO_FINAL_DIR)

@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/congestion.tcl
 
 set start_odb $::env(ECO_START)
 set dir       $::env(ECO_OUT)
@@ -216,12 +217,7 @@ puts "eco: [llength $result_bterms] pins and [llength $moved] buffers moved, [ll
 global_connect
 file delete $dir/congestion.rpt
 global_route -end_incremental -congestion_report_file $dir/congestion.rpt
-if {[file exists $dir/congestion.rpt]} {
-    set in [open $dir/congestion.rpt]
-    set overflows [regexp -all -line {^violation type:} [read $in]]
-    close $in
-    if {$overflows} { error "eco: global routing overflows in $overflows gcells ($dir/congestion.rpt)" }
-}
+check_no_congestion $dir/congestion.rpt
 
 set drc_report $dir/drc.rpt
 proc route {report} {

@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/congestion.tcl
 
 load_stage shift_hold $timing_corners
 set_wire_values
@@ -22,19 +23,10 @@ set antenna_cell sky130_fd_sc_hd__diode_2
 # ------------------------------------------------------------------------------
 
 # The router writes a congestion report only where gcells overflow, so a
-# report with any entry fails the stage.
-proc overflow_count {report} {
-    if {![grt::have_routes]} { error "global routing left no routes" }
-    if {![file exists $report]} { return 0 }
-    set in [open $report]
-    set overflows [regexp -all -line {^violation type:} [read $in]]
-    close $in
-    return $overflows
-}
-
+# report with any entry fails the stage (flow/congestion.tcl).
 proc check_overflow {report} {
-    set overflows [overflow_count $report]
-    if {$overflows} { error "global routing overflows in $overflows gcells ($report)" }
+    if {![grt::have_routes]} { error "global routing left no routes" }
+    check_no_congestion $report
 }
 
 # Adjustments are set here and not before placement, because the placer reads

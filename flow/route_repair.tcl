@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/congestion.tcl
 
 load_stage npc $timing_corners
 set_wire_values
@@ -108,21 +109,10 @@ global_route -end_incremental -congestion_report_file $dir/congestion.rpt
 # wires reach the adjusted capacity but not the tracks (run r75: three edges
 # at 2 of 2 and 3 of 3, with free tracks). Those are left to the detailed
 # router, whose result must be clean below; an edge with more wires than its
-# capacity stops the stage.
-if {[file exists $dir/congestion.rpt]} {
-    set in [open $dir/congestion.rpt]
-    set text [read $in]
-    close $in
-    set entries [regexp -all -line {^violation type:} $text]
-    set overflows 0
-    set read 0
-    foreach {- capacity usage} [regexp -all -inline -line {capacity:([0-9]+) usage:([0-9]+)} $text] {
-        incr read
-        if {$usage > $capacity} { incr overflows }
-    }
-    if {$read != $entries} { error "route_repair: $entries congestion entries, $read with capacity and usage ($dir/congestion.rpt)" }
-    if {$overflows} { error "route_repair: global routing overflows in $overflows gcells ($dir/congestion.rpt)" }
-    puts "route_repair: $entries gcell edges at their adjusted capacity, none over"
+# capacity stops the stage (flow/congestion.tcl).
+set entries [check_congestion_over_capacity $dir/congestion.rpt]
+puts "route_repair: $entries gcell edges at their adjusted capacity, none over"
+if {$entries} {
     # Their markers would stay in the database, and the ECO's route would
     # report them as its own.
     set markers [[ord::get_db_block] findMarkerCategory "Global route"]
