@@ -143,7 +143,7 @@ needs   = ["build/dual/flow/eco/final/sorsogon_acq.def"]
 
 [[fault]]
 name    = "eco_cells_over_limit"
-build   = "python3 tests/eco_plant.py tests/cases/eco_cells/over_limit.txt build/dual/flow/eco/final/sorsogon_acq.def build/dual/flow/eco/final/sorsogon_acq.def"
+build   = "python3 tests/eco_plant.py tests/cases/eco_cells/over_limit_sorsogon_acq_dual.txt build/dual/flow/eco/final/sorsogon_acq.def build/dual/flow/eco/final/sorsogon_acq.def"
 command = "python3 scripts/check_eco_cells.py --base build/dual/flow/final/sorsogon_acq.def --eco build/dual/flow/eco/final/sorsogon_acq.def --synth build/dual/flow/synth/sorsogon_acq.v --lef build/dual/flow/views/sky130_fd_sc_hd.lef --chains build/dual/flow/global_place/chains.txt"
 says    = "cells touched, over 1911"
 needs   = ["build/dual/flow/final/sorsogon_acq.def", "build/dual/flow/eco/final/sorsogon_acq.def", "build/dual/flow/synth/sorsogon_acq.v", "build/dual/flow/views/sky130_fd_sc_hd.lef", "build/dual/flow/global_place/chains.txt"]

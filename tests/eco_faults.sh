@@ -57,7 +57,12 @@ expect result_budget_45 "output delay 5.498 ns is 45.0% of clk, under 55%" \
 for entry in "over_limit cells touched, over" "register_clock clock net" "register_chain scan position"; do
     read -r case words <<< "$entry"
     planted=$FAULT_DIR/$case.def
-    if ! python3 tests/eco_plant.py "tests/cases/eco_cells/$case.txt" "$ECO_DEF" "$planted" > "$FAULT_DIR/$case.plant.log" 2>&1; then
+    # A case sized for one configuration's limit has its own file: the
+    # one-lane over_limit case moves 1,600 cells, under the derivative's
+    # limit of 1,911.
+    case_file=tests/cases/eco_cells/${case}_${DESIGN:-sorsogon_acq}.txt
+    [ -f "$case_file" ] || case_file=tests/cases/eco_cells/$case.txt
+    if ! python3 tests/eco_plant.py "$case_file" "$ECO_DEF" "$planted" > "$FAULT_DIR/$case.plant.log" 2>&1; then
         echo "FAIL $case: not planted, see $FAULT_DIR/$case.plant.log"
         failed=$((failed + 1))
         continue
