@@ -106,7 +106,10 @@ The block is flat, with no hardened partition inside it, so flat timing
 across a hierarchy does not apply to it. The sign-off DRC did not check
 metal density, and the SRAM macros are black boxes to DRC and LVS. The
 Liberty views of the block were not checked against a top-level flat
-timing run.
+timing run. The views are written from ``func.sdc``, which drives every
+input with a buf_2; views written without that driving cell were byte for
+byte the same at tt_025C_1v80 and ff_n40C_1v95 (layout r71, run record
+r78, section 5), so the top's own drivers are not counted twice.
 
 7 ECO revision
 ==============

@@ -289,6 +289,11 @@ equivalence-eco``).
 The idle power check takes about four minutes on a quiet machine (220 s
 on layout r41), and longer beside other runs, so its two faults are
 planted only in a release run, as are the three cell cases of the ECO.
+The cell-limit case moves 1,600 cells, over the one-lane limit of 1,574;
+the derivative, whose limit is 1,911, has its own case of 1,900
+(``tests/cases/eco_cells/over_limit_sorsogon_acq_dual.txt``), since the
+first release run of its ECO revision (r78) found the one-lane case under
+its limit and the fault not caught.
 In the fault's copy the sign-off outputs are absent, and the idle power
 check there reads the final netlist without parasitics, its estimate
 (13.33% on the clean copy, against 14.22% with the sign-off extraction on
@@ -336,6 +341,15 @@ samples, idle power 100% of full load).
 
 5.2 Release runs
 ----------------
+
+Run r78 built the four layouts of release 1.2 from a fresh clone with
+``make signoff`` and ran each of the four configurations with
+``--release``. Each registered fault was caught: 12 of 12 of the
+one-lane first revision in 945 s, 5 of 5 of its ECO revision in 74 s,
+12 of 12 of the two-lane first revision in 1,504 s and 5 of 5 of its ECO
+revision in 165 s. All four runs ended in ``SIGNOFF PASS`` (32 checks
+each). The ECO revision's run passed at commit ``ce10849``, after its
+first run had missed the cell-limit fault (section 5.1).
 
 Run r73 built both revisions of release 1.1 from a fresh clone with
 ``make signoff`` and then ran both configurations with ``--release``,

@@ -83,6 +83,7 @@ r74    two lanes, first placement  placement        +0.580     0.0          n/a 
 r75    two lanes, fixed outline    sign-off         +0.418     0.0          +0.153  0         0      0.753 mm2
 r76    two-lane ECO on r75         sign-off         +0.418     0.0          +0.153  0         0      0.753 mm2
 r77    one lane after the change   final            +0.833     0.0          +0.155  0         0      0.629 mm2
+r78    fresh clone, four layouts   release          +0.934     0.0          +0.145  0         0      0.629 mm2
 =====  ==========================  ===============  =========  ===========  ======  ========  =====  =============
 
 Cell area is the standard-cell area, with taps from placement on. From
@@ -99,7 +100,10 @@ Synthesis slack is the synthesis tool's own figure, with ideal clocks and
 wire loads from fan-out, before any repair. Runs r75 and r76 give the sign-off
 run's slack. Run r77 is the first revision rebuilt by the flow after the
 configuration change, whose synthesized netlist and final and ECO DEFs
-are byte for byte those of release 1.1, so its figures are r71's.
+are byte for byte those of release 1.1, so its figures are r71's. Run
+r78 built all four layouts from a fresh clone, byte for byte those of
+r71, r72, r75 and r76; its row gives the one-lane figures, and the
+two-lane figures are r75's.
 
 2 Records
 =========
@@ -126,4 +130,5 @@ Record                              Runs
 ``r73_fresh_clone.rst``             r73: release 1.1 from a fresh clone
 ``r74_dual_floorplan.rst``          r74, r75: floorplan of the two lanes
 ``r75_dual_signoff.rst``            r75 to r77: two-lane sign-off, ECO
+``r78_release_1_2.rst``             r78: release 1.2 from a fresh clone
 ==================================  ========================================
