@@ -12,45 +12,49 @@ sky130 (sky130hd cells and the kit's SRAM macros) at 81.84 MHz.
 
 ![Routed layout, run r71](runs/r71_final.png)
 
-The first revision passes the whole sign-off run (`SIGNOFF PASS`, 31
-checks, both modes, three corners) on layout r71, at the 45% outline of RTL
-freeze, and every project check passes on it: clock insertion delay, group
-and port register balance, scan shift, unknown outputs after reset and idle
-power. The ECO revision, with the result bus on the north edge at its own
-budgets, is applied to r71 and passes its sign-off configuration on layout
-r72, and every project check passes on it too, its equivalence with the RTL
-included, which a chain of three equivalence jobs proves. Run r73 rebuilt
-both layouts from a fresh clone at commit `7a5f95b`, with `make signoff`,
-and both configurations passed their release runs (`signoff run
---release`) on that build, so this README declares release 1.1. The figures
-below were made on layouts r71 and r72, and r73 repeated each exactly.
-Release 1.1 redesigns the clock distribution (specification, section 9):
-the latest clock pin now arrives at 3.003 ns against 3.416 ns, within the
-plan's 3.2 ns, and idle power fell from 13.67% to 11.86% of full load. The
-layout of release 1.0.1 (r65 and r66) can still be rebuilt from commit
-`8d8ca3c`. Nothing stands in a pending list. The RTL is frozen at commit
-`c0c471f` (specification, section 13); after freeze an RTL change needs a
-reason from a report, a review or a failing test. The tools' versions and
-the step that each runs are in `tools/README.rst`.
+This README declares release 1.2: the one-lane product
+`sorsogon_acq` and its two-lane derivative `sorsogon_acq_dual`, each in
+two revisions (the first revision with the result bus on the east edge,
+and the ECO revision with the result bus on the north edge). Run r78
+built all four layouts from a fresh clone of commit `a538922`, with the
+locked limits beside it and an empty `HOME`: `make signoff` exited 0
+after 7,295 s with `SIGNOFF PASS` on all four configurations and every
+project check passing on each layout, and `signoff run --release` passed
+on all four (32 checks each). The derivative's ECO release run passed at
+commit `ce10849`, which gave one of its release-only faults a case sized
+to its own cell limit after the first run at `a538922` found the
+one-lane case under it (run record r78); that commit changes no layout
+and no input of the other runs. The figures of release 1.2 are those of
+commit `ce10849`. The one-lane figures are unchanged from release 1.1:
+its synthesized netlist, final DEF and ECO DEF are byte for byte those of
+release 1.1 (runs r77 and r78). Release 1.1 is commit `16dd4cc`, from
+which its layouts can still be rebuilt, and release 1.0.1 is commit
+`8d8ca3c`.
+
+The one-lane first revision passes the whole sign-off run (`SIGNOFF
+PASS`, 31 checks, both modes, three corners) on layout r71, at the 45%
+outline of RTL freeze, and every project check passes on it: clock
+insertion delay, group and port register balance, scan shift, unknown
+outputs after reset and idle power. The ECO revision, with the result bus
+on the north edge at its own budgets, is applied to r71 and passes its
+sign-off configuration on layout r72, and every project check passes on
+it too, its equivalence with the RTL included, which a chain of three
+equivalence jobs proves. Release 1.1 redesigned the clock distribution
+(specification, section 9): the latest clock pin arrives at 3.003 ns,
+within the plan's 3.2 ns, and idle power is 11.86% of full load. The RTL
+is frozen at commit `c0c471f` (specification, section 13); after freeze
+an RTL change needs a reason from a report, a review or a failing test,
+and the only change since, which reads the lane count from the design
+file, is named there. The tools' versions and the step that each runs
+are in `tools/README.rst`.
 
 The two-lane derivative is built from the same RTL, testbench and flow
 scripts, with the lane count set by its design file
 (`designs/sorsogon_acq_dual.json`) and its own outline, five macro rows
 and sign-off configurations (specification, section 14). Its first
 revision passes the whole sign-off run (`SIGNOFF PASS`, 31 checks) on
-layout r75, and its ECO revision, with the result bus on the north edge,
-on layout r76, and every project check passes on both. The first
-revision of the one-lane build is unchanged by the derivative: rebuilt
-after the change (run r77), its synthesized netlist and its final and ECO
-DEFs are byte for byte those of release 1.1. Both halves of `make signoff` were run from fresh clones with empty
-`HOME`: the one-lane half at commit `c9f703c` (both revisions `SIGNOFF
-PASS`, every project check passing) and the two-lane half at commit
-`bfff5ce` (`make signoff-design DESIGN=sorsogon_acq_dual`, exit 0 after
-3,664 s, both revisions `SIGNOFF PASS`, every project check passing, final
-DEF byte for byte r75's). The release run of the derivative's first
-revision (`signoff run --release`, working build of r75) gave `SIGNOFF
-PASS` with 32 checks. Release 1.2 is not declared yet (see the open items);
-release 1.1 (`16dd4cc`) can still be rebuilt and is unchanged.
+layout r75, and its ECO revision on layout r76, and every project check
+passes on both. Nothing stands in a pending list of any configuration.
 
 ## Targets and results
 
@@ -58,12 +62,13 @@ The targets of the specification are listed against the measured results in
 the following table, with the run that gave each figure. Runs are recorded in
 `runs/` (`runs/runs.rst` lists them; `runs/r57_closure.rst`,
 `runs/r71_clock_distribution.rst`, `runs/r73_fresh_clone.rst`,
-`runs/r74_dual_floorplan.rst` and `runs/r75_dual_signoff.rst` hold excerpts
+`runs/r74_dual_floorplan.rst`, `runs/r75_dual_signoff.rst` and
+`runs/r78_release_1_2.rst` hold excerpts
 of the reports).
 
 | Target | Limit | First revision | Run | ECO revision | Run | Two lanes | Run | Two-lane ECO | Run |
 |---|---|---|---|---|---|---|---|---|---|
-| Sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 31 checks, 32 in the release run (faults 12 of 12) | r71, r73 | `SIGNOFF PASS`, 31 checks, 32 in the release run (faults 5 of 5) | r72, r73 | `SIGNOFF PASS`, 31 checks | r75 | `SIGNOFF PASS`, 31 checks | r76 |
+| Sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 31 checks, 32 in the release run (faults 12 of 12) | r71, r78 | `SIGNOFF PASS`, 31 checks, 32 in the release run (faults 5 of 5) | r72, r78 | `SIGNOFF PASS`, 31 checks, 32 in the release run (faults 12 of 12) | r75, r78 | `SIGNOFF PASS`, 31 checks, 32 in the release run (faults 5 of 5) | r76, r78 |
 | Equivalence with the RTL | proven | chain of two jobs | r71 | chain of three jobs | r72 | chain of two jobs | r75 | chain of three jobs | r76 |
 | Main clock, setup | 81.84 MHz (12.218 ns), 370 ps uncertainty | +0.934 ns at ss_100C_1v60 | r71 | +0.934 ns | r72 | +0.418 ns | r75 | +0.418 ns | r76 |
 | Hold, every mode and corner | no negative slack | +0.145 ns at ff_n40C_1v95 | r71 | +0.145 ns | r72 | +0.153 ns | r75 | +0.153 ns | r76 |
@@ -74,7 +79,7 @@ of the reports).
 | Region density before the tree | at most 60% | 57.6% | r63 | frozen | | 59.4% | r75 | frozen |  |
 | Clock insertion delay | at most 3.5 ns at ss_100C_1v60, 3.2 ns planned | 3.003 ns | r71 | 3.003 ns | r72 | 3.177 ns | r75 | 3.177 ns | r76 |
 | Group means and port registers | within 300 ps | 0.147 ns and 0.124 ns | r71 | 0.147 ns and 0.124 ns | r72 | 0.123 ns and 0.121 ns | r75 | 0.123 ns and 0.121 ns | r76 |
-| SRAM address and mask pin slew | 0.10 ns (flow's aim) | 0.084 ns | r54 | | | not measured | | |  |
+| SRAM address and mask pin slew | 0.10 ns (flow's aim) | 0.082 ns at ss_100C_1v60 (the worst pin of the design in the electrical check) | r71 | 0.082 ns | r72 | 0.083 ns at ss_100C_1v60 (the worst pin of the design) | r75 | 0.083 ns | r76 |
 | Static IR drop | at most 3% a rail | 0.04% | r71 | 0.04% | r72 | 0.04% | r75 | 0.04% | r76 |
 | Idle standard-cell power | at most 15% of full load, 11% planned | 11.86% (4.730 of 39.879 mW) | r71 | 11.86% | r72 | 13.54% (5.714 of 42.212 mW) | r75 | 13.54% | r76 |
 | Power at full load | no limit | 98.9 mW at tt_025C_1v80 | r71 | 98.9 mW | r72 | 112.6 mW at tt_025C_1v80 | r75 | 112.6 mW | r76 |
@@ -83,18 +88,12 @@ of the reports).
 
 Figures that rest on the SRAM views are estimates, because those views are
 typical only. The sign-off DRC does not check density. Every figure of the
-one-lane columns was made again by run r73 from a fresh clone, and none
-moved. The two-lane figures are from the working build of `make
-signoff` (runs r75 and r76).
+four columns was made again by run r78 from a fresh clone of the release
+commit, on layouts byte for byte those of r71, r72, r75 and r76, and none
+moved.
 
 The following items are still open. None of them fails a check.
 
-- Release 1.2 (the two-lane derivative beside release 1.1) is not
-  declared. The release runs of the other three
-  configurations (both one-lane revisions and the derivative's ECO
-  revision) were not run on this commit, and the two halves of `make
-  signoff` ran from fresh clones of two commits (the later one fixes the
-  build folder of a make called from another make), not as one run.
 - The derivative's idle standard-cell power is 13.54% of full load (r75),
   within the 15% limit but over the first revision's 11% aim, since its
   ungated tree spans a taller field (2.614 mW in idle against 1.838 mW on
@@ -107,12 +106,9 @@ The following items are still open. None of them fails a check.
 - The derivative's die area joins its locked limits at their next review;
   until then the floorplan check holds it to the specification's 4,419,000
   um2.
-- The SRAM address and mask pin slew was not measured on the derivative;
-  its sign-off electrical check holds those pins to the design limit.
 - One mutant of the two-lane bench survives (an inverted load condition
   of lane 1's `merged_c`), which no test reaches by the reasoning in
   `doc/verification.rst`, section 6; it is not proved.
-
 - Idle standard-cell power is 11.86% of full load (r71), within the 15%
   limit but over the 11% that release 1.1 aimed at, by 0.34 mW. Most of the
   rest is the clock power of the 646 ungated registers, whose tree spans
@@ -124,7 +120,7 @@ The following items are still open. None of them fails a check.
   and is not simulated.
 - A single equivalence job of a routed netlist against the RTL ends
   undecided (`make equivalence-eco-direct`, after 1,273 s on layout r66 of
-  release 1.0.1, not tried on r72), so the routed netlists are proven
+  release 1.0.1, not tried on r72 or r76), so the routed netlists are proven
   through the chain, whose routed links read clock gates as enables
   (`doc/verification.rst`, section 5.3).
 - The locked `cells = 78000` is read by sign-off as the plan, with a bar
@@ -144,8 +140,8 @@ lock,design,bench,coverage,mutants` for both configurations, takes the flow
 of each configuration through global placement with its floorplan and
 scan checks and their planted faults, proves each placed netlist
 equivalent to the RTL, and runs `signoff run --early` on each placed DEF.
-CI took 927 s from a clean clone with the derivative included (on a
-loaded machine; run of commit `bfff5ce`).
+CI took 921 s from a clean clone of commit `ce10849` with an empty
+`HOME`, beside a release run.
 
 Every flow and check target builds the one-lane first revision by
 default, and the two-lane derivative with `DESIGN=sorsogon_acq_dual`
@@ -162,9 +158,8 @@ GDS), runs the whole sign-off of each of the four with `--record`, and the
 project's own checks on each layout: equivalence with the RTL, clock
 insertion delay and balance, scan shift, unknown outputs after reset and
 idle power, and for the ECO revisions also their constraint and cell count
-checks. The one-lane half took 55 minutes from a fresh clone (run r73),
-and the two-lane half 48 minutes on the working build (run r75), most of
-it in the sign-off runs. `make signoff-design DESIGN=...` runs one
+checks. It took 7,295 s from a fresh clone (run r78, with release runs
+beside it), most of it in the sign-off runs. `make signoff-design DESIGN=...` runs one
 configuration. The planted faults of these checks are registered with the
 sign-off run (`[[fault]]`), and `make check-faults` and `make
 check-eco-faults` run them by hand. `make handoff` then writes the
