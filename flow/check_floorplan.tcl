@@ -41,9 +41,7 @@ set block [ord::get_db_block]
 # Outline
 # ------------------------------------------------------------------------------
 
-# The die area goal is read from the locked limits of the specification. The
-# two-lane derivative's joins its limits at the review after its outline is
-# fixed, and until then the plan holds the specification's figure.
+# The die area goal is read from the locked limits of the specification.
 proc limit_goal {figure} {
     global flow_dir
     set in [open [file join $flow_dir .. signoff $::env(DESIGN).limits.toml]]
@@ -52,7 +50,6 @@ proc limit_goal {figure} {
     if {[regexp [format {figure\s*=\s*"%s"\s*\n\s*max\s*=\s*([0-9.]+)} $figure] $text -> value]} {
         return $value
     }
-    if {$figure eq "die_area_um2" && [info exists ::die_area_goal]} { return $::die_area_goal }
     error "the limits hold no goal $figure"
 }
 

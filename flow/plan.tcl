@@ -30,7 +30,6 @@ if {$dual} {
     set core_height       2549.4
     set frozen_cell_area  753867.0
     set frozen_macro_area 2657733.0
-    set die_area_goal     4419000.0
 }
 
 set utilization_pct        45.0
