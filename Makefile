@@ -113,13 +113,13 @@ $(GRID): $(BUILD_DIR)/grid/inputs.sha
 	$(call layout_cmd,flow/grid.tcl,$(BUILD_DIR)/grid/grid.log)
 
 $(BUILD_DIR)/global_place/inputs.sha: $(GRID) FORCE
-	$(call hash_inputs,$(GRID) $(FLOW_COMMON) $(SCAN_SCRIPT) flow/global_place.tcl $(FUNC_SDC))
+	$(call hash_inputs,$(GRID) $(FLOW_COMMON) $(SCAN_SCRIPT) flow/macro_pins.tcl flow/spares.tcl flow/global_place.tcl $(FUNC_SDC))
 
 $(GLOBAL_PLACE): $(BUILD_DIR)/global_place/inputs.sha
 	$(call layout_cmd,flow/global_place.tcl,$(BUILD_DIR)/global_place/global_place.log)
 
 $(BUILD_DIR)/place/inputs.sha: $(GLOBAL_PLACE) FORCE
-	$(call hash_inputs,$(GLOBAL_PLACE) $(FLOW_COMMON) flow/macro_pins.tcl flow/place.tcl $(FUNC_SDC))
+	$(call hash_inputs,$(GLOBAL_PLACE) $(FLOW_COMMON) flow/macro_pins.tcl flow/spares.tcl flow/place.tcl $(FUNC_SDC))
 
 $(PLACE): $(BUILD_DIR)/place/inputs.sha
 	$(call layout_cmd,flow/place.tcl,$(BUILD_DIR)/place/place.log)
@@ -444,10 +444,11 @@ FINAL_SPEF    := $(SIGNOFF_OUT)/parasitics/tt_025C_1v80.spef
 POWER_NETLIST := $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(CHECK_NETLIST))
 POWER_SPEF    := $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_SPEF))
 POWER_DIR     := $(CHECK_DIR)/power
+SPARE_REPORT  := $(BUILD_DIR)/global_place/spares.txt
 
 idle-power: $(POWER_NETLIST) $(MODEL_LIST)
 	POWER_DIR=$(POWER_DIR) NETLIST=$(POWER_NETLIST) SPEF=$(POWER_SPEF) MODEL_LIST=$(MODEL_LIST) \
-	    STA='$(STA)' TIMEOUT_S=1200 \
+	    SPARE_REPORT=$(SPARE_REPORT) STA='$(STA)' TIMEOUT_S=1200 \
 	    SIMULATE_IDLE='$(call activity_sim_cmd,$(POWER_DIR)/idle.f,acq_tb,$(POWER_DIR)/idle.saif)' \
 	    SIMULATE_WORKLOAD='$(call activity_sim_cmd,$(POWER_DIR)/workload.f,acq_tb,$(POWER_DIR)/workload.saif)' \
 	    bash scripts/idle_power.sh
@@ -460,7 +461,7 @@ FAULT_DIR := $(CHECK_DIR)/faults
 
 check-faults: $(CHECK_NETLIST) $(POWER_NETLIST) $(MODEL_LIST)
 	FAULT_DIR=$(FAULT_DIR) NETLIST=$(CHECK_NETLIST) POWER_NETLIST=$(POWER_NETLIST) SPEF=$(POWER_SPEF) \
-	    CHAINS=$(SCAN_CHAINS) MODEL_LIST=$(MODEL_LIST) RTL_FILES='$(RTL_FILES)' STA='$(STA)' \
+	    CHAINS=$(SCAN_CHAINS) MODEL_LIST=$(MODEL_LIST) RTL_FILES='$(RTL_FILES)' STA='$(STA)' SPARE_REPORT=$(SPARE_REPORT) \
 	    SIM_SCAN='$(call gate_sim_cmd,@DIR@/files.f,scan_shift_tb)' \
 	    SIM_XCHECK_RTL='$(call simulate_cmd,@DIR@/rtl.f,xcheck_tb)' \
 	    SIM_XCHECK_NETLIST='$(call gate_sim_cmd,@DIR@/netlist.f,xcheck_tb)' \

@@ -4,6 +4,8 @@
 
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/scan.tcl
+source $flow_dir/macro_pins.tcl
+source $flow_dir/spares.tcl
 
 load_stage grid
 read_constraints $func_sdc
@@ -16,14 +18,26 @@ set_routing_layers -signal $signal_layers -clock met3-met4
 
 pad_npc_cells
 
+# Two lanes: the spare clusters and repair took the densest region of the
+# first placement with spares over the 60% limit (run r79), so the placement
+# target stands a point under it.
+if {$dual} { set place_density [expr {$region_density - 0.01}] }
+
 global_placement -timing_driven -density $place_density -routability_target_rc_metric 0.85
+
+# ------------------------------------------------------------------------------
+# Spare clusters
+# ------------------------------------------------------------------------------
+
+set dir [stage_dir global_place]
+insert_spares $dir/spares.txt
 
 # ------------------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------------------
 
-set dir [stage_dir global_place]
 stitch_scan_chains $dir/chains.txt
+report_spare_chains $dir/spare_chains.txt
 
 # ------------------------------------------------------------------------------
 # Checks

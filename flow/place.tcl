@@ -4,6 +4,7 @@
 
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/macro_pins.tcl
+source $flow_dir/spares.tcl
 
 load_stage global_place
 read_constraints $func_sdc
@@ -82,6 +83,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/elec
 report_design_area                                              > $dir/area.txt
 lassign [report_sram_pin_drivers $dir/sram_pins.txt] driver_distance sram_pin_slew
 set worst_density [report_densities $dir/density.txt]
+report_spare_reach $dir/spare_reach.txt
 lassign [utilization] used cells free
 set out [open $dir/utilization.txt w]
 puts $out [format "utilization %.2f%% (cells and taps %.0f um2, free core %.0f um2)" $used $cells $free]

@@ -6,10 +6,15 @@
 set -u -o pipefail
 
 limit_pct=15
-# Release 1.1 aims at 11% and no more full-load power than layout r65's; the
-# report states both, and neither fails the check.
-aim_pct=11
-aim_workload_mw=40.751
+
+# Aims, which the report states and which fail nothing. The first revision
+# aims at 11% and no more full-load power than layout r65's. The derivative
+# aims at the ratio of its parts table and has no full-load aim.
+case "${DESIGN:-sorsogon_acq}" in
+    sorsogon_acq)      aim_pct=11;   aim_workload_mw=40.751 ;;
+    sorsogon_acq_dual) aim_pct=13.4; aim_workload_mw= ;;
+    *) echo "IDLE POWER FAIL no aims for configuration $DESIGN"; exit 1 ;;
+esac
 
 fail() {
     echo "IDLE POWER FAIL $*"
@@ -20,7 +25,8 @@ for name in POWER_DIR NETLIST MODEL_LIST SIMULATE_IDLE SIMULATE_WORKLOAD STA TIM
     [ -n "${!name:-}" ] || fail "$name is not set"
 done
 SPEF=${SPEF:-}
-for file in "$NETLIST" "$MODEL_LIST" tb/acq_tb.sv scripts/idle_power.tcl $SPEF; do
+SPARE_REPORT=${SPARE_REPORT:-$BUILD_DIR/global_place/spares.txt}
+for file in "$NETLIST" "$MODEL_LIST" tb/acq_tb.sv scripts/idle_power.tcl "$SPARE_REPORT" $SPEF; do
     [ -f "$file" ] || fail "missing $file"
 done
 mkdir -p "$POWER_DIR"
@@ -70,7 +76,7 @@ for run in idle workload; do
     report=$POWER_DIR/$run.power.txt
     rm -f "$report"
     POWER_NETLIST=$NETLIST POWER_SPEF=$SPEF POWER_SCOPE=acq_tb/dut POWER_ACTIVITY=$POWER_DIR/$run.pins.saif \
-        POWER_REPORT=$report timeout "$TIMEOUT_S" $STA scripts/idle_power.tcl > "$POWER_DIR/$run.sta.log" 2>&1 \
+        POWER_REPORT=$report SPARE_REPORT=$SPARE_REPORT timeout "$TIMEOUT_S" $STA scripts/idle_power.tcl > "$POWER_DIR/$run.sta.log" 2>&1 \
         || fail "power analysis of the $run run failed, see $POWER_DIR/$run.sta.log"
     total=$(awk '$1 == "Total" && NF == 6 { print $5 }' "$report")
     macro=$(awk '$1 == "Macro" && NF == 6 { print $5 }' "$report")
@@ -93,5 +99,12 @@ ratio=$(awk -v i="${cell_mw[idle]}" -v w="${cell_mw[workload]}" 'BEGIN { if (w <
     || fail "the workload run shows no standard-cell power"
 echo "idle standard-cell power ${cell_mw[idle]} mW, workload ${cell_mw[workload]} mW, ratio $ratio% (limit $limit_pct%)"
 awk -v r="$ratio" -v l="$limit_pct" 'BEGIN { exit !(r <= l) }' || fail "idle power is $ratio% of full load, above $limit_pct%"
-echo "aim: ratio $ratio% against $aim_pct% ($(awk -v r="$ratio" -v a="$aim_pct" 'BEGIN { print (r <= a) ? "met" : "missed" }')), workload ${cell_mw[workload]} mW against $aim_workload_mw mW ($(awk -v w="${cell_mw[workload]}" -v a="$aim_workload_mw" 'BEGIN { print (w <= a) ? "met" : "missed" }'))"
+aims="aim: ratio $ratio% against $aim_pct% ($(awk -v r="$ratio" -v a="$aim_pct" 'BEGIN { print (r <= a) ? "met" : "missed" }'))"
+if [ -n "$aim_workload_mw" ]; then
+    aims="$aims, workload ${cell_mw[workload]} mW against $aim_workload_mw mW ($(awk -v w="${cell_mw[workload]}" -v a="$aim_workload_mw" 'BEGIN { print (w <= a) ? "met" : "missed" }'))"
+fi
+echo "$aims"
+for run in idle workload; do
+    grep '^clock part' "$POWER_DIR/$run.power.txt" | sed "s/^/$run: /"
+done
 echo "IDLE POWER PASS"

@@ -30,12 +30,24 @@ report_power -digits 6 > $::env(POWER_REPORT)
 # Total power of the clock cells of each part: the trunk to the distribution
 # point, the free tap (its gate copy, tie cell, head and tree), and the root
 # gates with the gated heads and trees. Register clock pins are not in these
-# sums.
+# sums, but for the spare registers' part, which is the registers' own power.
 set clock_parts [list \
     trunk   [get_cells -quiet {clock_root* clock_trunk*}] \
     ungated [get_cells -quiet {*clock_free_tap* clock_free_tie}] \
     gated   [concat [get_cells -quiet -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*" *u_gate_*] \
                     [get_cells -quiet {*clock_fft_tap* *clock_corner_tap* *clock_lane*_tap*}]]]
+# Spare registers on the ungated tap and on reg_clk clock in idle, as the
+# spare report of global placement lists them. Those on gated trees do not.
+set spare_free {}
+set in [open $::env(SPARE_REPORT)]
+foreach line [split [read $in] "\n"] {
+    if {[regexp {^(spare_[0-9]+)\s.*\s(clk|reg_clk)$} $line -> cluster]} {
+        lappend spare_free {*}[get_cells -quiet ${cluster}_reg_*]
+    }
+}
+close $in
+lappend clock_parts spare $spare_free
+
 set out [open $::env(POWER_REPORT) a]
 foreach {part cells} $clock_parts {
     if {![llength $cells]} { error "no clock cells of the $part part" }
