@@ -50,7 +50,8 @@ endef
 
 .PHONY: all ci signoff signoff-design generated handoff handoff-design synth floorplan grid global-place place clock-tree picture check-floorplan \
         check-flow ci-flow early versions clean FORCE shift-hold global-route detailed-route route final \
-        gds final-picture check-insertion signoff-timing npc route-repair plant-late-tap plant-free-gate-enable
+        gds final-picture check-insertion signoff-timing npc route-repair plant-late-tap plant-free-gate-enable \
+        spare-delays
 
 all: place
 
@@ -319,6 +320,12 @@ plant-late-tap:
 plant-free-gate-enable:
 	$(call layout_cmd,tests/faults/free_gate_enable.tcl,$(BUILD_DIR)/final/free_gate_enable.log) \
 	    || { tail -n 3 $(BUILD_DIR)/final/free_gate_enable.log; exit 1; }
+
+# Spare cell tables of the specification, from the slow Liberty
+SPARE_TABLE ?= doc/spare_cells.rst
+
+spare-delays:
+	SPARE_TABLE=$(abspath $(SPARE_TABLE)) $(STA) scripts/spare_delays.tcl
 
 # Generated package and cases, made anew for the sign-off comparison with the
 # committed ones. The generators write beside their own folder, so copies of
