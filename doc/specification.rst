@@ -1225,3 +1225,159 @@ on the derivative's routed layout, with the same pins, budgets and rules.
 Its base is the derivative's 63,723 synthesized standard cells, so at most
 1,911 cells may be touched. On layout r76 (the ECO on r75) it moves 34 result pins and
 their 34 port buffers, resizes none, and reroutes 68 nets.
+
+15 Spare cells
+==============
+
+A change found after the base layers of a layout are committed is made in
+the metal layers alone, with gates that the base layout already holds. From
+release 1.3 on, every layout (both configurations and their ECO revisions)
+carries spare clusters, inserted by the same flow and closed and signed off
+again. The RTL does not change, and release 1.2 can still be rebuilt from
+its own commit.
+
+15.1 Cluster
+------------
+
+A cluster holds 15 cells of the design's own mix, so that a change can be
+built from the functions that the netlist already uses. The gates are of
+drive 2, because a spare usually drives a longer wire than the gate that it
+stands in for. The registers are ``sdfrtp_1``, the scan twins of the
+design's ``dfrtp_1`` registers with asynchronous reset. The cells of one
+cluster and their areas from the slow Liberty (ss_100C_1v60) are given in
+the following table, in which ``NN`` is the cluster's two-digit number.
+
+.. include:: spare_cells.rst
+   :start-after: .. table cluster
+   :end-before: .. table load
+
+The cluster covers 129 sites of 0.46 um by 2.72 um. The tie cell keeps the
+site of room on each side that the flow gives every ``conb_1``. This table
+and those of section 15.5 are made by ``make spare-delays`` from the slow
+Liberty, the platform's wire values and the functional constraints.
+
+15.2 Number of clusters
+-----------------------
+
+Clusters are placed in two passes. A grid of clusters first brings every
+placeable row within 150 um (Manhattan) of a cluster, the edge strips and
+the central channel included. The remaining clusters are then divided
+among the regions in proportion to their standard-cell area. The one-lane
+layout is planned at about 60 clusters (900 cells), and the flow gives the
+exact count of each configuration in the tables of section 15.7. Every
+region stays at or below 60% with the spares counted, so the derivative's
+densest regions take fewer clusters, and the distance rule is relaxed there
+only as far as the density needs. Spare cells are not in the synthesized
+netlist, so the ECO's limits of 1,574 and 1,911 touched cells (sections
+12.3 and 14.7) do not change.
+
+15.3 Placement
+--------------
+
+Clusters are inserted after global placement, before scan stitching and the
+clock tree. They are then fixed in place, and their gates and tie cell are
+``dont_touch``. The spare registers are left free, because the tree builder
+does not connect a ``dont_touch`` register, and they must get clock leaves.
+The distance from every standard cell to its nearest cluster is measured on
+the placed DEF.
+
+15.4 Ties, clocks and chains
+----------------------------
+
+Every gate input is tied to the LO output of the cluster's tie cell, and
+every gate output is left unloaded. Each spare register has ``RESET_B`` on
+HI, ``D`` on LO and ``SCE`` on ``scan_en``. A spare register takes the clock
+of the registers around it, so that a register taken by a change already
+has a balanced clock leaf in the right domain. Its clock and chain are given
+in the following table.
+
+=======================================================  ================================  =================
+Cluster beside                                           Clock                             Chain
+=======================================================  ================================  =================
+registers of the register port on ``reg_clk``            ``reg_clk``                       7
+sequencer, register bank, sample counter, result path    ungated tap of ``clk``            0 to 6
+any other region                                         root gate of the owning group     0 to 6
+=======================================================  ================================  =================
+
+Spare registers are stitched by location into the chains of their own
+clock, so a register taken by a change keeps its chain and needs no lockup
+latch. Spare registers on gated trees draw no idle power. Those on the
+ungated tap and on ``reg_clk`` add their clock pins to the idle power, and
+the idle check counts them. The insertion delay and balance checks count
+every spare clock pin. The equivalence checks take spare cells as logic
+that no output observes.
+
+15.5 Delay of a spare gate
+--------------------------
+
+A spare gate is farther from the gates that it connects than the gate that
+it stands in for. Its delay at the slow corner is taken driving 150 um of
+wire and one input pin, under the conditions of the following table.
+
+.. include:: spare_cells.rst
+   :start-after: .. table load
+   :end-before: .. table delays
+
+The wire takes the layer that the flow uses for every signal net before
+routing. A change routes on met1 to met4, whose values lie on either side
+of met1's. A long wire of a change ends on a gate of the design, since the
+spares of one cluster stand together, and most of the design's gates are of
+drive 1. The pin is therefore the largest input of the drive-1 cells of the
+table below. The input slew lies within the output slews of the spare
+gates at this load.
+
+The delay of each spare cell from the slow Liberty, the worst over its
+inputs (the clock alone for a register), is given in the following table
+beside the drive-1 cell of the same function. Rise and fall are the output
+edges, and the output slew is the slowest of either edge.
+
+.. include:: spare_cells.rst
+   :start-after: .. table delays
+
+The slack needed is the setup slack that a path must have at the slow
+corner for each spare gate that a change puts on it. It is the gate's worst
+delay and the wire's Elmore delay, each with the late derate of the
+functional constraints, rounded up to the picosecond. It leaves out the
+wire to the cluster that a gate of the design takes on when it drives a
+spare input, and the slew that the next gate sees, which the sign-off of
+the change times. A spare register does not add a stage to a path. It
+starts and ends paths as any register of the design, so it has no slack
+figure.
+
+A path can take spare gates whose figures add up to no more than its setup
+slack on the signed-off layout. A path with less slack than the smallest
+figure of the table cannot take a spare gate, so it is not fixable in metal,
+and a change on it needs a new base layout.
+
+15.6 Metal-only changes
+-----------------------
+
+A metal-only change keeps every instance with its cell and its placement,
+fill included, and every shape below ``mcon``. It may change ``mcon``,
+``met1`` to ``met4`` and their vias. It adds, removes and resizes no cell.
+The sign-off command's ``frozen`` check judges the change against the base
+layout's database, with ``base_layers``, ``clock_tree``, ``pins`` and
+``outline`` kept. The equivalence checks, routing, DRC and LVS follow as
+for every layout.
+
+15.7 One-lane layout
+--------------------
+
+The tables of the one-lane layout with spare clusters are generated from
+the flow's reports of that layout and its ECO revision. No such layout has
+been built, so they are not yet given. They will hold:
+
+- the number, position and region of every cluster, and their count
+- the clock and scan chain of every spare register
+- the largest distance from a standard cell to its nearest cluster
+- the density of every region with the spares counted
+- the paths of the base layout and of the ECO revision whose setup slack is
+  below the smallest figure of section 15.5, with their slack
+
+15.8 Two-lane derivative
+------------------------
+
+The tables of the derivative are generated in the same way from its own
+layout with spare clusters and its ECO revision, and hold the same items,
+with the distance reached in the regions whose density limits their
+clusters. No such layout has been built, so they are not yet given.
