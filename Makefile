@@ -327,9 +327,10 @@ SPARE_TABLE ?= doc/spare_cells.rst
 spare-delays:
 	SPARE_TABLE=$(abspath $(SPARE_TABLE)) $(STA) scripts/spare_delays.tcl
 
-# Generated package and cases, made anew for the sign-off comparison with the
-# committed ones. The generators write beside their own folder, so copies of
-# them run under GENERATED_DIR.
+# Generated package, cases and spare tables, made anew for the sign-off
+# comparison with the committed ones. The package and case generators write
+# beside their own folder, so copies of them run under GENERATED_DIR. The
+# spare tables go where SPARE_TABLE names.
 GENERATED_DIR := build/generated
 
 generated:
@@ -340,6 +341,7 @@ generated:
 	python3 $(GENERATED_DIR)/model/gen_tables.py > $(GENERATED_DIR)/generate.log
 	python3 $(GENERATED_DIR)/model/gen_cases.py >> $(GENERATED_DIR)/generate.log
 	for script in $(GENERATED_DIR)/tests/unit/gen_*.py; do python3 $$script >> $(GENERATED_DIR)/generate.log || exit 1; done
+	SPARE_TABLE=$(abspath $(GENERATED_DIR))/doc/spare_cells.rst $(STA) scripts/spare_delays.tcl >> $(GENERATED_DIR)/generate.log
 
 clean:
 	rm -rf $(BUILD_DIR)
