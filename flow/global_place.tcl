@@ -18,11 +18,6 @@ set_routing_layers -signal $signal_layers -clock met3-met4
 
 pad_npc_cells
 
-# Two lanes: the spare clusters and repair took the densest region of the
-# first placement with spares over the 60% limit (run r79), so the placement
-# target stands a point under it.
-if {$dual} { set place_density [expr {$region_density - 0.01}] }
-
 global_placement -timing_driven -density $place_density -routability_target_rc_metric 0.85
 
 # ------------------------------------------------------------------------------

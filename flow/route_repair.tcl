@@ -50,108 +50,118 @@ proc net_pins {net} {
     lsort $pins
 }
 
-set cells_before {}
-foreach inst [$block getInsts] {
-    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
-set pins_before {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    dict set pins_before [$net getName] [net_pins $net]
-}
+# Rerouting the touched nets can detour one through a crowded channel past
+# its slew limit (run r79: 0.47 pF on a 300 um net beside the read hub), so
+# the round is repeated on the new extraction while design rules fail, three
+# times at most.
+set pass 0
+while 1 {
+    set cells_before {}
+    foreach inst [$block getInsts] {
+        dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    set pins_before {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        dict set pins_before [$net getName] [net_pins $net]
+    }
 
-# ------------------------------------------------------------------------------
-# Repair
-# ------------------------------------------------------------------------------
+    # Repair
 
-# The sign-off extraction of layout r63 read 0.29 ns less setup slack than
-# the flow's own on the keystone interpolator (run r64), so setup is repaired
-# to a margin of 0.4 ns. The scan enable nets are held constant in func, so
-# the timer skips their slews; sign-off found one of them at 3.72 ns, routed
-# round the crowded central channel (run r64). Design rules are therefore
-# repaired once more with scan_en free.
-global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 20 -cap_margin 20
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 0.400
-repair_timing -hold -hold_margin 0.100
-detailed_placement
-check_placement -verbose
+    # The sign-off extraction of layout r63 read 0.29 ns less setup slack than
+    # the flow's own on the keystone interpolator (run r64), so setup is repaired
+    # to a margin of 0.4 ns. The scan enable nets are held constant in func, so
+    # the timer skips their slews; sign-off found one of them at 3.72 ns, routed
+    # round the crowded central channel (run r64). Design rules are therefore
+    # repaired once more with scan_en free.
+    global_route -start_incremental
+    repair_design -slew_margin 20 -cap_margin 20
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin 20 -cap_margin 20
+    set_case_analysis 0 [get_ports scan_en]
+    repair_timing -setup -setup_margin 0.400
+    repair_timing -hold -hold_margin 0.100
+    detailed_placement
+    check_placement -verbose
 
-set touched {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set name [$net getName]
-    set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
-    if {!$changed} {
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-            if {![dict exists $cells_before [$inst getName]] || [dict get $cells_before [$inst getName]] ne $now} {
-                set changed 1
-                break
+    set touched {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set name [$net getName]
+        set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+        if {!$changed} {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+                if {![dict exists $cells_before [$inst getName]] || [dict get $cells_before [$inst getName]] ne $now} {
+                    set changed 1
+                    break
+                }
             }
         }
+        if {!$changed} continue
+        lappend touched $name
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
-    if {!$changed} continue
-    lappend touched $name
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "route_repair: [llength $touched] nets to route again"
+    puts "route_repair: [llength $touched] nets to route again"
 
-global_connect
-file delete $dir/congestion.rpt
-global_route -end_incremental -congestion_report_file $dir/congestion.rpt
-# The incremental route of the touched nets also reports gcell edges whose
-# wires reach the adjusted capacity but not the tracks (run r75: three edges
-# at 2 of 2 and 3 of 3, with free tracks). Those are left to the detailed
-# router, whose result must be clean below; an edge with more wires than its
-# capacity stops the stage (flow/congestion.tcl).
-set entries [check_congestion_over_capacity $dir/congestion.rpt]
-puts "route_repair: $entries gcell edges at their adjusted capacity, none over"
-if {$entries} {
-    # Their markers would stay in the database, and the ECO's route would
-    # report them as its own.
-    set markers [[ord::get_db_block] findMarkerCategory "Global route"]
-    if {$markers ne "NULL"} { odb::dbMarkerCategory_destroy $markers }
-}
+    global_connect
+    file delete $dir/congestion.rpt
+    global_route -end_incremental -congestion_report_file $dir/congestion.rpt
+    # The incremental route of the touched nets also reports gcell edges whose
+    # wires reach the adjusted capacity but not the tracks (run r75: three edges
+    # at 2 of 2 and 3 of 3, with free tracks). Those are left to the detailed
+    # router, whose result must be clean below; an edge with more wires than its
+    # capacity stops the stage (flow/congestion.tcl).
+    set entries [check_congestion_over_capacity $dir/congestion.rpt]
+    puts "route_repair: $entries gcell edges at their adjusted capacity, none over"
+    if {$entries} {
+        # Their markers would stay in the database, and the ECO's route would
+        # report them as its own.
+        set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+        if {$markers ne "NULL"} { odb::dbMarkerCategory_destroy $markers }
+    }
 
-# ------------------------------------------------------------------------------
-# Routing
-# ------------------------------------------------------------------------------
+    # Routing
 
-set drc_report $dir/drc.rpt
-file delete $drc_report
-detailed_route -output_drc $drc_report -bottom_routing_layer met1 -top_routing_layer met4 \
-    -droute_end_iter 64 -verbose 1
-if {![file readable $drc_report]} { error "route_repair: no violation report $drc_report" }
-set in [open $drc_report]
-set violations [regexp -all -line {^\s*violation type:} [read $in]]
-close $in
-if {$violations} { error "route_repair: $violations routing violations remain ($drc_report)" }
-
-set round 0
-while {[set antennas [check_antennas -report_file $dir/antenna_$round.rpt]] && $round < 3} {
-    incr round
-    repair_antennas $antenna_cell -ratio_margin 30
+    set drc_report $dir/drc.rpt
+    file delete $drc_report
     detailed_route -output_drc $drc_report -bottom_routing_layer met1 -top_routing_layer met4 \
         -droute_end_iter 64 -verbose 1
+    if {![file readable $drc_report]} { error "route_repair: no violation report $drc_report" }
+    set in [open $drc_report]
+    set violations [regexp -all -line {^\s*violation type:} [read $in]]
+    close $in
+    if {$violations} { error "route_repair: $violations routing violations remain ($drc_report)" }
+
+    set round 0
+    while {[set antennas [check_antennas -report_file $dir/antenna_$round.rpt]] && $round < 3} {
+        incr round
+        repair_antennas $antenna_cell -ratio_margin 30
+        detailed_route -output_drc $drc_report -bottom_routing_layer met1 -top_routing_layer met4 \
+            -droute_end_iter 64 -verbose 1
+    }
+    if {$antennas} { error "route_repair: $antennas nets break an antenna rule ($dir/antenna_$round.rpt)" }
+
+    read_extraction $dir/after.spef
+    set text ""
+    sta::with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+    set failing [regexp -all {\(VIOLATED\)} $text]
+    incr pass
+    puts "route_repair: round $pass leaves $failing slew and capacitance violations"
+    if {!$failing || $pass == 3} break
 }
-if {$antennas} { error "route_repair: $antennas nets break an antenna rule ($dir/antenna_$round.rpt)" }
 
 # ------------------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------------------
 
-read_extraction $dir/after.spef
 report_worst_slack -max -digits 3  > $dir/after.txt
 report_worst_slack -min -digits 3 >> $dir/after.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/electrical.txt
 set out [open $dir/route_repair.txt w]
-puts $out "route_repair: [llength $touched] nets routed again, 0 routing violations, $round rounds of antenna repair"
+puts $out "route_repair: $pass rounds, [llength $touched] nets routed again in the last, 0 routing violations, $round rounds of antenna repair"
 close $out
 file delete $dir/before.spef $dir/after.spef
 

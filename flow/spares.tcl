@@ -30,11 +30,12 @@ set spare_narrow_runs {
 
 # Regions whose density at global placement is at or above the first figure
 # take no cluster of the area pass, and a grid cluster only where no other
-# site reaches their rows. Above the second, a grid cluster takes the gates
-# alone, since repair added 0.5% to the densest region of two lanes (run r75)
-# and two full clusters there left it at 60.03% (run r79).
+# site reaches their rows. At or above the second they hold no cluster, and
+# their rows are left out of the reach rule, since repair added 0.5% to the
+# densest region of two lanes (run r75) and two clusters there, full or of
+# gates alone, left it at 60.03% and 60.1% (run r79).
 set spare_dense_density 0.575
-set spare_small_density 0.585
+set spare_empty_density 0.585
 
 # The gap between the row 1 macros and the area east of the code spectrum
 # carry the transform's wires past row 1, and global routing overflowed
@@ -304,16 +305,16 @@ proc connect_cluster {index clock} {
 # reached when its centre is within the reach less 10 um of a cluster, so
 # every point of the tile is within the reach.
 proc insert_spares {report} {
-    global spare_clusters spare_reach spare_dense_density spare_small_density spare_keepout_regions spare_keepout_mouth spare_keepout_side
+    global spare_clusters spare_reach spare_dense_density spare_empty_density spare_keepout_regions spare_keepout_mouth spare_keepout_side
     set block [ord::get_db_block]
     set tile 10.0
     set margin [expr {$spare_reach - $tile}]
     set regions [spare_regions]
     set dense {}
-    set small {}
+    set empty $spare_keepout_regions
     foreach {name figures} [region_densities] {
         if {[lindex $figures 0] >= $spare_dense_density} { lappend dense $name }
-        if {[lindex $figures 0] >= $spare_small_density} { lappend small $name }
+        if {[lindex $figures 0] >= $spare_empty_density} { lappend empty $name }
     }
 
     set tiles {}
@@ -385,10 +386,13 @@ proc insert_spares {report} {
         lappend obstacles [list [expr {$x0 - $spare_keepout_side}] [expr {$y0 - $spare_keepout_mouth}] \
                                 [expr {$x1 + $spare_keepout_side}] [expr {$y1 + $spare_keepout_mouth}]]
     }
+    foreach name $empty {
+        if {$name ni $spare_keepout_regions} { lappend obstacles [dict get $regions $name] }
+    }
     set clusters {}
     set open {}
     dict for {key centre} $tiles {
-        if {[region_of {*}$centre $regions] ni $spare_keepout_regions} { dict set open $key $centre }
+        if {[region_of {*}$centre $regions] ni $empty} { dict set open $key $centre }
     }
 
     # Grid pass. The open tile farthest west (then south) is reached by the
@@ -418,10 +422,7 @@ proc insert_spares {report} {
         }
         lassign [lindex $candidates $best] cx cy
         set shape full
-        set box {}
-        if {[region_of $cx $cy $regions] ni $small} {
-            set box [place_cluster [llength $clusters] [list $cx $cy] obstacles]
-        }
+        set box [place_cluster [llength $clusters] [list $cx $cy] obstacles]
         if {![llength $box]} {
             set shape gates
             set box [place_cluster [llength $clusters] [list $cx $cy] obstacles gates]
@@ -454,7 +455,7 @@ proc insert_spares {report} {
     set areas {}
     set total 0.0
     foreach {name figures} [region_densities] {
-        if {$name in $dense || $name in $spare_keepout_regions} continue
+        if {$name in $dense || $name in $empty} continue
         dict set areas $name [lindex $figures 1]
         set total [expr {$total + [lindex $figures 1]}]
     }
@@ -569,7 +570,8 @@ proc insert_spares {report} {
         puts $out [format "%-8s %-5s %-6s %9.2f %9.2f %-14s %s" [format spare_%02d $k] $pass $shape $cx $cy \
             [region_of $cx $cy $regions] [expr {$clock eq "" ? "-" : [$clock getName]}]]
     }
-    puts $out "grid pass $grid_count clusters, area pass [expr {[llength $clusters] - $grid_count}], dense regions: [join $dense {, }], gates alone in: [join $small {, }]"
+    puts $out "grid pass $grid_count clusters, area pass [expr {[llength $clusters] - $grid_count}], dense regions: [join $dense {, }]"
+    puts $out "no cluster in: [join $empty {, }]"
     close $out
     puts "spares: [llength $clusters] clusters ($grid_count by the grid pass), dense regions: [join $dense {, }]"
     return $clusters
@@ -601,8 +603,13 @@ proc nearest_spare {x y boxes} {
 }
 
 proc report_spare_reach {file} {
-    global spare_reach spare_keepout_regions
+    global spare_reach build_dir
     set regions [spare_regions]
+    set in [open $build_dir/global_place/spares.txt]
+    set text [read $in]
+    close $in
+    if {![regexp {\nno cluster in: ([^\n]*)} $text -> names]} { error "the spare report of global placement lists no empty regions" }
+    set empty [split [string map {" " ""} $names] ,]
     set boxes [spare_boxes]
     set worst_cell 0.0
     set worst_name ""
@@ -625,7 +632,7 @@ proc report_spare_reach {file} {
             foreach y [list $y0 $y1] {
                 set distance [nearest_spare $x $y $boxes]
                 set region [region_of $x [expr {0.5 * ($y0 + $y1)}] $regions]
-                if {$region in $spare_keepout_regions} {
+                if {$region in $empty} {
                     if {![dict exists $kept $region] || $distance > [dict get $kept $region]} { dict set kept $region $distance }
                 } elseif {$distance > $worst_row} {
                     set worst_row $distance
