@@ -1259,27 +1259,70 @@ Liberty, the platform's wire values and the functional constraints.
 15.2 Number of clusters
 -----------------------
 
-Clusters are placed in two passes. A grid of clusters first brings every
-placeable row within 150 um (Manhattan) of a cluster, the edge strips and
-the central channel included. The remaining clusters are then divided
-among the regions in proportion to their standard-cell area. The one-lane
-layout is planned at about 60 clusters (900 cells), and the flow gives the
-exact count of each configuration in the tables of section 15.7. Every
-region stays at or below 60% with the spares counted, so the derivative's
-densest regions take fewer clusters, and the distance rule is relaxed there
-only as far as the density needs. Spare cells are not in the synthesized
-netlist, so the ECO's limits of 1,574 and 1,911 touched cells (sections
-12.3 and 14.7) do not change.
+Clusters are placed in two passes. A grid pass first brings every free row
+within 150 um (Manhattan) of a cluster, the edge strips and the central
+channel included. The row area is sampled on tiles of 10 um, and a tile
+counts as reached when its centre lies within 140 um of a cluster, so every
+point of it lies within 150 um. The pass sweeps the die from west to east
+and places each cluster where it reaches the westmost open tile and the
+most other open tiles. The remaining clusters are then divided among the
+regions by largest remainder of their share of the standard-cell area, less
+the clusters that the grid pass already put there. Within a region each goes
+to the cell farthest from every cluster.
+
+The grid pass alone takes 72 clusters on the one-lane layout and 91 on the
+derivative, against the plan's estimate of about 60, because each macro row
+leaves a band of free rows that needs its own line of clusters. The count
+of each configuration is a setting of the flow, as given in the following
+table.
+
+=================================  =============  =============
+Figure                             One lane       Two lanes
+=================================  =============  =============
+Clusters                           82             100
+Spare cells, at most               1,230          1,500
+Share of the synthesized cells     2.3%           2.4%
+=================================  =============  =============
+
+Spare cells are not in the synthesized netlist, so the ECO's limits of
+1,574 and 1,911 touched cells (sections 12.3 and 14.7) do not change.
 
 15.3 Placement
 --------------
 
 Clusters are inserted after global placement, before scan stitching and the
-clock tree. They are then fixed in place, and their gates and tie cell are
-``dont_touch``. The spare registers are left free, because the tree builder
-does not connect a ``dont_touch`` register, and they must get clock leaves.
-The distance from every standard cell to its nearest cluster is measured on
-the placed DEF.
+clock tree. Each is placed on free sites as three runs of about 20 um on
+adjacent rows, fixed, and its gates and tie cell are ``dont_touch``. The tie
+has a free site on each side and a spare gate beyond each, since the
+legalizer pads no fixed cell and ``conb_1`` beside some masters breaks the
+npc.2 rule. The spare registers are left free, because the tree builder
+does not connect a ``dont_touch`` register.
+
+The rows of an edge strip hold 12 and 13 free sites on either side of a tap,
+less than the 25 of a scan register. A cluster in a strip therefore takes
+the 13 gates alone (gates-only cluster), one or two cells to a row. The
+following areas hold no cluster:
+
+- the channel mouths under soft blockage, because global routing overflowed
+  at the read hub with two clusters in its mouth (run r79);
+- the gap between the row 1 macros and the column east of the code
+  spectrum, with 60 um of channel in front of each end and 30 um to each
+  side, because global routing overflowed beside the clusters there (run
+  r79). Their rows are left out of the 150 um rule, and the distance that
+  results is given in sections 15.7 and 15.8.
+
+A region whose density at global placement is 57.5% or more takes no
+cluster of the area pass, and a grid cluster only where no other site
+reaches its rows. At 58.5% or more such a cluster takes the gates alone. On
+the derivative the placement target is 59% instead of 60%, because the
+spares and repair took the densest region (lane 1 beside row 4) to 60.03%
+on the first placement with spares (run r79). The lower target let the
+register port's read multiplexers into the column east of the code
+spectrum, and global routing overflowed at its mouth, so on the derivative
+that column is under soft blockage from global placement on, as the edge
+strips are. The distance
+from every standard cell and from every free row to its nearest cluster is
+measured on the legal placement (``place/spare_reach.txt``).
 
 15.4 Ties, clocks and chains
 ----------------------------
