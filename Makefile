@@ -509,5 +509,20 @@ unit: $(foreach run,$(UNIT_RUNS),$(UNIT_DIR)/$(run).log)
 	UNIT_DIR=$(UNIT_DIR) TIMEOUT_S=$(UNIT_TIMEOUT_S) UNREAD='$(SIMULATE_UNREAD)' \
 	    bash scripts/unit.sh $(UNIT_RUNS)
 
+# ==============================================================================
+# Formal proofs
+# ==============================================================================
+
+.PHONY: formal formal-faults
+
+# The lane write premise on the two-lane build, and lane 1's merged_c mutant
+# against the lane under it. Each job must end in a proof within TIMEOUT_S.
+formal:
+	TIMEOUT_S=120 bash scripts/formal.sh
+
+# Both jobs on planted faults, each of which must fail
+formal-faults:
+	bash tests/formal_faults.sh
+
 # ECO revision
 include eco/eco.mk

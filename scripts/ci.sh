@@ -41,6 +41,8 @@ step model_cases       python3 model/gen_cases.py --check
 
 step unit              make unit
 step unit_faults       bash tests/unit_faults.sh
+step formal            make formal
+step formal_faults     make formal-faults
 step fault_inputs      bash tests/fault_needs_cases.sh
 step signoff_function  signoff run signoff/sorsogon_acq.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 step signoff_function_dual  signoff run signoff/sorsogon_acq_dual.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_dual
