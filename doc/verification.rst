@@ -501,12 +501,12 @@ The two-lane draw leaves two survivors.
 
 - ``u_corner.sampled_valid`` never reset, as in the one-lane draw
   (section 3).
-- The condition that loads ``merged_c`` in lane 1 inverted. The register
-  is read only in the cycle after an odd surface word is written, and
-  every odd word follows, in the next cycle, the even word of the same
-  code phase, which loads the same value in the mutant. No input separates
-  the two words, so no test can reach the mutant. This rests on reasoning
-  and was not proved.
+- The condition that loads ``merged_c`` in lane 1 inverted. The mutant
+  is proved equal to the lane at every output, under a premise on the
+  lane's surface writes that is itself proved on the two-lane top level
+  for every input sequence (section 6.6). The sign-off command's own proof
+  of the mutant, on the whole design, stays undecided within its time
+  limit, so its draw still counts the mutant as a survivor.
 
 6.3 Checks seen to fail
 -----------------------
@@ -555,3 +555,131 @@ are planted only at a release), and that of r76 its 2. The sign-off
 derivative's synthesized and final netlists (24 of 24 items). The CI
 flow of the derivative keeps the seven planted faults of the flow's own
 checks and the seven of the floorplan check.
+
+6.6 Proof of the ``merged_c`` survivor
+--------------------------------------
+
+Mutant 93 of the two-lane draw inverts the condition that loads lane 1's
+``merged_c`` (``rtl/acq_lane.sv``, line 499). The mutant loads the
+register in every cycle but an odd surface write, so in the cycle after an
+odd write, the only cycle in which ``done`` and ``peak_c`` read it, it
+holds the code phase of the word written one cycle earlier. It differs
+from the lane only when that word belongs to another code phase. The
+proofs below show that this never happens, so no test can kill the
+mutant. The inputs that could have broken the order of the words
+(``ENABLE`` cleared, a start while a read runs, back-pressure on the
+result bus, a reset of either domain in mid-read, the scan inputs) are
+all free inputs of the first proof.
+
+The premise is stated as follows. In every cycle of a lane's clock in
+which the lane writes an odd surface word (``write_en`` with
+``write_addr[0]``), ``write_addr[8:1]`` equals its value in the lane's
+previous clock cycle.
+
+``make formal`` runs the two proofs of the following table
+(``scripts/formal.sh``, jobs in ``tests/formal``) with SymbiYosys and
+Yosys. A job passes only when its base case and its induction both pass
+within 120 s. A failed base case, an induction that does not close, an
+error and a time-out each fail it. The times are those of ``make formal``
+at commit ``04019ea``, on four cores of a machine running other jobs
+(exit 0).
+
+===================  ========================================  ===========================  =====
+Job                  Claim                                     Method                       Time
+===================  ========================================  ===========================  =====
+``doppler_premise``  the premise holds for both lanes of the   k-induction, 8 steps (4      2 s
+                     two-lane top level                        cycles of the main clock)
+``lane_miter``       the lane with the mutant equals the lane  k-induction, 24 cycles       7 s
+                     at every output, under the premise
+===================  ========================================  ===========================  =====
+
+6.6.1 Premise
+~~~~~~~~~~~~~
+
+The premise job reads the top level of the two-lane build with the
+sequencer, the corner unit, the root clock gates, the reset synchronizers
+and both lanes as written. The transform, code, keystone, result and
+register units, the row writer and align registers of the corner unit, the
+datapath units of the lanes (rotators, DFT and power scale) and every SRAM
+macro are cut out, so their outputs are free at every step. Every port of
+the top level is free, the scan inputs and both resets included, except
+that ``rst_n`` is low in the first step. The main clock toggles at every
+step. Each root clock gate is modeled by the function of its kit cell (a
+latch open while the clock is low, then an AND), so the gated clocks of
+the corner unit and of each lane run as in the design.
+
+The invariant counts the cycles of the main clock from ``dop_start``. In
+the ``DOPPLER`` state after its entry cycle, every register of the read
+path is a function of that phase, and outside it the path is empty. The
+main phases are given in the following table.
+
+=================================================  ======================
+Event                                              Phase
+=================================================  ======================
+``dop_start``                                      0
+reader active, index = phase - 1                   1 to 512
+word w on ``dop_c`` and ``dop_half``               w + 5
+surface write of word w in each lane               w + 15
+``merged_valid`` after odd word w                  w + 16
+``done`` of both lanes, last cycle of ``DOPPLER``  528
+=================================================  ======================
+
+Besides these, the job asserts that the start pulse comes only in
+``DOPPLER`` after its entry cycle, that no inverse start and no lane
+done flag is set in that state, that the corner and lane clock enables are
+high in it, and how the stages of the lane and corner reset synchronizers
+relate to the sequencer state. The job holds 77 assertions, the premise
+of each lane among them, and all of them pass together.
+
+6.6.2 Mutant against the lane
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The miter job reads the lane (``u_reference``) and a copy of it whose
+load condition of ``merged_c`` is inverted (``u_mutant``), with the same
+inputs. ``tests/formal/prepare.py`` writes the copy from
+``rtl/acq_lane.sv`` at every run, and fails when the condition is not
+found exactly once. The premise is assumed on the writes of
+``u_reference``, and ``rst_n`` is low in the first cycle.
+
+The surface macros are cut out. The mutant's surfaces return the read
+data of the reference's, which is sound because the job asserts that both
+surfaces take the same write and read accesses in every cycle. The script
+then merges every register that both lanes share. Seven registers stay in
+two copies (``merged_c``, ``done``, ``peak_value``, ``peak_c``,
+``peak_b``, ``report_pipe`` and ``report_sel``), because they differ
+between the lanes or sit on a loop of their own. Both copies of each start
+from the same value (``done`` from the reset), and each merged register
+starts from one value, so the lanes start from the same state. The job asserts that all six outputs of the lane are
+equal, that the surface accesses are equal, that the mutant's
+``merged_c`` equals ``write_addr[8:1]`` at every odd write, and that both
+``merged_c`` agree whenever ``merged_valid`` is high.
+
+Together the two proofs cover the two-lane design with the mutant. Up to
+any cycle in which both designs have taken the same inputs and shown the
+same outputs of lane 1, lane 1 has written the same words in both, and
+these meet the premise by the first proof. The second proof then gives
+equal outputs of lane 1 in the next cycle. Lane 1's outputs are the only
+place where the designs differ, so they agree at every port.
+
+6.6.3 Proofs seen to fail
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make formal-faults`` (``tests/formal_faults.sh``) runs each job on a
+planted fault in its own copy of the tree, and passes only when the job
+fails with the verdict and on the assertion given in the following table.
+It passed in 6 s (exit 0) at commit ``04019ea``, and CI runs it after
+``make formal``.
+
+=================  ===============================================  ==============================================
+Fault              Planted in the copy                              Result
+=================  ===============================================  ==============================================
+``false_premise``  the premise asserts the next code phase          ``DONE (UNKNOWN, rc=4)``, the induction fails
+                   (``write_addr[8:1]`` equal to the previous       on the premise of both lanes
+                   value plus 1)
+``no_premise``     the miter without the premise and without the    ``DONE (FAIL, rc=2)``, ``out_peak_c`` differs
+                   two ``merged_c`` asserts that rest on it         in step 13 of the base case
+=================  ===============================================  ==============================================
+
+The counterexample of ``no_premise`` sends two odd words in consecutive
+cycles, of code phases 0 and 64, then raises ``last``. The lane reports a
+peak at code phase 64 and the mutant at code phase 0.

@@ -134,14 +134,16 @@ The test command, which CI runs on every landing, is:
     make ci
 
 It checks the model and its generated files, runs the unit testbenches
-(`make unit`) and their planted faults, checks the fault input check on
+(`make unit`) and their planted faults, runs the formal proofs of the
+two-lane mutant that no test reaches (`make formal`, about 10 s) and their
+planted faults (`make formal-faults`), checks the fault input check on
 its two cases, runs `signoff run --only
 lock,design,bench,coverage,mutants` for both configurations, takes the flow
 of each configuration through global placement with its floorplan and
 scan checks and their planted faults, proves each placed netlist
 equivalent to the RTL, and runs `signoff run --early` on each placed DEF.
 CI took 921 s from a clean clone of commit `ce10849` with an empty
-`HOME`, beside a release run.
+`HOME`, beside a release run, before the formal proofs were added.
 
 Every flow and check target builds the one-lane first revision by
 default, and the two-lane derivative with `DESIGN=sorsogon_acq_dual`
