@@ -650,7 +650,9 @@ two copies (``merged_c``, ``done``, ``peak_value``, ``peak_c``,
 between the lanes or sit on a loop of their own. Both copies of each start
 from the same value (``done`` from the reset), and each merged register
 starts from one value, so the lanes start from the same state. The job asserts that all six outputs of the lane are
-equal, that the surface accesses are equal, that the mutant's
+equal, that the surface accesses are equal, that the registers which can
+hold a value across many cycles (``low_re``, ``low_im`` and the ``early``
+values) are equal, that the mutant's
 ``merged_c`` equals ``write_addr[8:1]`` at every odd write, and that both
 ``merged_c`` agree whenever ``merged_valid`` is high.
 

@@ -103,6 +103,8 @@ module lane_miter (
   always_comb begin
     if (!started) begin
       assume (!rst_n);
+
+      // Same start for the registers that the merge leaves in two copies
       assume (u_mutant.merged_c == u_reference.merged_c);
       assume (u_mutant.peak_value == u_reference.peak_value);
       assume (u_mutant.peak_c == u_reference.peak_c);
@@ -135,7 +137,7 @@ module lane_miter (
   // Held registers
   // ----------------------------------------------------------------------------
 
-  // Registers that hold a value for more cycles than the induction spans
+  // Registers that can hold a value for more cycles than the induction spans
   always_comb begin
     held_low_re : assert (u_mutant.low_re == u_reference.low_re);
     held_low_im : assert (u_mutant.low_im == u_reference.low_im);
