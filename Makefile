@@ -50,7 +50,7 @@ endef
 
 .PHONY: all ci signoff signoff-design generated handoff handoff-design synth floorplan grid global-place place clock-tree picture check-floorplan \
         check-flow ci-flow early versions clean FORCE shift-hold global-route detailed-route route final \
-        gds final-picture check-insertion signoff-timing npc route-repair plant-late-tap plant-free-gate-enable \
+        gds final-picture spare-picture check-insertion signoff-timing npc route-repair plant-late-tap plant-free-gate-enable \
         spare-delays
 
 all: place
@@ -208,6 +208,14 @@ $(FINAL_PICTURE): $(FINAL_DEF) flow/picture.tcl
 	    $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(BUILD_DIR)/final/picture.log 2>&1
 
 final-picture: $(FINAL_PICTURE)
+
+# The die plan with every spare cluster marked
+SPARE_PICTURE := $(BUILD_DIR)/final/$(DESIGN_TOP)_spares.png
+
+$(SPARE_PICTURE): $(FINAL_DEF) flow/spare_picture.py
+	$(PYTHON_EXE) flow/spare_picture.py $(FINAL_DEF) $@ $(BUILD_DIR)/views/*.lef > $(BUILD_DIR)/final/spare_picture.log 2>&1
+
+spare-picture: $(SPARE_PICTURE)
 
 # Insertion delay, group balance and port register skew of the tree, on the
 # stage named by INSERTION_STAGE.
