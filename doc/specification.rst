@@ -680,7 +680,11 @@ between rows 2 and 3. East macros are mirrored about the vertical axis,
 so the port 1 address pins of all four banks and both surfaces face the
 central channel. Macros are only turned by R0, MX, MY and R180. Every
 macro edge with used pins faces a channel of at least 20 um. Placement
-blockages keep cells out of the 10 um beside every such edge.
+blockages keep cells out of the 10 um beside every such edge. Soft
+blockages keep cells out of the mouths of the channels between rows 2 and
+3 and between rows 3 and 4, from 20 um west to 20 um east of the central
+channel, because the mouth between rows 3 and 4 overflowed global routing
+5 um west of the central channel when logic filled it (run r57).
 
 8.4 Regions and pins
 --------------------
@@ -1265,10 +1269,13 @@ channel included. The row area is sampled on tiles of 10 um, and a tile
 counts as reached when its centre lies within 140 um of a cluster, so every
 point of it lies within 150 um. The pass sweeps the die from west to east
 and places each cluster where it reaches the westmost open tile and the
-most other open tiles. The remaining clusters are then divided among the
-regions by largest remainder of their share of the standard-cell area, less
-the clusters that the grid pass already put there. Within a region each goes
-to the cell farthest from every cluster.
+most other open tiles. The distance is measured to the cluster's bounding
+box. The clusters left after the grid pass are then divided among the
+regions. Each region's share is its part of all the clusters by
+standard-cell area, less the grid clusters already in it, and a negative
+share counts as zero. The whole parts are given first and the rest go by
+largest remainder. Within a region each cluster goes to the cell farthest
+from every cluster.
 
 The grid pass alone takes 72 clusters on the one-lane layout and 91 on the
 derivative, against the plan's estimate of about 60, because each macro row
@@ -1295,34 +1302,42 @@ clock tree. Each is placed on free sites as three runs of about 20 um on
 adjacent rows, fixed, and its gates and tie cell are ``dont_touch``. The tie
 has a free site on each side and a spare gate beyond each, since the
 legalizer pads no fixed cell and ``conb_1`` beside some masters breaks the
-npc.2 rule. The spare registers are left free, because the tree builder
-does not connect a ``dont_touch`` register.
+npc.2 rule. The spare registers are fixed but not ``dont_touch``, because
+the tree builder does not connect a ``dont_touch`` register. Repair can
+therefore resize a spare register, though it cannot move one.
 
 The rows of an edge strip hold 12 and 13 free sites on either side of a tap,
 less than the 25 of a scan register. A cluster in a strip therefore takes
-the 13 gates alone (gates-only cluster), one or two cells to a row. The
-following areas hold no cluster:
+its 12 gates and the tie alone (gates-only cluster), one or two cells to a
+row. The following areas hold no cluster:
 
 - the channel mouths under soft blockage, because global routing overflowed
   at the read hub with two clusters in its mouth (run r79);
 - the gap between the row 1 macros and the column east of the code
   spectrum, with 60 um of channel in front of each end and 30 um to each
   side, because global routing overflowed beside the clusters there (run
-  r79). Their rows are left out of the 150 um rule, and the distance that
-  results is given in sections 15.7 and 15.8.
+  r79);
+- on the derivative, lane 1's half of the central channel beside row 4,
+  whose density is above the limit given below (run r79).
+
+Their rows are left out of the 150 um rule. They lie up to 288 um from a
+cluster on the one-lane layout (run r79) and up to 340 um on the
+derivative's placement at the settings of this release. A change there is
+charged the 350 um figures of section 15.5, and the distance of each
+layout is given in sections 15.7 and 15.8.
 
 A region whose density at global placement is 57.5% or more takes no
 cluster of the area pass, and a grid cluster only where no other site
-reaches its rows. At 58.5% or more such a cluster takes the gates alone. On
-the derivative the placement target is 59% instead of 60%, because the
+reaches its rows. At 58.5% or more it holds no cluster, and its rows are
+left out of the 150 um rule. On the derivative the placement target is 59% instead of 60%, because the
 spares and repair took the densest region (lane 1 beside row 4) to 60.03%
 on the first placement with spares (run r79). The lower target let the
 register port's read multiplexers into the column east of the code
 spectrum, and global routing overflowed at its mouth, so on the derivative
 that column is under soft blockage from global placement on, as the edge
-strips are. The distance
-from every standard cell and from every free row to its nearest cluster is
-measured on the legal placement (``place/spare_reach.txt``).
+strips are. The distance from every standard cell and from every free row to
+its nearest cluster is measured on the legal placement
+(``place/spare_reach.txt``).
 
 15.4 Ties, clocks and chains
 ----------------------------
@@ -1331,8 +1346,18 @@ Every gate input is tied to the LO output of the cluster's tie cell, and
 every gate output is left unloaded. Each spare register has ``RESET_B`` on
 HI, ``D`` on LO and ``SCE`` on ``scan_en``. A spare register takes the clock
 of the registers around it, so that a register taken by a change already
-has a balanced clock leaf in the right domain. Its clock and chain are given
-in the following table.
+has a balanced clock leaf in the right domain. The clock is chosen per full
+cluster by the following rule, and a gates-only cluster has no register.
+
+1. The 16 scan registers nearest to the cluster's centre (Manhattan) are
+   traced to their clock root: the ``clk`` port net, the ``reg_clk`` port
+   net or the output of a root clock gate.
+2. The cluster's registers take the root of the most of them. A tie goes
+   to the root of the nearest register.
+3. If no cluster takes ``reg_clk`` by this vote, the full cluster nearest
+   to the centroid of the ``reg_clk`` registers takes it.
+
+The clock and chain that result are given in the following table.
 
 =======================================================  ================================  =================
 Cluster beside                                           Clock                             Chain
@@ -1341,6 +1366,25 @@ registers of the register port on ``reg_clk``            ``reg_clk``            
 sequencer, register bank, sample counter, result path    ungated tap of ``clk``            0 to 6
 any other region                                         root gate of the owning group     0 to 6
 =======================================================  ================================  =================
+
+Each layout at the settings of this release has exactly one ``reg_clk``
+cluster, so two spare registers on ``reg_clk``, both in chain 7, as given
+in the following table.
+
+=============  ==========  ======================  ==========
+Layout         Cluster     Centre                  Region
+=============  ==========  ======================  ==========
+One lane       spare_72    899.8 um, 134.0 um      channel0
+Two lanes      spare_79    1625.0 um, 36.0 um      channel0
+=============  ==========  ======================  ==========
+
+A change that needs a register of a clock group is made only with a spare
+register of that group. The layout tables of sections 15.7 and 15.8 give,
+for every clock group, the distance from its registers to the nearest
+spare register of the group. A change that needs more registers than a
+group holds in reach is not fixable in metal. On the derivative, lane 1's
+half of the central channel beside row 4 holds no cluster, its rows lie up
+to 339.7 um from one, and no spare register lies within 150 um of them.
 
 Spare registers are stitched by location into the chains of their own
 clock, so a register taken by a change keeps its chain and needs no lockup
@@ -1354,8 +1398,8 @@ that no output observes.
 --------------------------
 
 A spare gate is farther from the gates that it connects than the gate that
-it stands in for. Its delay at the slow corner is taken driving 150 um of
-wire and one input pin, under the conditions of the following table.
+it stands in for. Its delay at the slow corner is taken over 150 um of wire
+to and from the cluster, under the conditions of the following table.
 
 .. include:: spare_cells.rst
    :start-after: .. table load
@@ -1363,34 +1407,62 @@ wire and one input pin, under the conditions of the following table.
 
 The wire takes the layer that the flow uses for every signal net before
 routing. A change routes on met1 to met4, whose values lie on either side
-of met1's. A long wire of a change ends on a gate of the design, since the
-spares of one cluster stand together, and most of the design's gates are of
-drive 1. The pin is therefore the largest input of the drive-1 cells of the
-table below. The input slew lies within the output slews of the spare
-gates at this load.
+of met1's. A long wire of a change ends on a gate of the design, and most
+of the design's gates are of drive 1, so the design pin is the largest
+input of the drive-1 cells below. The spare pin is the largest input of
+the spare gates. The 6 fF own load of a design gate is an assumed typical
+value, not a figure of a layout.
 
-The delay of each spare cell from the slow Liberty, the worst over its
-inputs (the clock alone for a register), is given in the following table
-beside the drive-1 cell of the same function. Rise and fall are the output
+The delay of each spare cell alone, the worst over its inputs (the clock
+alone for a register), is given in the following table beside the drive-1
+cell of the same function. It is taken at the input slew of the table
+above, driving 150 um and the design pin. Rise and fall are the output
 edges, and the output slew is the slowest of either edge.
 
 .. include:: spare_cells.rst
    :start-after: .. table delays
+   :end-before: .. table slack
 
-The slack needed is the setup slack that a path must have at the slow
-corner for each spare gate that a change puts on it. It is the gate's worst
-delay and the wire's Elmore delay, each with the late derate of the
-functional constraints, rounded up to the picosecond. It leaves out the
-wire to the cluster that a gate of the design takes on when it drives a
-spare input, and the slew that the next gate sees, which the sign-off of
-the change times. A spare register does not add a stage to a path. It
-starts and ends paths as any register of the design, so it has no slack
-figure.
+A spare gate on a path costs more than its own delay. The design gate that
+drives it takes on the long wire and the spare's input pin in place of its
+own load, and its slower output slew slows the spare. The spare's output
+slew in turn slows the next gate of the design. The figures that a path
+pays for its spare gates are given in the following table. Driver and next
+gate are the worst of the drive-1 cells ``inv_1``, ``nand2_1``,
+``nor2_1``, ``a21oi_1``, ``o21ai_1``, ``a22o_1``, ``xor2_1``, ``mux2_1``
+and ``buf_1``. The driver increase, driver slew, spare delay and next-gate
+increase are those of the worst driver at 150 um, without derate.
 
-A path can take spare gates whose figures add up to no more than its setup
-slack on the signed-off layout. A path with less slack than the smallest
-figure of the table cannot take a spare gate, so it is not fixable in metal,
-and a change on it needs a new base layout.
+.. include:: spare_cells.rst
+   :start-after: .. table slack
+
+The first-spare figure is the sum of the driver increase, the spare delay
+and the next-gate increase, with the late cell derate, and the Elmore delay
+of both long wires with the late net derate, rounded up to the picosecond.
+Each stage takes its own worst arc, so rising and falling edges are not
+matched along the path, and the figure is an upper bound. The further-spare
+figure is for each other gate of the same cluster that a change chains on
+the path. That gate drives 20 um of the cluster's wire and the spare pin,
+at the slower of the slews that the worst driver and the slowest spare
+give it. It also carries the driver's extra delay for this gate's pin over
+the smallest spare pin, since the first gate of a chain is driven by the
+design gate.
+
+A path that takes spare gates of one cluster needs the first-spare figure
+of the gate that drives the design's gate, and the further-spare figure of
+each other gate. Its setup slack on the signed-off layout must be at least
+their sum. ``make spare-delays`` times every chain of two gates of a
+cluster in full and fails if one exceeds its charged sum. Longer chains
+are not timed, and their middle gates are charged at the same slews and
+loads. A path whose
+spares lie in an area without a cluster (section 15.3) takes the figures
+at 350 um. A path with less slack than the smallest first-spare figure
+cannot take a spare gate, so it is not fixable in metal and a change on it
+needs a new base layout. The list of such paths of each layout is made
+from the first-spare figures.
+
+A spare register does not add a stage to a path. It starts and ends paths
+as any register of the design, so it has no figure.
 
 15.6 Metal-only changes
 -----------------------
@@ -1403,6 +1475,13 @@ layout's database, with ``base_layers``, ``clock_tree``, ``pins`` and
 ``outline`` kept. The equivalence checks, routing, DRC and LVS follow as
 for every layout.
 
+A metal-only change cannot add an antenna diode, and the clusters hold
+none in this release. The router's own layer changes are the only antenna
+repair of the stage, so a change whose antenna violation needs a diode is
+not fixable in metal. It cannot add a delay cell either. A path that fails
+hold after a change can take spare buffers or pairs of spare inverters as
+delay, which the sign-off of the change times at the fast corner.
+
 15.7 One-lane layout
 --------------------
 
@@ -1411,11 +1490,16 @@ the flow's reports of that layout and its ECO revision. No such layout has
 been built, so they are not yet given. They will hold:
 
 - the number, position and region of every cluster, and their count
-- the clock and scan chain of every spare register
-- the largest distance from a standard cell to its nearest cluster
+- the cell, clock and scan chain of every spare register, since repair can
+  resize one
+- the largest distance from a standard cell to its nearest cluster, and
+  from a free row of each area without a cluster
+- for every clock group, the largest distance from its registers to the
+  nearest spare register of the group
 - the density of every region with the spares counted
 - the paths of the base layout and of the ECO revision whose setup slack is
-  below the smallest figure of section 15.5, with their slack
+  below the smallest first-spare figure of section 15.5, at 150 um and, in
+  the areas without a cluster, at 350 um, with their slack
 
 15.8 Two-lane derivative
 ------------------------
