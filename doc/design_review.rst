@@ -566,3 +566,203 @@ table.
      - minor
      - Each corrected in section 14.
      - Section 14 as committed with this table.
+
+8 Review of the spare-cell plan
+===============================
+
+Section 15 of the specification adds spare clusters to every layout and a
+stage of metal-only changes. Its plan was reviewed against the
+requirements, the rest of the plan, the released layouts' figures and the
+slow Liberty (ss_100C_1v60), and gave E1 to E5. The findings and their
+cover are given in the following table. Runs r80 to r84 had not finished
+when this table was written, so each such cover states what the run must
+show.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Clusters put into the layouts that section 14 calls released and
+       rebuilt unchanged would leave their signed-off figures describing
+       other layouts. Added by the pin-move ECO stage instead, about 900
+       cells would take most of its allowance and add sinks to a frozen
+       clock tree.
+     - major
+     - Release 1.3 is a new base for all four layouts, built and closed
+       by the same flow with the clusters inserted in the base and never
+       by the ECO stage. Release 1.2 can still be rebuilt from its own
+       commit. Every figure is measured again, and the ECO's 3% is
+       counted from the synthesized cells without spares (section 15).
+     - Runs r80 (one-lane base), r81 (its ECO), r82 (two-lane base) and
+       r83 (its ECO) must each give SIGNOFF PASS at their own budgets,
+       with every figure of the specification measured on them. The ECO
+       cell check of r81 and r83 must count against 1,574 and 1,911
+       cells, spares not counted.
+   * - E2
+     - A fix in the register port's front end needs a ``reg_clk``
+       register. A ``clk`` spare there adds an unsynchronized crossing,
+       and moving its clock pin in metal leaves a ``reg_clk`` register
+       in a ``clk`` chain, whose shift hold fails without a lockup latch
+       that metal cannot add.
+     - major
+     - A full cluster beside the ``reg_clk`` registers takes its spare
+       registers on ``reg_clk``, stitched into chain 7 (section 15.4).
+     - The spare register table of r80 and r82 (register, clock, chain)
+       must show two ``reg_clk`` registers in chain 7. The scan shift
+       simulation and the crossing check of both must pass.
+   * - E3
+     - The middle 116 um of each bank's outer edge lies more than 150 um
+       from the channels, so the edge strips get no cluster by area, and
+       clusters left free during global placement drift to the emptiest
+       areas.
+     - major
+     - Clusters are inserted after global placement, first by a grid
+       pass that brings every free row within 150 um of a cluster,
+       strips and central channel included, then by area. They are
+       fixed, their gates are ``dont_touch``, and the distance is
+       measured on the legal placement (sections 15.2 and 15.3).
+     - The reach report of r80 and r82, which fails the flow when a free
+       row outside the areas without a cluster lies beyond 150 um.
+   * - E4
+     - By the slow Liberty, a drive-1 gate driving 150 um of met1 and a
+       pin (30.42 fF) takes 0.418 ns (``inv_1``) to 1.046 ns
+       (``mux2_1``), against the plan's estimate of well under 0.3 ns.
+       One such gate uses up the derivative's setup slack of +0.418 ns
+       (r75).
+     - major
+     - Spare gates are of drive 2. The specification tables each spare
+       gate's delay and the slack that a path needs for it, and lists
+       the paths that are not fixable in metal (sections 15.5 and 15.7).
+     - The spare delay tables of ``make spare-delays``, rebuilt and
+       compared by the sign-off. The lists of r80 and r82 of the paths
+       below the smallest first-spare figure. The metal-only trial r84
+       must pass the frozen check against its base with spare gates
+       alone.
+   * - E5
+     - The ECO cap was given as 1,583 from an older count of 52,786
+       cells, where 3% of the 52,497 synthesized cells is 1,574, and the
+       cluster was counted as 16 cells, not 15.
+     - minor
+     - The cap is 1,574 from the synthesized cells, spares not counted.
+       The cluster's count and area come from the Liberty: 15 cells,
+       161.4 um2 (section 15.1).
+     - The cluster table of ``make spare-delays``. The ECO cell check of
+       r81.
+
+9 Review of the spare-cell section
+==================================
+
+Section 15 as first written was reviewed against the requirements, the
+rest of the specification, the flow's scripts and the slow Liberty, and
+gave F1 to F7. The findings and their cover are given in the following
+table. The questions raised without a failing case are answered in
+section 15: the distance is measured to a cluster's bounding box, the
+area pass's division is stated, spare registers are fixed but can be
+resized, a short path after a change takes spare buffers as delay, and a
+gates-only cluster holds 12 gates and the tie.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The slack figures priced only the spare gate driving 150 um back
+       to a drive-1 pin. The design gate that drives the spare also
+       takes on the wire and the spare's pin, and the spare then sees a
+       slower slew. A ``nand2_1`` driver goes from 0.234 ns at about
+       6 fF to 0.518 ns at 30.4 fF and gives 0.50 ns of slew, at which
+       ``inv_2`` takes 0.398 ns, not 0.312 ns, so about 0.72 ns is added
+       where the table gave 0.330 ns.
+     - major
+     - The slack table gives per spare gate a first-spare figure (the
+       worst drive-1 driver's increase, the spare at that driver's slew
+       and the next gate's slew penalty) and a further-spare figure for
+       each other gate that a change chains in the same cluster, with
+       the rule that adds them. The generator times every chain of two
+       gates and fails if one exceeds its charged sum. The paths that
+       are not fixable in metal are listed from the first-spare figures
+       (section 15.5).
+     - The slack table of ``make spare-delays``, rebuilt and compared by
+       the sign-off. The lists of r80 and r82 from the first-spare
+       figures. The trial r84 must time its change within the figures
+       that it was charged.
+   * - F2
+     - The row 1 gap, the column east of the code spectrum and, on the
+       derivative, lane 1's half of the central channel beside row 4
+       hold no cluster. Their rows lie up to 288 um (one lane, r79) and
+       340 um (two lanes) from a cluster, but the 150 um figures were
+       applied there.
+     - minor
+     - First- and further-spare figures at 350 um, charged for paths
+       whose spares lie in those areas (sections 15.3 and 15.5).
+     - The slack table at 350 um. The reach reports of r80 and r82 must
+       give every area without a cluster within 350 um.
+   * - F3
+     - As raised, the exclusion of clusters from the channel mouths rests
+       on soft blockages that only the derivative has. The flow places
+       them over the mouths of the channels between rows 2 and 3 and
+       between rows 3 and 4 on the one-lane layout as well, and the
+       one-lane floorplan section did not say so.
+     - minor
+     - Section 8.3 states the one-lane mouth blockages, their extent and
+       their reason.
+     - Section 8.3 as committed with this table. The placed layout of
+       r80 must hold both blockages and no cluster in them.
+   * - F4
+     - Gates-only clusters and dense regions without a cluster can leave
+       a clock group with no spare register in reach. Each layout has
+       exactly one ``reg_clk`` cluster, with two registers in chain 7,
+       and on the derivative no spare register lies within 150 um of
+       lane 1's half of the central channel beside row 4, whose rows lie
+       up to 339.7 um from a cluster.
+     - major
+     - Section 15.4 gives the ``reg_clk`` cluster of each layout, and
+       states that a change needing more registers of a group than lie
+       in reach is not fixable in metal. The layout tables are to give,
+       for every clock group, the distance from its registers to the
+       nearest spare register of the group. The table generator does not
+       yet make this item.
+     - The spare register tables of r80 and r82 must show two
+       ``reg_clk`` registers in chain 7 and the reach of every clock
+       group.
+   * - F5
+     - The rule by which a spare register takes its clock was not given
+       for a cluster among registers of several groups.
+     - minor
+     - Section 15.4 gives the flow's rule: a vote of the clock roots of
+       the 16 nearest scan registers, the ``reg_clk`` fallback to the
+       full cluster nearest to the centroid of the ``reg_clk``
+       registers, and no registers in a gates-only cluster.
+     - The clock of every spare register in the tables of r80 and r82.
+       The crossing check of both.
+   * - F6
+     - The density thresholds of section 15.3 were weighed against the
+       one-lane region table of section 8.2 (``spine3`` at 59.2%), which
+       predates the spares. The one-lane placement with spares of run
+       r79 put ``spine3`` below 56%.
+     - minor
+     - The thresholds act on the density that the flow measures at
+       global placement. The density of every region with the spares
+       counted is given in the one-lane tables of section 15.7.
+     - The region densities of r80 in section 15.7.
+   * - F7
+     - A metal-only change cannot add an antenna diode, and the clusters
+       hold none.
+     - minor
+     - The clusters are not changed in this release. The metal-only
+       stage relies on the router's own layer changes, and a change
+       whose antenna violation needs a diode is not fixable in metal
+       (section 15.6).
+     - The antenna check of the sign-off on the trial r84, which must
+       pass with the router's layer changes alone.
