@@ -50,7 +50,7 @@ endef
 
 .PHONY: all ci signoff signoff-design generated handoff handoff-design synth floorplan grid global-place place clock-tree picture check-floorplan \
         check-flow ci-flow early versions clean FORCE shift-hold global-route detailed-route route final \
-        gds final-picture spare-picture check-insertion signoff-timing npc route-repair plant-late-tap plant-free-gate-enable \
+        gds final-picture spare-picture spare-tables check-insertion signoff-timing npc route-repair plant-late-tap plant-free-gate-enable \
         spare-delays
 
 all: place
@@ -216,6 +216,19 @@ $(SPARE_PICTURE): $(FINAL_DEF) flow/spare_picture.py
 	$(PYTHON_EXE) flow/spare_picture.py $(FINAL_DEF) $@ $(BUILD_DIR)/views/*.lef > $(BUILD_DIR)/final/spare_picture.log 2>&1
 
 spare-picture: $(SPARE_PICTURE)
+
+# Tables of the spare clusters of the layout and the setup endpoints too tight
+# for each spare gate, from the sign-off extraction, for the specification.
+# SPARE_RUN names the run of the layout.
+SPARE_PATHS := $(BUILD_DIR)/final/spare_paths.txt
+SPARE_DOC   := doc/spares_$(DESIGN).rst
+
+spare-tables:
+	@test -n "$(SPARE_RUN)" || { echo "set SPARE_RUN to the run of the layout"; exit 1; }
+	@test -f $(SIGNOFF_RUN_DIR)/parasitics/ss_100C_1v60.spef || { echo "no sign-off extraction: run make signoff first"; exit 1; }
+	NETLIST=$(SIGNOFF_RUN_DIR)/layout/final.v SPEF=$(SIGNOFF_RUN_DIR)/parasitics/ss_100C_1v60.spef \
+	    SPARE_TABLE=doc/spare_cells.rst SPARE_PATHS=$(SPARE_PATHS) $(STA) scripts/spare_paths.tcl
+	python3 scripts/spare_tables.py $(BUILD_DIR) $(SPARE_PATHS) $(SPARE_RUN) $(SPARE_DOC)
 
 # Insertion delay, group balance and port register skew of the tree, on the
 # stage named by INSERTION_STAGE.

@@ -70,6 +70,32 @@ def densities(path):
     return found
 
 
+def paths(path):
+    lines = read_lines(path)
+    worst = re.match(r"worst setup slack (-?[0-9.]+) ns", lines[0] if lines else "")
+    if not worst:
+        fail(f"no worst slack in {path}")
+    rows = []
+    tightest = []
+    section = "gates"
+    for line in lines[2:]:
+        if line == "tightest endpoints":
+            section = "tightest"
+            continue
+        fields = line.split()
+        if section == "gates":
+            if len(fields) != 5:
+                fail(f"cannot read '{line}' in {path}")
+            rows.append(fields)
+        elif len(fields) == 2:
+            tightest.append(fields)
+        else:
+            fail(f"cannot read '{line}' in {path}")
+    if len(rows) != 9:
+        fail(f"{path} gives {len(rows)} gates, not 9")
+    return float(worst.group(1)), rows, tightest
+
+
 def table(headings, rows):
     widths = [max(len(str(item)) for item in column) for column in zip(headings, *rows)]
     rule = "  ".join("=" * width for width in widths)
@@ -81,11 +107,12 @@ def table(headings, rows):
 
 
 def main():
-    if len(sys.argv) != 4:
-        sys.exit("usage: spare_tables.py BUILD_DIR RUN OUTPUT")
+    if len(sys.argv) != 5:
+        sys.exit("usage: spare_tables.py BUILD_DIR SPARE_PATHS RUN OUTPUT")
     build = Path(sys.argv[1])
-    run = sys.argv[2]
-    output = Path(sys.argv[3])
+    tight = paths(Path(sys.argv[2]))
+    run = sys.argv[3]
+    output = Path(sys.argv[4])
 
     rows = clusters(build / "global_place" / "spares.txt")
     registers = chains(build / "global_place" / "spare_chains.txt")
@@ -133,6 +160,13 @@ def main():
     lines += ["", ".. table clusters", ""]
     lines += table(["Cluster", "Pass", "Cells", "x (um)", "y (um)", "Region", "Register clock", "Chains"],
                    cluster_rows)
+    worst, gate_rows, tightest = tight
+    lines += ["", ".. table paths", ""]
+    lines += table(["Spare gate", "First spare", "Endpoints with less", "At 350 um", "Endpoints with less"],
+                   [[f"``{cell}``", f"{float(first):.3f} ns", count, f"{float(far):.3f} ns", far_count]
+                    for cell, first, count, far, far_count in gate_rows])
+    lines += ["", ".. table tightest", ""]
+    lines += table(["Endpoint", "Setup slack"], [[f"``{pin}``", f"{float(slack):.3f} ns"] for pin, slack in tightest[:5]])
     lines += ["", ".. table densities", ""]
     lines += table(["Region", "Density with spares"], [list(region) for region in regions])
     output.write_text("\n".join(lines) + "\n")
