@@ -1,59 +1,59 @@
 name,figure,value
 sorsogon_acq,bench_search_cycles,5208
-sorsogon_acq,cell_area_um2,628806
+sorsogon_acq,cell_area_um2,644905
 sorsogon_acq,core_area_um2,3.46426e+06
 sorsogon_acq,die_area_um2,3.54181e+06
 sorsogon_acq,excepted_endpoints,478
 sorsogon_acq,exceptions,16
-sorsogon_acq,hold_slack_ns,0.144989
+sorsogon_acq,hold_slack_ns,0.133204
 sorsogon_acq,max_delays_ns,12.218
 sorsogon_acq,period_ns,12.218
-sorsogon_acq,power_mw,98.8825
-sorsogon_acq,setup_slack_ns,0.934492
+sorsogon_acq,power_mw,99.7196
+sorsogon_acq,setup_slack_ns,0.747963
 sorsogon_acq,synth_cells,52497
-sorsogon_acq,timed_endpoints,38838
-sorsogon_acq,wire_length_um,3.12612e+06
+sorsogon_acq,timed_endpoints,39126
+sorsogon_acq,wire_length_um,3.26998e+06
 sorsogon_acq_dual,bench_search_cycles,5208
-sorsogon_acq_dual,cell_area_um2,752639
+sorsogon_acq_dual,cell_area_um2,774010
 sorsogon_acq_dual,core_area_um2,4.33075e+06
 sorsogon_acq_dual,die_area_um2,4.41741e+06
 sorsogon_acq_dual,excepted_endpoints,538
 sorsogon_acq_dual,exceptions,16
-sorsogon_acq_dual,hold_slack_ns,0.153176
+sorsogon_acq_dual,hold_slack_ns,0.146967
 sorsogon_acq_dual,max_delays_ns,12.218
 sorsogon_acq_dual,period_ns,12.218
-sorsogon_acq_dual,power_mw,112.565
-sorsogon_acq_dual,setup_slack_ns,0.418383
+sorsogon_acq_dual,power_mw,113.028
+sorsogon_acq_dual,setup_slack_ns,0.381269
 sorsogon_acq_dual,synth_cells,63723
-sorsogon_acq_dual,timed_endpoints,45510
-sorsogon_acq_dual,wire_length_um,3.88046e+06
+sorsogon_acq_dual,timed_endpoints,45826
+sorsogon_acq_dual,wire_length_um,3.93717e+06
 sorsogon_acq_dual_eco,bench_search_cycles,5208
-sorsogon_acq_dual_eco,cell_area_um2,752639
+sorsogon_acq_dual_eco,cell_area_um2,774010
 sorsogon_acq_dual_eco,core_area_um2,4.33075e+06
 sorsogon_acq_dual_eco,die_area_um2,4.41741e+06
 sorsogon_acq_dual_eco,eco_cells_touched,34
 sorsogon_acq_dual_eco,excepted_endpoints,538
 sorsogon_acq_dual_eco,exceptions,16
-sorsogon_acq_dual_eco,hold_slack_ns,0.153176
+sorsogon_acq_dual_eco,hold_slack_ns,0.146967
 sorsogon_acq_dual_eco,max_delays_ns,12.218
 sorsogon_acq_dual_eco,period_ns,12.218
-sorsogon_acq_dual_eco,power_mw,112.565
-sorsogon_acq_dual_eco,setup_slack_ns,0.418383
+sorsogon_acq_dual_eco,power_mw,113.028
+sorsogon_acq_dual_eco,setup_slack_ns,0.241029
 sorsogon_acq_dual_eco,synth_cells,63723
-sorsogon_acq_dual_eco,timed_endpoints,45510
-sorsogon_acq_dual_eco,wire_length_um,3.87935e+06
+sorsogon_acq_dual_eco,timed_endpoints,45826
+sorsogon_acq_dual_eco,wire_length_um,3.93612e+06
 sorsogon_acq_eco,bench_search_cycles,5208
-sorsogon_acq_eco,cell_area_um2,628806
+sorsogon_acq_eco,cell_area_um2,644905
 sorsogon_acq_eco,core_area_um2,3.46426e+06
 sorsogon_acq_eco,die_area_um2,3.54181e+06
 sorsogon_acq_eco,eco_cells_touched,34
 sorsogon_acq_eco,excepted_endpoints,478
 sorsogon_acq_eco,exceptions,16
-sorsogon_acq_eco,hold_slack_ns,0.144989
+sorsogon_acq_eco,hold_slack_ns,0.133215
 sorsogon_acq_eco,max_delays_ns,12.218
 sorsogon_acq_eco,period_ns,12.218
-sorsogon_acq_eco,power_mw,98.8832
-sorsogon_acq_eco,setup_slack_ns,0.934492
+sorsogon_acq_eco,power_mw,99.721
+sorsogon_acq_eco,setup_slack_ns,0.747963
 sorsogon_acq_eco,synth_cells,52497
-sorsogon_acq_eco,timed_endpoints,38838
-sorsogon_acq_eco,wire_length_um,3.12962e+06
+sorsogon_acq_eco,timed_endpoints,39126
+sorsogon_acq_eco,wire_length_um,3.2733e+06

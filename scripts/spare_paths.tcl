@@ -84,13 +84,18 @@ set failed [catch {
 } message]
 set report [sta::redirect_string_end]
 if {$failed} { fail "report_checks: $message" }
+# The scan outputs are timed in shift mode, where no change takes a spare
+# gate, so they are not counted.
 set endpoints {}
+set worst 1e9
 foreach line [split $report "\n"] {
     if {[regexp {^(\S+)(?:\s+\([^)]*\))?\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s*(?:\((?:MET|VIOLATED)\))?\s*$} $line -> pin required arrival slack]} {
+        if {[string match scan_out* $pin]} continue
         dict set endpoints $pin $slack
+        set worst [expr {min($worst, $slack)}]
     }
 }
-set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+if {![dict size $endpoints]} { set worst [sta::time_sta_ui [sta::worst_slack_cmd max]] }
 
 # ------------------------------------------------------------------------------
 # Table
