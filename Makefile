@@ -258,6 +258,7 @@ check-floorplan: $(PLACED_DEF)
 check-flow: $(GLOBAL_PLACE)
 	bash tests/flow_faults.sh
 	bash tests/congestion_faults.sh
+	bash tests/metal_eco_faults.sh
 	OPENROAD=$(OPENROAD) bash tests/floorplan_faults.sh $(GLOBAL_PLACE)
 
 $(BUILD_DIR)/placed.def: $(PLACED_DEF)
