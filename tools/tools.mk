@@ -16,6 +16,11 @@ synth_cmd = $(SYNTHESIS) --run-record $(2)/run.json $(SYNTH_SCRIPT) > $(2)/synth
 export LAYOUT_RUN := $(LAYOUT) -exit
 layout_cmd = $(LAYOUT_RUN) $(1) > $(2) 2>&1
 
+# Detailed routing of a metal-only change. The antenna cure at the end of
+# laypnr's detailed_route can add cells, which a metal-only change may not,
+# so -bridge_antennas holds it to metal bridges.
+metal_route_options := -bridge_antennas
+
 # Four-state simulation of file list $(1) with bench top $(2)
 simulate_cmd = $(SIMULATOR) sim -f $(1) --top $(2) --seed 1
 
