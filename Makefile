@@ -548,3 +548,6 @@ formal-faults:
 
 # ECO revision
 include eco/eco.mk
+
+# Metal-only change on spare cells
+include eco/metal.mk

@@ -1,0 +1,55 @@
+# ==============================================================================
+# metal.mk  metal-only change on the spare cells of the first revision
+# ==============================================================================
+
+.PHONY: metal metal-gds signoff-metal check-metal-changes
+
+# The trial change is made on a copy of the first revision's routed layout,
+# in a folder that mirrors its stage folders (views, final), and is signed
+# off by a configuration of its own that the release runs leave out.
+METAL_DIR         := $(BUILD_DIR)/metal
+METAL_FINAL_DIR   := $(METAL_DIR)/final
+METAL_START       := $(BUILD_DIR)/final/$(DESIGN_TOP).odb
+METAL_CHANGES     ?= tests/cases/metal_eco/repeater.txt
+METAL_DEF         := $(METAL_FINAL_DIR)/$(DESIGN_TOP).def
+METAL_GDS         := $(METAL_FINAL_DIR)/$(DESIGN_TOP).gds
+METAL_CONFIG      := signoff/$(DESIGN)_metal.toml
+METAL_SIGNOFF_DIR := build/signoff/$(patsubst sorsogon_acq%,metal%,$(DESIGN))
+
+# ------------------------------------------------------------------------------
+# Metal-only stage
+# ------------------------------------------------------------------------------
+
+$(METAL_DIR)/views:
+	@mkdir -p $(METAL_DIR)
+	ln -sfn ../views $@
+
+$(METAL_DIR)/inputs.sha: $(FINAL_DEF) FORCE
+	$(call hash_inputs,$(FINAL_DEF) $(FLOW_COMMON) flow/metal_eco.tcl flow/change_list.tcl flow/congestion.tcl \
+	    $(METAL_CHANGES) $(FUNC_SDC))
+
+$(METAL_DEF): $(METAL_DIR)/inputs.sha | $(METAL_DIR)/views
+	@mkdir -p $(METAL_FINAL_DIR)
+	METAL_START=$(METAL_START) METAL_CHANGES=$(METAL_CHANGES) METAL_OUT=$(METAL_FINAL_DIR) \
+	    METAL_ROUTE_OPTIONS='$(metal_route_options)' \
+	    $(call layout_cmd,flow/metal_eco.tcl,$(METAL_FINAL_DIR)/metal_eco.log)
+
+$(METAL_GDS): $(METAL_DEF) flow/stream_gds.py flow/views.tcl
+	$(PYTHON_EXE) flow/stream_gds.py $(METAL_DEF) $@ > $(METAL_FINAL_DIR)/stream_gds.log 2>&1
+
+metal:     $(METAL_DEF) $(METAL_GDS)
+metal-gds: $(METAL_GDS)
+
+# The change list reader on the trial list and on refused lists
+check-metal-changes:
+	bash tests/metal_eco_faults.sh
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+METAL_FAULT_NEEDS := $(shell python3 scripts/fault_needs.py $(METAL_CONFIG))
+
+signoff-metal: $(METAL_DEF) $(METAL_GDS) $(METAL_FAULT_NEEDS)
+	python3 scripts/fault_needs.py --check $(METAL_CONFIG)
+	$(SIGNOFF) run $(METAL_CONFIG) --out $(METAL_SIGNOFF_DIR)
