@@ -185,3 +185,49 @@ full load and 5.714 mW in idle, 13.54% against the limit of 15%. The
 static drop is 0.04% a rail with each of the ten SRAMs taken at 5 mW.
 ``make handoff`` writes the derivative's views into
 ``build/dual/flow/handoff`` and ``build/dual/flow/eco/handoff``.
+
+9 Metal-only changes
+====================
+
+A change found after the base layers are committed is made with the spare
+cells of the layout, under the rules of the specification, section 15.6.
+Every cell, fill included, keeps its master and place, and only ``mcon``,
+``met1`` to ``met4`` and their vias are routed again. ``make metal`` applies a change list to the first revision's final
+database and writes the changed layout into ``build/flow/metal/final``.
+``make signoff-metal`` judges it by a sign-off configuration of its own,
+which the release runs leave out, and whose frozen check holds the base
+layers, the clock tree, the pin shapes and the outline to the base layout.
+
+A change list holds one change a line, in words separated by blanks, and
+``#`` starts a comment. The lines of the following table are accepted, in
+the order given.
+
+================================  ==========================================
+Line                              Change
+================================  ==========================================
+``repeater SPARE NET LOAD...``    The spare buffer ``SPARE`` leaves its tie
+                                  net and is driven by ``NET``. It drives
+                                  the listed load pins of ``NET`` on a new
+                                  net, ``SPARE_out``.
+``net NAME``                      A new net without pins.
+``connect INSTANCE/PIN NET``      A pin on no net joins ``NET``.
+``disconnect INSTANCE/PIN``       A pin leaves its net.
+================================  ==========================================
+
+A spare gate's input must be disconnected from its tie net before it is
+connected to another net. A line that would add, remove, move or resize a
+cell (``add``, ``remove``, ``move``, ``resize`` and the like) is refused
+before the layout is read. The stage also stops on a cell, pin or net that
+does not exist, on a supply net, on a clock net or one that reaches a
+clock pin, and on a spare buffer that is already in use. After the edits
+it stops when an input is left on no net, when a net that has loads has
+other than one driver, when routing or antenna repair would add a cell,
+and when an antenna violation remains after repair with metal jumpers,
+because a diode is a cell. Nothing is written in any of these cases.
+
+The stage writes the changed layout, netlist and extraction, and three
+reports beside them: ``metal.txt`` (the changes applied and the nets
+routed again), ``worst_slack.txt`` (both corners) and
+``changed_paths.txt`` (the worst paths through each reconnected pin at
+both corners). A path must have the setup slack that the specification,
+section 15.5, gives for each spare gate that a change puts on it.
