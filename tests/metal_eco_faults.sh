@@ -7,6 +7,7 @@ set -u
 
 cases=tests/cases/metal_eco
 checks=(
+    "repeater.txt              PASS"
     "rewire.txt                PASS"
     "refused_resize.txt        'resize' resizes a cell"
     "refused_move.txt          'move' moves a cell"
