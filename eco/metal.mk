@@ -2,7 +2,7 @@
 # metal.mk  metal-only change on the spare cells of the first revision
 # ==============================================================================
 
-.PHONY: metal metal-gds signoff-metal check-metal-changes
+.PHONY: metal metal-gds signoff-metal check-metal-changes check-metal-refusals
 
 # The trial change is made on a copy of the first revision's routed layout,
 # in a folder that mirrors its stage folders (views, final), and is signed
@@ -40,9 +40,13 @@ $(METAL_GDS): $(METAL_DEF) flow/stream_gds.py flow/views.tcl
 metal:     $(METAL_DEF) $(METAL_GDS)
 metal-gds: $(METAL_GDS)
 
-# The change list reader on the trial list and on refused lists
+# The change list reader on the trial list and on refused lists, and the
+# stage on the base layout with changes that only the layout can refuse
 check-metal-changes:
 	bash tests/metal_eco_faults.sh
+
+check-metal-refusals: $(FINAL_DEF)
+	METAL_START=$(METAL_START) REFUSAL_DIR=$(METAL_DIR)/refusals bash tests/metal_eco_refusals.sh
 
 # ------------------------------------------------------------------------------
 # Sign-off
