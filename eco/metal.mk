@@ -56,4 +56,4 @@ METAL_FAULT_NEEDS := $(shell python3 scripts/fault_needs.py $(METAL_CONFIG))
 
 signoff-metal: $(METAL_DEF) $(METAL_GDS) $(METAL_FAULT_NEEDS)
 	python3 scripts/fault_needs.py --check $(METAL_CONFIG)
-	$(SIGNOFF) run $(METAL_CONFIG) --out $(METAL_SIGNOFF_DIR)
+	$(SIGNOFF) run $(METAL_CONFIG) --record --out $(METAL_SIGNOFF_DIR)
