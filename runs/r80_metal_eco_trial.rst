@@ -1,0 +1,195 @@
+.. ==========================================================================
+.. r80_metal_eco_trial.rst
+.. Metal-only stage tried on the one-lane base with spares
+.. ==========================================================================
+
+==============================================================
+r80: metal-only stage tried on the one-lane base with spares
+==============================================================
+
+1 Run
+=====
+
+Run r80 tried the metal-only stage (``flow/metal_eco.tcl``, integration
+notes, section 9) on a copy of the one-lane base layout with 82 spare
+clusters. The base's final DEF, database, netlist and extraction in the
+run's build folder are byte for byte those of the base build, and its
+GDS is a copy. The trial change keeps the logic equivalent: the spare
+``buf_4`` of cluster 72 is put into net ``_001032_`` as a repeater for one
+of its two loads.
+
+::
+
+   make metal -o build/flow/final/sorsogon_acq.def
+   signoff run signoff/sorsogon_acq_metal.toml -j 4
+   make check-metal-changes check-metal-refusals -o build/flow/final/sorsogon_acq.def
+   make signoff-metal -o build/flow/final/sorsogon_acq.def
+
+The layout stage ran on 4 threads. ``make metal`` took 48 s with the GDS,
+the whole sign-off run 2,179 s, and the refusal test 24 s.
+
+2 Change
+========
+
+The change list is ``tests/cases/metal_eco/repeater.txt``:
+
+.. code-block:: text
+
+   repeater spare_72_buf _001032_ _047686_/B1
+
+Net ``_001032_`` is driven by ``_047684_`` (``nand2_1``) and loads
+``_047685_/A`` and ``_047686_/B1``, all within 8.6 um of the spare. Its
+worst setup slack on the base was 8.361 ns, against the 0.430 ns that the
+specification, section 15.5, asks for a spare ``buf_4``. The stage's
+report (``build/flow/metal/final/metal.txt``) gave:
+
+.. code-block:: text
+
+   applied           line 6: repeater spare_72_buf _001032_ _047686_/B1
+   cells             177880 before and after
+   nets rerouted     3
+   rerouted          _001032_
+   rerouted          spare_72_buf_out
+   rerouted          spare_72_lo
+   antenna rounds    0
+   router violations 0
+
+The spare's input left the cluster's tie net ``spare_72_lo``, which was
+routed again with the two nets of the repeater. The incremental global
+route left no gcell edge at its capacity, and detailed routing ended with
+no violation and no antenna violation, so no jumper was needed.
+
+3 Frozen figures
+================
+
+The sign-off run's ``frozen`` check, against the base's final DEF, gave
+the figures of the following table.
+
+==================  =====
+Figure              r80
+==================  =====
+``cells_added``     0
+``cells_removed``   0
+``cells_resized``   0
+``cells_moved``     0
+``nets_rerouted``   3
+==================  =====
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 250 s
+           pass base_layers: 0 changes
+           pass clock_tree: 0 changes
+           pass pins: 0 changes
+           pass outline: 0 changes
+
+The router moved no neighbouring wire: the three nets that the stage
+routed again are the three that ``frozen`` counts.
+
+4 Timing
+========
+
+The following table gives the slack of the paths through the two loads of
+``_001032_`` on the base and after the change, from the flow's own
+extraction of each layout.
+
+==========================  ========  ==========  ==========
+Path                        Corner    Base (ns)   r80 (ns)
+==========================  ========  ==========  ==========
+setup via ``_047686_/B1``   ss        8.661       8.407
+setup via ``_047685_/A``    ss        8.361       8.332
+hold via ``_047686_/B1``    ff        0.403       0.481
+hold via ``_047685_/A``     ff        0.425       0.431
+==========================  ========  ==========  ==========
+
+The repeater costs the moved load 0.254 ns of setup slack, within the
+0.430 ns of the specification's figure. The design's worst slack is
+unchanged by the stage's extraction (setup 0.336 ns, hold 0.160 ns). The
+sign-off run gave:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 671 s
+   setup_slack_ns=0.29696 hold_slack_ns=0.13321
+
+5 Sign-off
+==========
+
+The whole sign-off run ended in ``SIGNOFF FAIL`` on two checks:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 876 s
+   PASS  routing      6 of 6 items passed, 997 s
+   PASS  antenna      1 of 1 items passed, 243 s
+   PASS  drc          3 of 3 items passed, 1261 s
+   PASS  lvs          11 of 11 items passed, 1266 s
+   PASS  rtl          7 of 7 items passed, 1409 s
+   PASS  faults       2 of 2 items passed, 112 s
+   FAIL  electrical   15 of 19 items passed, 670 s
+           fail slew/func/ss_100C_1v60: 3 pins over; worst _077185_/B1_N 2.193 ns (at most 1.5)
+           fail capacitance/func/ss_100C_1v60: 1 pins over; worst load_slew12271/X 470.1 fF (at most 353.4)
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL sorsogon_acq_metal (not signed off): 29 passed; failed: electrical, record
+
+The electrical misses are the base's own. ``signoff run
+signoff/sorsogon_acq.toml --only electrical`` on the base gave the same
+four items with the same pins and figures, and the pins lie more than
+1,200 um from cluster 72. They stand in ``signoff/pending`` as the base's
+miss. The record check failed because ``runs/signoff.csv`` had no row for
+the configuration, so ``make signoff-metal`` now runs with ``--record``.
+A second whole run by ``make signoff-metal``, with those rows pending and
+at the tool's default core count, wrote the configuration's figures and
+took 1,574 s:
+
+.. code-block:: text
+
+   OPEN  electrical   15 of 19 items passed, 228 s
+   PASS  faults       2 of 2 items passed, 84 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN sorsogon_acq_metal (not signed off): 29 passed; open: electrical;
+     not applicable: lock, rebuilt, levels, record
+
+Lock was not applicable in both runs, because the build tree had no lock
+folder beside it. The locked limits were copied into the tree and are the
+same as the committed ones.
+
+6 Planted faults
+================
+
+Both registered faults were caught by ``frozen``:
+
+.. code-block:: text
+
+   metal_spare_resized  caught by frozen:base_layers: 2 changes: spare_72_buf
+     (sky130_fd_sc_hd__buf_4 gone from 911.26 132.6 MX), spare_72_buf
+     (sky130_fd_sc_hd__buf_2 new at 911.26 132.6 MX)
+   metal_spare_moved    caught by frozen:base_layers: 2 changes: spare_72_buf
+     (sky130_fd_sc_hd__buf_4 gone from 911.26 132.6 MX), spare_72_buf
+     (sky130_fd_sc_hd__buf_4 new at 911.72 132.6 MX)
+
+The change list reader refused all nine of its bad inputs (``make
+check-metal-changes``), and the stage refused all six changes of ``make
+check-metal-refusals`` on the base without writing a layout. With the
+clock net test taken out of the stage, the clock net case stopped on
+another test, and the refusal test failed, as it must.
+
+7 Not checked
+=============
+
+- A frozen run with ``layers = ["li1", "met5", "via4"]`` kept met5 and
+  via4, and failed li1 on the two new ``L1M1_PR`` vias of the spare's
+  pins (``spare_72_buf_out`` at 913.2, 133.11 um and ``spare_72_lo`` at
+  896.31, 130.73 um). A via's li1 shape lies on the cell's li1 pin. A
+  KLayout comparison of both GDS files in 6 um windows round the two vias
+  found no li1 difference, and mcon and met1 differences as expected. That
+  comparison was a one-off look, not a project check, and the rest of the
+  die was not compared.
+- The antenna repair with jumpers did not run, since no violation arose.
+- Only the ``repeater`` change was tried on the base. ``net``,
+  ``connect`` and ``disconnect`` were tried only on a small scratch layout
+  outside the project, and no functional change was tried.
+- The project's own checks (scan shift, unknown outputs, idle power,
+  insertion delay and the equivalence chain) were not run on the changed
+  layout.
+- The layout stage ran on 4 threads, where the committed flow sets 8.

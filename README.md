@@ -177,6 +177,13 @@ constraints (`constraints/eco`) and sign-off configuration
 (`signoff/sorsogon_acq_eco.toml`, and `signoff/sorsogon_acq_dual_eco.toml`
 for the derivative).
 
+A metal-only change reconnects spare cells on the first revision's final
+database and routes only the touched nets again (`make metal`, into
+`build/flow/metal`, from a change list given in the integration notes,
+section 9). Its trial, a spare buffer put into one net, is judged by
+`make signoff-metal` with `signoff/sorsogon_acq_metal.toml`, which `make
+signoff` and the release runs leave out (run r80).
+
 ## Tools
 
 The project needs the installed `signoff` command (its sign-off), OpenROAD,
