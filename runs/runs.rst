@@ -84,7 +84,7 @@ r75    two lanes, fixed outline    sign-off         +0.418     0.0          +0.1
 r76    two-lane ECO on r75         sign-off         +0.418     0.0          +0.153  0         0      0.753 mm2
 r77    one lane after the change   final            +0.833     0.0          +0.155  0         0      0.629 mm2
 r78    fresh clone, four layouts   release          +0.934     0.0          +0.145  0         0      0.629 mm2
-r80    metal-only trial, spares    sign-off         +0.297     0.0          +0.133  0         0      0.645 mm2
+r84    metal-only trial, spares    sign-off         +0.297     0.0          +0.133  0         0      0.645 mm2
 =====  ==========================  ===============  =========  ===========  ======  ========  =====  =============
 
 Cell area is the standard-cell area, with taps from placement on. From
@@ -104,7 +104,7 @@ configuration change, whose synthesized netlist and final and ECO DEFs
 are byte for byte those of release 1.1, so its figures are r71's. Run
 r78 built all four layouts from a fresh clone, byte for byte those of
 r71, r72, r75 and r76; its row gives the one-lane figures, and the
-two-lane figures are r75's. Run r80 gives the sign-off run's slack of the
+two-lane figures are r75's. Run r84 gives the sign-off run's slack of the
 metal-only trial on the one-lane base with spare clusters.
 
 2 Records
@@ -133,5 +133,5 @@ Record                              Runs
 ``r74_dual_floorplan.rst``          r74, r75: floorplan of the two lanes
 ``r75_dual_signoff.rst``            r75 to r77: two-lane sign-off, ECO
 ``r78_release_1_2.rst``             r78: release 1.2 from a fresh clone
-``r80_metal_eco_trial.rst``         r80: metal-only stage on the spare base
+``r84_metal_eco_trial.rst``         r84: metal-only stage on the spare base
 ==================================  ========================================

@@ -1,20 +1,20 @@
 .. ==========================================================================
-.. r80_metal_eco_trial.rst
+.. r84_metal_eco_trial.rst
 .. Metal-only stage tried on the one-lane base with spares
 .. ==========================================================================
 
 ==============================================================
-r80: metal-only stage tried on the one-lane base with spares
+r84: metal-only stage tried on the one-lane base with spares
 ==============================================================
 
 1 Run
 =====
 
-Run r80 tried the metal-only stage (``flow/metal_eco.tcl``, integration
+Run r84 tried the metal-only stage (``flow/metal_eco.tcl``, integration
 notes, section 9) on a copy of the one-lane base layout with 82 spare
-clusters. The base's final DEF, database, netlist and extraction in the
-run's build folder are byte for byte those of the base build, and its
-GDS is a copy. The trial change keeps the logic equivalent: the spare
+clusters, the layout of run r80 as it was built when this run started.
+The base's final DEF, database, netlist and extraction in the run's build
+folder are byte for byte those of the base build, and its GDS is a copy. The trial change keeps the logic equivalent: the spare
 ``buf_4`` of cluster 72 is put into net ``_001032_`` as a repeater for one
 of its two loads.
 
@@ -39,13 +39,14 @@ The change list is ``tests/cases/metal_eco/repeater.txt``:
 
 Net ``_001032_`` is driven by ``_047684_`` (``nand2_1``) and loads
 ``_047685_/A`` and ``_047686_/B1``, all within 8.6 um of the spare. Its
-worst setup slack on the base was 8.361 ns, against the 0.430 ns that the
-specification, section 15.5, asks for a spare ``buf_4``. The stage's
+worst setup slack on the base was 8.361 ns, against the first-spare figure
+of 1.293 ns that the specification, section 15.5, charges a spare
+``buf_4`` at 150 um. The stage's
 report (``build/flow/metal/final/metal.txt``) gave:
 
 .. code-block:: text
 
-   applied           line 6: repeater spare_72_buf _001032_ _047686_/B1
+   applied           line 7: repeater spare_72_buf _001032_ _047686_/B1
    cells             177880 before and after
    nets rerouted     3
    rerouted          _001032_
@@ -54,7 +55,8 @@ report (``build/flow/metal/final/metal.txt``) gave:
    antenna rounds    0
    router violations 0
 
-The spare's input left the cluster's tie net ``spare_72_lo``, which was
+The stage ran again after a comment line was added to the list, and wrote
+the same DEF byte for byte. The spare's input left the cluster's tie net ``spare_72_lo``, which was
 routed again with the two nets of the repeater. The incremental global
 route left no gcell edge at its capacity, and detailed routing ended with
 no violation and no antenna violation, so no jumper was needed.
@@ -66,7 +68,7 @@ The sign-off run's ``frozen`` check, against the base's final DEF, gave
 the figures of the following table.
 
 ==================  =====
-Figure              r80
+Figure              r84
 ==================  =====
 ``cells_added``     0
 ``cells_removed``   0
@@ -94,7 +96,7 @@ The following table gives the slack of the paths through the two loads of
 extraction of each layout.
 
 ==========================  ========  ==========  ==========
-Path                        Corner    Base (ns)   r80 (ns)
+Path                        Corner    Base (ns)   r84 (ns)
 ==========================  ========  ==========  ==========
 setup via ``_047686_/B1``   ss        8.661       8.407
 setup via ``_047685_/A``    ss        8.361       8.332
@@ -103,7 +105,8 @@ hold via ``_047685_/A``     ff        0.425       0.431
 ==========================  ========  ==========  ==========
 
 The repeater costs the moved load 0.254 ns of setup slack, within the
-0.430 ns of the specification's figure. The design's worst slack is
+1.293 ns that the change was charged. The driver, the spare and the loads
+stand within 8.6 um, far closer than the 150 um of the figure. The design's worst slack is
 unchanged by the stage's extraction (setup 0.336 ns, hold 0.160 ns). The
 sign-off run gave:
 
@@ -185,7 +188,8 @@ another test, and the refusal test failed, as it must.
   found no li1 difference, and mcon and met1 differences as expected. That
   comparison was a one-off look, not a project check, and the rest of the
   die was not compared.
-- The antenna repair with jumpers did not run, since no violation arose.
+- The antenna repair with jumpers did not run, since no violation arose,
+  and the sign-off antenna check passed on the router's own wiring.
 - Only the ``repeater`` change was tried on the base. ``net``,
   ``connect`` and ``disconnect`` were tried only on a small scratch layout
   outside the project, and no functional change was tried.

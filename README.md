@@ -182,7 +182,7 @@ database and routes only the touched nets again (`make metal`, into
 `build/flow/metal`, from a change list given in the integration notes,
 section 9). Its trial, a spare buffer put into one net, is judged by
 `make signoff-metal` with `signoff/sorsogon_acq_metal.toml`, which `make
-signoff` and the release runs leave out (run r80).
+signoff` and the release runs leave out (run r84).
 
 ## Tools
 
