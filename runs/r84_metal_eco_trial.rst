@@ -14,7 +14,8 @@ Run r84 tried the metal-only stage (``flow/metal_eco.tcl``, integration
 notes, section 9) on a copy of the one-lane base layout with 82 spare
 clusters, the layout of run r80 as it was built when this run started.
 The base's final DEF, database, netlist and extraction in the run's build
-folder are byte for byte those of the base build, and its GDS is a copy. The trial change keeps the logic equivalent: the spare
+folder are byte for byte those of the base build, and its GDS is a copy.
+The trial change keeps the logic equivalent: the spare
 ``buf_4`` of cluster 72 is put into net ``_001032_`` as a repeater for one
 of its two loads.
 
