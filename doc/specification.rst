@@ -1277,7 +1277,7 @@ share counts as zero. The whole parts are given first and the rest go by
 largest remainder. Within a region each cluster goes to the cell farthest
 from every cluster.
 
-The grid pass alone takes 72 clusters on the one-lane layout and 91 on the
+The grid pass alone takes 72 clusters on the one-lane layout (r80) and 89 on the
 derivative, against the plan's estimate of about 60, because each macro row
 leaves a band of free rows that needs its own line of clusters. The count
 of each configuration is a setting of the flow, as given in the following

@@ -84,7 +84,12 @@ r75    two lanes, fixed outline    sign-off         +0.418     0.0          +0.1
 r76    two-lane ECO on r75         sign-off         +0.418     0.0          +0.153  0         0      0.753 mm2
 r77    one lane after the change   final            +0.833     0.0          +0.155  0         0      0.629 mm2
 r78    fresh clone, four layouts   release          +0.934     0.0          +0.145  0         0      0.629 mm2
-r84    metal-only trial, spares    sign-off         +0.297     0.0          +0.133  0         0      0.645 mm2
+r79    spare placement rules       global route     +0.217     0.0          n/a     0         n/a    n/a
+r80    one lane with 82 clusters   sign-off         +0.748     0.0          +0.133  0         0      0.645 mm2
+r81    ECO on r80                  sign-off         +0.748     0.0          +0.133  0         0      0.645 mm2
+r82    two lanes, 100 clusters     sign-off         +0.381     0.0          +0.147  0         0      0.774 mm2
+r83    two-lane ECO on r82         sign-off         +0.241     0.0          +0.147  0         0      0.774 mm2
+r84    metal-only trial, spares    sign-off         +0.748     0.0          +0.133  0         0      0.645 mm2
 =====  ==========================  ===============  =========  ===========  ======  ========  =====  =============
 
 Cell area is the standard-cell area, with taps from placement on. From
@@ -104,8 +109,10 @@ configuration change, whose synthesized netlist and final and ECO DEFs
 are byte for byte those of release 1.1, so its figures are r71's. Run
 r78 built all four layouts from a fresh clone, byte for byte those of
 r71, r72, r75 and r76; its row gives the one-lane figures, and the
-two-lane figures are r75's. Run r84 gives the sign-off run's slack of the
-metal-only trial on the one-lane base with spare clusters.
+two-lane figures are r75's. Run r79 gives the derivative's last step at
+global route, after repair on the routes. Runs r80 to r84 give the sign-off
+run's slack, the ECO revisions r81 and r83 at the ECO's budgets. Run r84
+is the metal-only trial on the one-lane base r80.
 
 2 Records
 =========
@@ -133,5 +140,7 @@ Record                              Runs
 ``r74_dual_floorplan.rst``          r74, r75: floorplan of the two lanes
 ``r75_dual_signoff.rst``            r75 to r77: two-lane sign-off, ECO
 ``r78_release_1_2.rst``             r78: release 1.2 from a fresh clone
+``r79_spare_placement.rst``         r79: placement rules of the spare clusters
+``r80_spare_bases.rst``             r80 to r83: bases with spares and ECOs
 ``r84_metal_eco_trial.rst``         r84: metal-only stage on the spare base
 ==================================  ========================================
