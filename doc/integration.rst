@@ -50,7 +50,7 @@ budget its own drop on top of it.
 ``clk`` and ``reg_clk`` are asynchronous. The top level balances the
 block's clock insertion delay against the decimator. The specification
 limits it to 3.5 ns at the slow corner. The following table gives it for
-layout r71 (``make check-insertion INSERTION_STAGE=final``), as the late
+layout r80 of release 1.3 (``make check-insertion INSERTION_STAGE=final``), as the late
 arrival at the latest register or macro clock pin and as the mean of the
 early and late arrivals over the registers, which is the reference of the
 port budgets.
@@ -58,14 +58,14 @@ port budgets.
 ============  ==================  ==============  ==============
 Clock         Corner              Latest          Mean
 ============  ==================  ==============  ==============
-``clk``       ss_100C_1v60        3.003 ns        2.698 ns
-``clk``       ff_n40C_1v95        1.225 ns        1.102 ns
-``reg_clk``   ss_100C_1v60        1.212 ns        1.146 ns
-``reg_clk``   ff_n40C_1v95        0.475 ns        0.449 ns
+``clk``       ss_100C_1v60        3.123 ns        2.738 ns
+``clk``       ff_n40C_1v95        1.271 ns        1.122 ns
+``reg_clk``   ss_100C_1v60        1.114 ns        1.054 ns
+``reg_clk``   ff_n40C_1v95        0.462 ns        0.432 ns
 ============  ==================  ==============  ==============
 
 The ``reg_clk`` tree is not delayed to ``clk``'s mean, so its latency is
-about 1.6 ns less at the slow corner. In scan shift both clock ports carry
+about 1.7 ns less at the slow corner. In scan shift both clock ports carry
 the 20 MHz shift clock and no chain crosses between the trees. The block's
 sign-off modes are ``func`` and ``shift``. A capture cycle in which one
 tester clock drives both ports would time the register port's crossings
@@ -85,10 +85,11 @@ reset ports straight to the registers, bypassing the reset synchronizers.
 =======
 
 At full load (the bench's ``workload`` run, on the netlist and typical
-extraction of layout r71) the block draws 98.9 mW at tt_025C_1v80, most of
+extraction of layout r80) the block draws 99.7 mW at tt_025C_1v80, most of
 it in the SRAMs, whose power views are estimates. Standard-cell power is
-39.879 mW at full load and 4.730 mW in idle (the bench's ``idle`` run,
-clock running and no capture), 11.86% against the limit of 15%. The static
+40.843 mW at full load and 5.033 mW in idle (the bench's ``idle`` run,
+clock running and no capture), 12.32% against the limit of 15%. The 12
+spare registers on the ungated tap and ``reg_clk`` draw 0.044 mW of it. The static
 drop is 0.04% a rail with each SRAM taken at 5 mW.
 
 6 Views
@@ -167,21 +168,21 @@ resets
 ==============  ==========  ================================================
 
 Its ECO revision moves the result bus to the north edge as in section 7.
-The clock insertion delay of layout r75 (``make check-insertion
+The clock insertion delay of layout r82 (``make check-insertion
 INSERTION_STAGE=final``) is given in the following table, as in section 3.
 
 ============  ==================  ==============  ==============
 Clock         Corner              Latest          Mean
 ============  ==================  ==============  ==============
-``clk``       ss_100C_1v60        3.177 ns        2.844 ns
-``clk``       ff_n40C_1v95        1.317 ns        1.152 ns
-``reg_clk``   ss_100C_1v60        1.105 ns        1.040 ns
-``reg_clk``   ff_n40C_1v95        0.458 ns        0.426 ns
+``clk``       ss_100C_1v60        3.276 ns        2.978 ns
+``clk``       ff_n40C_1v95        1.362 ns        1.199 ns
+``reg_clk``   ss_100C_1v60        1.091 ns        1.031 ns
+``reg_clk``   ff_n40C_1v95        0.447 ns        0.420 ns
 ============  ==================  ==============  ==============
 
-At full load the derivative draws 112.6 mW at tt_025C_1v80 (sign-off run
-of r75, SRAM power views estimates). Standard-cell power is 42.212 mW at
-full load and 5.714 mW in idle, 13.54% against the limit of 15%. The
+At full load the derivative draws 113.0 mW at tt_025C_1v80 (sign-off run
+of r82, SRAM power views estimates). Standard-cell power is 42.719 mW at
+full load and 5.398 mW in idle, 12.64% against the limit of 15%. The
 static drop is 0.04% a rail with each of the ten SRAMs taken at 5 mW.
 ``make handoff`` writes the derivative's views into
 ``build/dual/flow/handoff`` and ``build/dual/flow/eco/handoff``.

@@ -10,122 +10,117 @@ one Doppler-rate hypothesis (`LANES = 1`), or two in the derivative
 valid/ready result bus. The block is hardened flat as `sorsogon_acq` in
 sky130 (sky130hd cells and the kit's SRAM macros) at 81.84 MHz.
 
-![Routed layout, run r71](runs/r71_final.png)
+![Routed layout with spare clusters, run r80](runs/r80_final.png)
 
-This README declares release 1.2: the one-lane product
-`sorsogon_acq` and its two-lane derivative `sorsogon_acq_dual`, each in
-two revisions (the first revision with the result bus on the east edge,
-and the ECO revision with the result bus on the north edge). Run r78
-built all four layouts from a fresh clone of commit `a538922`, with the
-locked limits beside it and an empty `HOME`: `make signoff` exited 0
-after 7,295 s with `SIGNOFF PASS` on all four configurations and every
-project check passing on each layout, and `signoff run --release` passed
-on all four (32 checks each). The derivative's ECO release run passed at
-commit `ce10849`, which gave one of its release-only faults a case sized
-to its own cell limit after the first run at `a538922` found the
-one-lane case under it (run record r78); that commit changes no layout
-and no input of the other runs. The figures of release 1.2 are those of
-commit `ce10849`. The one-lane figures are unchanged from release 1.1:
-its synthesized netlist, final DEF and ECO DEF are byte for byte those of
-release 1.1 (runs r77 and r78). Release 1.1 is commit `16dd4cc`, from
-which its layouts can still be rebuilt, and release 1.0.1 is commit
-`8d8ca3c`.
+This README declares release 1.3: the one-lane product `sorsogon_acq`
+and its two-lane derivative `sorsogon_acq_dual`, each in two revisions
+(the first revision with the result bus on the east edge, and the ECO
+revision with the result bus on the north edge), on new bases that carry
+spare clusters for metal-only changes (specification, section 15). Run
+r85 built all four layouts from a fresh clone of commit `dd62efb`, the
+commit of the release 1.3 figures, with the locked limits beside it and
+an empty `HOME`: RELEASE_STATUS
 
-The one-lane first revision passes the whole sign-off run (`SIGNOFF
-PASS`, 31 checks, both modes, three corners) on layout r71, at the 45%
-outline of RTL freeze, and every project check passes on it: clock
-insertion delay, group and port register balance, scan shift, unknown
-outputs after reset and idle power. The ECO revision, with the result bus
-on the north edge at its own budgets, is applied to r71 and passes its
-sign-off configuration on layout r72, and every project check passes on
-it too, its equivalence with the RTL included, which a chain of three
-equivalence jobs proves. Release 1.1 redesigned the clock distribution
-(specification, section 9): the latest clock pin arrives at 3.003 ns,
-within the plan's 3.2 ns, and idle power is 11.86% of full load. The RTL
-is frozen at commit `c0c471f` (specification, section 13); after freeze
-an RTL change needs a reason from a report, a review or a failing test,
-and the only change since, which reads the lane count from the design
-file, is named there. The tools' versions and the step that each runs
-are in `tools/README.rst`.
+Release 1.3 changes no RTL, constraint, outline, pin or macro place. What
+moved from release 1.2 and why:
 
-The two-lane derivative is built from the same RTL, testbench and flow
-scripts, with the lane count set by its design file
-(`designs/sorsogon_acq_dual.json`) and its own outline, five macro rows
-and sign-off configurations (specification, section 14). Its first
-revision passes the whole sign-off run (`SIGNOFF PASS`, 31 checks) on
-layout r75, and its ECO revision on layout r76, and every project check
-passes on both. Nothing stands in a pending list of any configuration.
+- Every layout holds spare clusters of 15 cells (two inverters, two
+  `nand2`, two `nor2`, `a21oi`, `o21ai`, `a22o`, `xor2`, `mux2`, `buf_4`,
+  two scan registers and a tie), 82 on one lane and 100 on two, placed
+  after global placement so that every free row outside three listed
+  areas lies within 150 um of one. The spare registers are on the clock
+  tree and in the scan chains of the registers around them (runs r79, r80
+  and r82, and the tables of specification, sections 15.7 and 15.8).
+- Setup fell from +0.934 ns to +0.748 ns on one lane and from +0.418 ns
+  to +0.381 ns on two, and the latest clock pin rose from 3.003 ns to
+  3.123 ns and from 3.177 ns to 3.276 ns, since logic moves aside for the
+  fixed clusters and the spare registers are clock sinks. Idle power went
+  from 11.86% to 12.32% on one lane, with 12 spare registers on the
+  ungated tap and `reg_clk`, and from 13.54% to 12.64% on two (run record
+  r80, section 3).
+- Route repair runs again while rerouted nets break a slew or capacitance
+  limit, since one detoured net beside the read hub did on r80.
+- A metal-only ECO stage (`make metal`) applies a change list on spare
+  cells in metal alone, and was tried on a copy of the one-lane base with
+  a spare buffer put into one net (run r84).
+- The surviving two-lane mutant (lane 1's `merged_c` load condition
+  inverted) is proved equivalent under a premise that is itself proved
+  (`make formal`, `doc/verification.rst`, section 6.6).
+- The derivative's die area goal now stands in its locked limits.
+
+Release 1.2 is commit `b5fe00d`, from which its layouts without spares
+can still be rebuilt, release 1.1 is commit `16dd4cc` and release 1.0.1
+is commit `8d8ca3c`. The RTL is frozen at commit `c0c471f`
+(specification, section 13); after freeze an RTL change needs a reason
+from a report, a review or a failing test, and the only change since,
+which reads the lane count from the design file, is named there. The
+tools' versions and the step that each runs are in `tools/README.rst`.
 
 ## Targets and results
 
 The targets of the specification are listed against the measured results in
 the following table, with the run that gave each figure. Runs are recorded in
-`runs/` (`runs/runs.rst` lists them; `runs/r57_closure.rst`,
-`runs/r71_clock_distribution.rst`, `runs/r73_fresh_clone.rst`,
-`runs/r74_dual_floorplan.rst`, `runs/r75_dual_signoff.rst` and
-`runs/r78_release_1_2.rst` hold excerpts
-of the reports).
+`runs/` (`runs/runs.rst` lists them; `runs/r80_spare_bases.rst` and
+`runs/r85_release_1_3.rst` hold excerpts of the reports of release 1.3).
 
 | Target | Limit | First revision | Run | ECO revision | Run | Two lanes | Run | Two-lane ECO | Run |
 |---|---|---|---|---|---|---|---|---|---|
-| Sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 31 checks, 32 in the release run (faults 12 of 12) | r71, r78 | `SIGNOFF PASS`, 31 checks, 32 in the release run (faults 5 of 5) | r72, r78 | `SIGNOFF PASS`, 31 checks, 32 in the release run (faults 12 of 12) | r75, r78 | `SIGNOFF PASS`, 31 checks, 32 in the release run (faults 5 of 5) | r76, r78 |
-| Equivalence with the RTL | proven | chain of two jobs | r71 | chain of three jobs | r72 | chain of two jobs | r75 | chain of three jobs | r76 |
-| Main clock, setup | 81.84 MHz (12.218 ns), 370 ps uncertainty | +0.934 ns at ss_100C_1v60 | r71 | +0.934 ns | r72 | +0.418 ns | r75 | +0.418 ns | r76 |
-| Hold, every mode and corner | no negative slack | +0.145 ns at ff_n40C_1v95 | r71 | +0.145 ns | r72 | +0.153 ns | r75 | +0.153 ns | r76 |
-| Port budgets | samples 40%, result 45%, registers 45% (ECO: samples 50%, result 55%) | met in the slack check | r71 | met in the slack check | r72 | met in the slack check | r75 | met in the slack check | r76 |
+| Sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 31 checks, RELEASE_ONE | r80, r85 | `SIGNOFF PASS`, 31 checks, RELEASE_ONE_ECO | r81, r85 | `SIGNOFF PASS`, 31 checks, RELEASE_DUAL | r82, r85 | `SIGNOFF PASS`, 31 checks, RELEASE_DUAL_ECO | r83, r85 |
+| Equivalence with the RTL | proven | chain of two jobs, spares read as unobserved | r80 | chain of three jobs | r81 | chain of two jobs | r82 | chain of three jobs | r83 |
+| Main clock, setup | 81.84 MHz (12.218 ns), 370 ps uncertainty | +0.748 ns at ss_100C_1v60 | r80 | +0.748 ns | r81 | +0.381 ns | r82 | +0.241 ns | r83 |
+| Hold, every mode and corner | no negative slack | +0.133 ns at ff_n40C_1v95 | r80 | +0.133 ns | r81 | +0.147 ns | r82 | +0.147 ns | r83 |
+| Port budgets | samples 40%, result 45%, registers 45% (ECO: samples 50%, result 55%) | met in the slack check | r80 | met in the slack check | r81 | met in the slack check | r82 | met in the slack check | r83 |
 | Search of one interval | at most 8,192 cycles | 5,208 cycles | bench workload | same RTL | | 5,208 cycles | bench workload | same RTL |  |
-| Cells | about 39,000 planned, 78,000 ceiling | 52,497 synthesized (`LANES = 1`) | r71 | 34 touched, at most 1,574 | r72 | 63,723 synthesized (`LANES = 2`) | r75 | 34 touched, at most 1,911 | r76 |
-| Outline | 3:2 at 45%, die at most 3,543,000 um2 (two lanes: 4,419,000 um2) | die 1,540.08 x 2,299.76 um, 3,541,814 um2 | r71 | frozen | r72 | die 1,719.48 x 2,569.04 um, 4,417,413 um2 (at most 4,419,000) | r75 | frozen | r76 |
-| Region density before the tree | at most 60% | 57.6% | r63 | frozen | | 59.4% | r75 | frozen |  |
-| Clock insertion delay | at most 3.5 ns at ss_100C_1v60, 3.2 ns planned | 3.003 ns | r71 | 3.003 ns | r72 | 3.177 ns | r75 | 3.177 ns | r76 |
-| Group means and port registers | within 300 ps | 0.147 ns and 0.124 ns | r71 | 0.147 ns and 0.124 ns | r72 | 0.123 ns and 0.121 ns | r75 | 0.123 ns and 0.121 ns | r76 |
-| SRAM address and mask pin slew | 0.10 ns (flow's aim) | 0.082 ns at ss_100C_1v60 (the worst pin of the design in the electrical check) | r71 | 0.082 ns | r72 | 0.083 ns at ss_100C_1v60 (the worst pin of the design) | r75 | 0.083 ns | r76 |
-| Static IR drop | at most 3% a rail | 0.04% | r71 | 0.04% | r72 | 0.04% | r75 | 0.04% | r76 |
-| Idle standard-cell power | at most 15% of full load, 11% planned | 11.86% (4.730 of 39.879 mW) | r71 | 11.86% | r72 | 13.54% (5.714 of 42.212 mW) | r75 | 13.54% | r76 |
-| Power at full load | no limit | 98.9 mW at tt_025C_1v80 | r71 | 98.9 mW | r72 | 112.6 mW at tt_025C_1v80 | r75 | 112.6 mW | r76 |
-| Line and branch coverage | at least 90% | 98.9% and 98.4% | r65 | same RTL and bench | | 99.1% and 98.6% | bench, two lanes | same RTL and bench |  |
-| DRC, LVS, antenna | clean | clean | r71 | clean | r72 | clean | r75 | clean | r76 |
+| Cells | about 39,000 planned, 78,000 locked with a bar of 1.5 times | 52,497 synthesized (`LANES = 1`), 1,230 spare cells at most | r80 | 34 touched, at most 1,574 | r81 | 63,723 synthesized (`LANES = 2`), 1,500 spare cells at most | r82 | 34 touched, at most 1,911 | r83 |
+| Outline | 3:2 at 45%, die at most 3,543,000 um2 (two lanes: 4,419,000 um2) | die 1,540.08 x 2,299.76 um, 3,541,814 um2 | r80 | frozen | r81 | die 1,719.48 x 2,569.04 um, 4,417,413 um2 | r82 | frozen | r83 |
+| Region density before the tree, spares counted | at most 60% | 58.5% | r80 | frozen | | 59.7% | r82 | frozen |  |
+| Spare reach | every free row within 150 um of a cluster, outside the listed areas | 143.4 um (row 1 gap 308.9 um, east of the code spectrum 276.7 um) | r80 | frozen | | 145.6 um (row 1 gap 285.6 um, east of the code spectrum 279.3 um, spine beside row 4 339.7 um) | r82 | frozen | |
+| Clock insertion delay | at most 3.5 ns at ss_100C_1v60, 3.2 ns planned | 3.123 ns | r80 | 3.123 ns | r81 | 3.276 ns | r82 | 3.276 ns | r83 |
+| Group means and port registers | within 300 ps | 0.167 ns and 0.233 ns | r80 | 0.167 ns and 0.233 ns | r81 | 0.042 ns and 0.046 ns | r82 | 0.042 ns and 0.046 ns | r83 |
+| SRAM address and mask pin slew | 0.10 ns (flow's aim) | 0.084 ns at ss_100C_1v60 | r80 | same wires | r81 | 0.084 ns | r82 | same wires | r83 |
+| Static IR drop | at most 3% a rail | 0.04% | r80 | 0.04% | r81 | 0.04% | r82 | 0.04% | r83 |
+| Idle standard-cell power | at most 15% of full load (aims: 11% one lane, 13.4% two lanes) | 12.32% (5.033 of 40.843 mW) | r80 | 12.33% | r81 | 12.64% (5.398 of 42.719 mW) | r82 | 12.64% | r83 |
+| Power at full load | no limit | 99.7 mW at tt_025C_1v80 | r80 | 99.7 mW | r81 | 113.0 mW at tt_025C_1v80 | r82 | 113.0 mW | r83 |
+| Line and branch coverage | at least 90% | 98.9% and 98.4% | r80 | same RTL and bench | | 99.1% and 98.6% | r82 | same RTL and bench |  |
+| DRC, LVS, antenna | clean | clean | r80 | clean | r81 | clean | r82 | clean | r83 |
 
 Figures that rest on the SRAM views are estimates, because those views are
-typical only. The sign-off DRC does not check density. Every figure of the
-four columns was made again by run r78 from a fresh clone of the release
-commit, on layouts byte for byte those of r71, r72, r75 and r76, and none
-moved.
+typical only. The sign-off DRC does not check density. The layouts of run
+r85 are byte for byte those of r80 to r83.
 
 The following items are still open. None of them fails a check.
 
-- The derivative's idle standard-cell power is 13.54% of full load (r75),
-  within the 15% limit but over the first revision's 11% aim, since its
-  ungated tree spans a taller field (2.614 mW in idle against 1.838 mW on
-  r71); the second lane adds little to full load (specification, section
-  14.6).
-- The lanes share the central channel beside rows 3 to 5 in the placement
-  of r75, and about a fifth of their registers stand beside row 3 rather
-  than in their own columns (specification, section 14.4). The region
-  limit and timing are met with that placement.
-- The derivative's die area joins its locked limits at their next review;
-  until then the floorplan check holds it to the specification's 4,419,000
-  um2.
-- One mutant of the two-lane bench survives (an inverted load condition
-  of lane 1's `merged_c`), which no test reaches by the reasoning in
-  `doc/verification.rst`, section 6; it is not proved.
-- Idle standard-cell power is 11.86% of full load (r71), within the 15%
-  limit but over the 11% that release 1.1 aimed at, by 0.34 mW. Most of the
-  rest is the clock power of the 646 ungated registers, whose tree spans
-  the block; three changes to that tree were tried (run record r71,
-  section 5).
-- The `reg_clk` tree is no longer delayed to `clk`'s mean, so a capture
-  cycle with one tester clock on both ports must mask the register port's
+- Three areas hold no spare cluster: the row 1 gap and the column east of
+  the code spectrum on both layouts, where global routing overflowed with
+  clusters beside them, and on two lanes the spine beside row 4 (lane 1),
+  which stood at 58.9% before repair (run r79). Their rows lie up to
+  308.9 um (one lane) and 339.7 um (two lanes) from a cluster, and the
+  specification prices spare gates there at 350 um.
+- A spare gate costs a path 1.29 to 2.05 ns of setup slack at 150 um, the
+  driver's longer wire and the next gate's slew included (specification,
+  section 15.5), so many endpoints cannot take one; their counts are in
+  sections 15.7 and 15.8. The distance from each clock group's registers
+  to a spare register of its own group is not measured.
+- The metal-only stage ran only a repeater on one net; no functional change
+  has been made with it, and its antenna cure relies on layer jumpers,
+  since a diode would add a cell. The new via at a spare's pin changes the
+  `li1` shapes that `frozen` compares when asked to, though `base_layers`
+  passes (run r84).
+- The derivative's clock insertion delay is 3.276 ns, within 3.5 ns but
+  over the 3.2 ns aim. The one-lane idle power, 12.32%, is over its 11%
+  aim.
+- The `reg_clk` tree is not delayed to `clk`'s mean, so a capture cycle
+  with one tester clock on both ports must mask the register port's
   crossings (specification, section 11). Capture is not a sign-off mode
   and is not simulated.
 - A single equivalence job of a routed netlist against the RTL ends
-  undecided (`make equivalence-eco-direct`, after 1,273 s on layout r66 of
-  release 1.0.1, not tried on r72 or r76), so the routed netlists are proven
-  through the chain, whose routed links read clock gates as enables
+  undecided (`make equivalence-eco-direct`, on layout r66 of release
+  1.0.1, not tried since), so the routed netlists are proven through the
+  chain, whose routed links read clock gates as enables
   (`doc/verification.rst`, section 5.3).
 - The locked `cells = 78000` is read by sign-off as the plan, with a bar
-  of 1.5 times it, where its comment calls it a ceiling of twice the
-  planned 39,000. The design is under it either way.
+  of 1.5 times it (117,000 cells), as its comment now states. The design is
+  well under it.
 
 ## Use
 
