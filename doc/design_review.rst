@@ -574,9 +574,8 @@ Section 15 of the specification adds spare clusters to every layout and a
 stage of metal-only changes. Its plan was reviewed against the
 requirements, the rest of the plan, the released layouts' figures and the
 slow Liberty (ss_100C_1v60), and gave E1 to E5. The findings and their
-cover are given in the following table. Runs r80 to r84 had not finished
-when this table was written, so each such cover states what the run must
-show.
+cover are given in the following table, with the result of each run
+that covers them.
 
 .. list-table::
    :header-rows: 1
@@ -600,10 +599,10 @@ show.
        commit. Every figure is measured again, and the ECO's 3% is
        counted from the synthesized cells without spares (section 15).
      - Runs r80 (one-lane base), r81 (its ECO), r82 (two-lane base) and
-       r83 (its ECO) must each give SIGNOFF PASS at their own budgets,
-       with every figure of the specification measured on them. The ECO
-       cell check of r81 and r83 must count against 1,574 and 1,911
-       cells, spares not counted.
+       r83 (its ECO) gave SIGNOFF PASS at their own budgets, with every
+       figure measured again (run record r80). The ECO cell checks of r81
+       and r83 counted 34 of at most 1,574 and 1,911 cells, spares not
+       counted.
    * - E2
      - A fix in the register port's front end needs a ``reg_clk``
        register. A ``clk`` spare there adds an unsynchronized crossing,
@@ -613,9 +612,9 @@ show.
      - major
      - A full cluster beside the ``reg_clk`` registers takes its spare
        registers on ``reg_clk``, stitched into chain 7 (section 15.4).
-     - The spare register table of r80 and r82 (register, clock, chain)
-       must show two ``reg_clk`` registers in chain 7. The scan shift
-       simulation and the crossing check of both must pass.
+     - The spare tables of r80 and r82 (sections 15.7 and 15.8) show one
+       ``reg_clk`` cluster each, its two registers in chain 7. The scan
+       shift simulation and the crossing check passed on both.
    * - E3
      - The middle 116 um of each bank's outer edge lies more than 150 um
        from the channels, so the edge strips get no cluster by area, and
@@ -627,8 +626,9 @@ show.
        strips and central channel included, then by area. They are
        fixed, their gates are ``dont_touch``, and the distance is
        measured on the legal placement (sections 15.2 and 15.3).
-     - The reach report of r80 and r82, which fails the flow when a free
-       row outside the areas without a cluster lies beyond 150 um.
+     - The reach reports of r80 and r82, which fail the flow when a free
+       row outside the areas without a cluster lies beyond 150 um, gave
+       143.4 um and 145.6 um.
    * - E4
      - By the slow Liberty, a drive-1 gate driving 150 um of met1 and a
        pin (30.42 fF) takes 0.418 ns (``inv_1``) to 1.046 ns
@@ -640,10 +640,10 @@ show.
        gate's delay and the slack that a path needs for it, and lists
        the paths that are not fixable in metal (sections 15.5 and 15.7).
      - The spare delay tables of ``make spare-delays``, rebuilt and
-       compared by the sign-off. The lists of r80 and r82 of the paths
-       below the smallest first-spare figure. The metal-only trial r84
-       must pass the frozen check against its base with spare gates
-       alone.
+       compared by the sign-off. The counts of r80 and r82 of the
+       endpoints below each first-spare figure (sections 15.7 and 15.8).
+       The metal-only trial r84, whose frozen check against its base
+       counts no cell added, removed, resized or moved.
    * - E5
      - The ECO cap was given as 1,583 from an older count of 52,786
        cells, where 3% of the 52,497 synthesized cells is 1,574, and the
@@ -653,7 +653,7 @@ show.
        The cluster's count and area come from the Liberty: 15 cells,
        161.4 um2 (section 15.1).
      - The cluster table of ``make spare-delays``. The ECO cell check of
-       r81.
+       r81 (34 of at most 1,574).
 
 9 Review of the spare-cell section
 ==================================
@@ -694,9 +694,9 @@ gates-only cluster holds 12 gates and the tie.
        are not fixable in metal are listed from the first-spare figures
        (section 15.5).
      - The slack table of ``make spare-delays``, rebuilt and compared by
-       the sign-off. The lists of r80 and r82 from the first-spare
-       figures. The trial r84 must time its change within the figures
-       that it was charged.
+       the sign-off. The counts of r80 and r82 from the first-spare
+       figures. The trial r84 timed its repeater at 0.254 ns on the
+       stage's extraction, within the 1.293 ns charged.
    * - F2
      - The row 1 gap, the column east of the code spectrum and, on the
        derivative, lane 1's half of the central channel beside row 4
@@ -706,8 +706,8 @@ gates-only cluster holds 12 gates and the tie.
      - minor
      - First- and further-spare figures at 350 um, charged for paths
        whose spares lie in those areas (sections 15.3 and 15.5).
-     - The slack table at 350 um. The reach reports of r80 and r82 must
-       give every area without a cluster within 350 um.
+     - The slack table at 350 um. The reach reports of r80 and r82 gave
+       at most 308.9 um and 339.7 um in the areas without a cluster.
    * - F3
      - As raised, the exclusion of clusters from the channel mouths rests
        on soft blockages that only the derivative has. The flow places
@@ -717,8 +717,8 @@ gates-only cluster holds 12 gates and the tie.
      - minor
      - Section 8.3 states the one-lane mouth blockages, their extent and
        their reason.
-     - Section 8.3 as committed with this table. The placed layout of
-       r80 must hold both blockages and no cluster in them.
+     - Section 8.3 as committed with this table. The cluster table of
+       r80 (section 15.7) places no cluster in either mouth.
    * - F4
      - Gates-only clusters and dense regions without a cluster can leave
        a clock group with no spare register in reach. Each layout has
@@ -733,9 +733,9 @@ gates-only cluster holds 12 gates and the tie.
        for every clock group, the distance from its registers to the
        nearest spare register of the group. The table generator does not
        yet make this item.
-     - The spare register tables of r80 and r82 must show two
-       ``reg_clk`` registers in chain 7 and the reach of every clock
-       group.
+     - The spare tables of r80 and r82 show two ``reg_clk`` registers in
+       chain 7. The reach of every clock group is not yet measured, and
+       stays open.
    * - F5
      - The rule by which a spare register takes its clock was not given
        for a cluster among registers of several groups.
@@ -745,7 +745,7 @@ gates-only cluster holds 12 gates and the tie.
        full cluster nearest to the centroid of the ``reg_clk``
        registers, and no registers in a gates-only cluster.
      - The clock of every spare register in the tables of r80 and r82.
-       The crossing check of both.
+       The crossing check passed on both.
    * - F6
      - The density thresholds of section 15.3 were weighed against the
        one-lane region table of section 8.2 (``spine3`` at 59.2%), which
@@ -755,7 +755,7 @@ gates-only cluster holds 12 gates and the tie.
      - The thresholds act on the density that the flow measures at
        global placement. The density of every region with the spares
        counted is given in the one-lane tables of section 15.7.
-     - The region densities of r80 in section 15.7.
+     - The region densities of r80 in section 15.7 (58.5% at most).
    * - F7
      - A metal-only change cannot add an antenna diode, and the clusters
        hold none.

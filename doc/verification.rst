@@ -240,6 +240,20 @@ time-out:
 - for the ECO revision, its constraint check and its check of touched
   cells, clock nets and chain positions.
 
+From release 1.3 every layout holds spare clusters. The equivalence jobs
+read them as logic that no output observes: the placed netlists of r80 and
+r82, with 82 and 100 clusters, were proved equal to the RTL, and the
+routed links of both chains passed. The scan shift simulation flushes the
+spare registers with the rest of their chains, the insertion report counts
+their clock pins, and the idle check books the spare registers on the
+ungated tap and ``reg_clk`` as a part of their own, from the spare report
+of global placement, which it needs. The flow fails at placement when a
+free row outside the areas without a cluster lies more than 150 um from
+one. The metal-only stage has its own checks: the change list reader runs
+on good and refused lists in CI (``make check-flow``), and ``make
+check-metal-refusals`` runs the stage on the base with six changes that it
+must refuse.
+
 5.1 Planted faults
 ------------------
 
