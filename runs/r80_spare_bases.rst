@@ -117,6 +117,10 @@ and it meets its own aim of 13.4%.
 4 Not run
 =========
 
-The release runs and the fresh-clone build of these layouts are in record
-``r85_release_1_3.rst``. The largest distance from a clock group's
+Run r85, a fresh clone of commit ``dd62efb`` with an empty ``HOME``, gave
+``SIGNOFF PASS`` on ``sorsogon_acq``, ``sorsogon_acq_eco`` and
+``sorsogon_acq_dual`` with ``make signoff``, and its one-lane final and ECO
+DEFs were byte for byte those of r80 and r81. Its derivative ECO and the
+four release runs were cut off unfinished when the machine ran out of
+memory with five sign-off runs side by side, and are not repeated here. The largest distance from a clock group's
 registers to a spare register of the same group was not measured.

@@ -12,7 +12,12 @@ r84: metal-only stage tried on the one-lane base with spares
 
 Run r84 tried the metal-only stage (``flow/metal_eco.tcl``, integration
 notes, section 9) on a copy of the one-lane base layout with 82 spare
-clusters, the layout of run r80 as it was built when this run started.
+clusters, the layout of run r80 as it was built when this run started,
+before route repair ran its second round (run record r80, section 1). On
+the final r80 the stage applied the same change list with the same three
+nets routed again and no router violation, but the sign-off run of that
+layout was cut off unfinished when the machine ran out of memory, so the
+figures below are those of the first build.
 The base's final DEF, database, netlist and extraction in the run's build
 folder are byte for byte those of the base build, and its GDS is a copy.
 The trial change keeps the logic equivalent: the spare

@@ -12,14 +12,22 @@ sky130 (sky130hd cells and the kit's SRAM macros) at 81.84 MHz.
 
 ![Routed layout with spare clusters, run r80](runs/r80_final.png)
 
-This README declares release 1.3: the one-lane product `sorsogon_acq`
-and its two-lane derivative `sorsogon_acq_dual`, each in two revisions
-(the first revision with the result bus on the east edge, and the ECO
-revision with the result bus on the north edge), on new bases that carry
-spare clusters for metal-only changes (specification, section 15). Run
-r85 built all four layouts from a fresh clone of commit `dd62efb`, the
-commit of the release 1.3 figures, with the locked limits beside it and
-an empty `HOME`: RELEASE_STATUS
+This README gives release 1.3 as a candidate, not yet declared: the
+one-lane product `sorsogon_acq` and its two-lane derivative
+`sorsogon_acq_dual`, each in two revisions (the first revision with the
+result bus on the east edge, and the ECO revision with the result bus on
+the north edge), on new bases that carry spare clusters for metal-only
+changes (specification, section 15). All four layouts passed the whole
+sign-off and every project check on the working build (runs r80 to r83).
+Run r85 then built them from a fresh clone of commit `dd62efb` with the
+locked limits beside it and an empty `HOME`: `make signoff` gave `SIGNOFF
+PASS` on `sorsogon_acq`, `sorsogon_acq_eco` and `sorsogon_acq_dual`, and
+the one-lane final and ECO DEFs were byte for byte those of r80 and r81.
+The derivative's ECO in that clone and the four `signoff run --release`
+runs were cut off unfinished when the machine ran out of memory with five
+sign-off runs at once, so release 1.3 is not declared, and release 1.2
+(commit `b5fe00d`) stays the declared release. The open work is to repeat
+run r85 to its end, with at most two sign-off runs side by side.
 
 Release 1.3 changes no RTL, constraint, outline, pin or macro place. What
 moved from release 1.2 and why:
@@ -60,12 +68,12 @@ tools' versions and the step that each runs are in `tools/README.rst`.
 
 The targets of the specification are listed against the measured results in
 the following table, with the run that gave each figure. Runs are recorded in
-`runs/` (`runs/runs.rst` lists them; `runs/r80_spare_bases.rst` and
-`runs/r85_release_1_3.rst` hold excerpts of the reports of release 1.3).
+`runs/` (`runs/runs.rst` lists them; `runs/r80_spare_bases.rst` holds
+excerpts of the reports of release 1.3).
 
 | Target | Limit | First revision | Run | ECO revision | Run | Two lanes | Run | Two-lane ECO | Run |
 |---|---|---|---|---|---|---|---|---|---|
-| Sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 31 checks, RELEASE_ONE | r80, r85 | `SIGNOFF PASS`, 31 checks, RELEASE_ONE_ECO | r81, r85 | `SIGNOFF PASS`, 31 checks, RELEASE_DUAL | r82, r85 | `SIGNOFF PASS`, 31 checks, RELEASE_DUAL_ECO | r83, r85 |
+| Sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 31 checks, release run not finished | r80 | `SIGNOFF PASS`, 31 checks, release run not finished | r81 | `SIGNOFF PASS`, 31 checks, release run not finished | r82 | `SIGNOFF PASS`, 31 checks, release run not finished | r83 |
 | Equivalence with the RTL | proven | chain of two jobs, spares read as unobserved | r80 | chain of three jobs | r81 | chain of two jobs | r82 | chain of three jobs | r83 |
 | Main clock, setup | 81.84 MHz (12.218 ns), 370 ps uncertainty | +0.748 ns at ss_100C_1v60 | r80 | +0.748 ns | r81 | +0.381 ns | r82 | +0.241 ns | r83 |
 | Hold, every mode and corner | no negative slack | +0.133 ns at ff_n40C_1v95 | r80 | +0.133 ns | r81 | +0.147 ns | r82 | +0.147 ns | r83 |
@@ -85,8 +93,8 @@ the following table, with the run that gave each figure. Runs are recorded in
 | DRC, LVS, antenna | clean | clean | r80 | clean | r81 | clean | r82 | clean | r83 |
 
 Figures that rest on the SRAM views are estimates, because those views are
-typical only. The sign-off DRC does not check density. The layouts of run
-r85 are byte for byte those of r80 to r83.
+typical only. The sign-off DRC does not check density. The one-lane
+layouts of the fresh-clone run r85 are byte for byte those of r80 and r81.
 
 The following items are still open. None of them fails a check.
 
@@ -101,7 +109,11 @@ The following items are still open. None of them fails a check.
   section 15.5), so many endpoints cannot take one; their counts are in
   sections 15.7 and 15.8. The distance from each clock group's registers
   to a spare register of its own group is not measured.
-- The metal-only stage ran only a repeater on one net; no functional change
+- The metal-only trial r84 was signed off on the first build of the
+  one-lane base, before route repair ran its second round; on the final
+  base r80 the stage applied the same change (3 nets routed again), but
+  its sign-off run was cut off with the release runs. The stage ran only
+  a repeater on one net; no functional change
   has been made with it, and its antenna cure relies on layer jumpers,
   since a diode would add a cell. The new via at a spare's pin changes the
   `li1` shapes that `frozen` compares when asked to, though `base_layers`
