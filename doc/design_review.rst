@@ -729,13 +729,18 @@ gates-only cluster holds 12 gates and the tie.
      - major
      - Section 15.4 gives the ``reg_clk`` cluster of each layout, and
        states that a change needing more registers of a group than lie
-       in reach is not fixable in metal. The layout tables are to give,
-       for every clock group, the distance from its registers to the
-       nearest spare register of the group. The table generator does not
-       yet make this item.
+       in reach is not fixable in metal. The layout tables of sections
+       15.7 and 15.8 give, for every clock group, the largest distance
+       from its registers to the nearest spare register of the group and
+       the count beyond 150 um (``make spare-tables``), and name the
+       groups that are short of spare registers.
      - The spare tables of r80 and r82 show two ``reg_clk`` registers in
-       chain 7. The reach of every clock group is not yet measured, and
-       stays open.
+       chain 7, and the group tables measure the gap: on r80, 261 of 646
+       ungated registers, 42 of 63 ``reg_clk`` registers and 331 of
+       1,335 corner turn registers lie more than 150 um from a spare
+       register of their clock (up to 1,540.9 um); on r82, 839 of lane
+       1's 1,561 registers do. The finding is measured, not fixed: the
+       bases of release 1.3 keep it, and it stays open for the next base.
    * - F5
      - The rule by which a spare register takes its clock was not given
        for a cluster among registers of several groups.

@@ -1509,6 +1509,17 @@ timed in shift mode.
 
 .. include:: spares_sorsogon_acq.rst
    :start-after: .. table paths
+   :end-before: .. table groups
+
+For every clock group, the registers on its net at the legal placement
+(before the clock tree), the spare registers that took that clock, the
+largest Manhattan distance from a register of the group to the nearest
+spare register of the same group (between placement origins), and the
+number of the group's registers more than 150 um from one are given in
+the following table.
+
+.. include:: spares_sorsogon_acq.rst
+   :start-after: .. table groups
    :end-before: .. table densities
 
 The density of every region on the legal placement, with the spares
@@ -1518,9 +1529,15 @@ counted, is given in the following table.
    :start-after: .. table densities
 
 The ECO revision (layout r81) keeps every cluster of r80 in place, since
-the clusters are fixed and its frozen check holds the placement. The
-largest distance from a clock group's registers to a spare register of
-the same group is not yet tabled.
+the clusters are fixed and its frozen check holds the placement.
+
+The spare registers follow the vote of section 15.4, so they gather where
+a group's registers are dense. The ungated tap (``clk``), ``reg_clk`` and
+the corner turn's group have registers far from any spare register of
+their own clock: 261 of the 646 ungated registers, 42 of the 63
+``reg_clk`` registers and 331 of the 1,335 corner turn registers lie more
+than 150 um from one, up to 1,540.9 um. A change that needs a register of
+those groups there is not fixable in metal on this base.
 
 15.8 Two-lane derivative
 ------------------------
@@ -1545,7 +1562,24 @@ following table.
 
 .. include:: spares_sorsogon_acq_dual.rst
    :start-after: .. table paths
+   :end-before: .. table groups
+
+For every clock group, the registers on its net at the legal placement
+(before the clock tree), the spare registers that took that clock, the
+largest Manhattan distance from a register of the group to the nearest
+spare register of the same group (between placement origins), and the
+number of the group's registers more than 150 um from one are given in
+the following table.
+
+.. include:: spares_sorsogon_acq_dual.rst
+   :start-after: .. table groups
    :end-before: .. table densities
+
+Lane 1's group has the fewest spare registers for its size, since its
+spine beside row 4 holds no cluster: 839 of its 1,561 registers lie more
+than 150 um from a spare register of lane 1, up to 418.0 um. The ungated
+tap, ``reg_clk`` and the corner turn's group have registers up to
+1,088.9 um, 652.2 um and 1,006.5 um from one of their own clock.
 
 Its region densities with the spares counted are given in the following
 table.

@@ -58,6 +58,62 @@ def reach(path):
     return float(cell.group(1)), float(row.group(1)), kept
 
 
+SEQUENTIAL = re.compile(r"sky130_fd_sc_hd__s?df")
+SPARE_REGISTER = re.compile(r"spare_\d+_reg_[ab]")
+
+
+def group_reach(path):
+    """For each clock group of the legal placement, before the clock tree
+    (the net on the registers' clock pins), the largest Manhattan distance
+    from a register of the group to the nearest spare register of the same
+    group, between placement origins."""
+    if not path.is_file():
+        fail(f"missing {path}")
+    text = path.read_text()
+    try:
+        units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
+        components = text[text.index("\nCOMPONENTS"):text.index("\nEND COMPONENTS")]
+        nets = text[text.index("\nNETS"):text.index("\nEND NETS")]
+    except (AttributeError, ValueError):
+        fail(f"no units, components or nets in {path}")
+    places = {}
+    for entry in components.split(";")[1:]:
+        match = re.match(r"\s*- (\S+) (\S+)\s.*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", entry, re.S)
+        if match:
+            name, master, x, y = match.groups()
+            if SEQUENTIAL.match(master):
+                places[name] = (int(x) / units, int(y) / units)
+        elif entry.strip():
+            fail(f"cannot read the component '{entry.strip()[:60]}' in {path}")
+    if not places:
+        fail(f"no registers in {path}")
+    groups = {}
+    for entry in nets.split(";")[1:]:
+        match = re.match(r"\s*- (\S+)", entry)
+        if not match:
+            continue
+        for inst, pin in re.findall(r"\( (\S+) (\S+) \)", entry):
+            if pin == "CLK" and inst in places:
+                groups.setdefault(match.group(1).replace("\\", ""), []).append(inst)
+    clocked = sum(len(members) for members in groups.values())
+    if clocked != len(places):
+        fail(f"{len(places) - clocked} registers of {path} have no clock net")
+    rows = []
+    for group, members in sorted(groups.items()):
+        spares = [places[name] for name in members if SPARE_REGISTER.fullmatch(name)]
+        design = [places[name] for name in members if not SPARE_REGISTER.fullmatch(name)]
+        if not design:
+            continue
+        if spares:
+            distances = [min(abs(x - sx) + abs(y - sy) for sx, sy in spares) for x, y in design]
+            largest = max(distances)
+            beyond = sum(1 for distance in distances if distance > 150.0)
+        else:
+            largest, beyond = None, len(design)
+        rows.append((group, len(design), len(spares), largest, beyond))
+    return rows
+
+
 def densities(path):
     found = []
     for line in read_lines(path)[1:]:
@@ -118,6 +174,7 @@ def main():
     registers = chains(build / "global_place" / "spare_chains.txt")
     cell_distance, row_distance, kept = reach(build / "place" / "spare_reach.txt")
     regions = densities(build / "place" / "density.txt")
+    group_rows = group_reach(build / "place" / "place.def")
 
     cluster_rows = []
     for row in rows:
@@ -167,6 +224,10 @@ def main():
                     for cell, first, count, far, far_count in gate_rows])
     lines += ["", ".. table tightest", ""]
     lines += table(["Endpoint", "Setup slack"], [[f"``{pin}``", f"{float(slack):.3f} ns"] for pin, slack in tightest[:5]])
+    lines += ["", ".. table groups", ""]
+    lines += table(["Clock group", "Registers", "Spare registers", "Largest distance", "Registers beyond 150 um"],
+                   [[f"``{group}``", count, spares, "no spare register" if largest is None else f"{largest:.1f} um",
+                     beyond] for group, count, spares, largest, beyond in group_rows])
     lines += ["", ".. table densities", ""]
     lines += table(["Region", "Density with spares"], [list(region) for region in regions])
     output.write_text("\n".join(lines) + "\n")

@@ -107,8 +107,14 @@ The following items are still open. None of them fails a check.
 - A spare gate costs a path 1.29 to 2.05 ns of setup slack at 150 um, the
   driver's longer wire and the next gate's slew included (specification,
   section 15.5), so many endpoints cannot take one; their counts are in
-  sections 15.7 and 15.8. The distance from each clock group's registers
-  to a spare register of its own group is not measured.
+  sections 15.7 and 15.8.
+- Spare registers gather where their clock group is dense, so some
+  groups have registers far from a spare register of their own clock: on
+  r80, 261 of the 646 ungated registers, 42 of the 63 `reg_clk`
+  registers and 331 of the 1,335 corner turn registers lie more than
+  150 um from one (up to 1,540.9 um), and on r82, 839 of lane 1's 1,561
+  registers do (specification, sections 15.7 and 15.8; review F4). A
+  change that needs such a register there is not fixable in metal.
 - The metal-only trial r84 was signed off on the first build of the
   one-lane base, before route repair ran its second round; on the final
   base r80 the stage applied the same change (3 nets routed again), but
