@@ -642,8 +642,9 @@ that covers them.
      - The spare delay tables of ``make spare-delays``, rebuilt and
        compared by the sign-off. The counts of r80 and r82 of the
        endpoints below each first-spare figure (sections 15.7 and 15.8).
-       The metal-only trial r84, whose frozen check against its base
-       counts no cell added, removed, resized or moved.
+       The metal-only trial r84 on the final r80 (``SIGNOFF PASS``),
+       whose frozen check against its base counts no cell added,
+       removed, resized or moved.
    * - E5
      - The ECO cap was given as 1,583 from an older count of 52,786
        cells, where 3% of the 52,497 synthesized cells is 1,574, and the
@@ -696,7 +697,8 @@ gates-only cluster holds 12 gates and the tie.
      - The slack table of ``make spare-delays``, rebuilt and compared by
        the sign-off. The counts of r80 and r82 from the first-spare
        figures. The trial r84 timed its repeater at 0.254 ns on the
-       stage's extraction, within the 1.293 ns charged.
+       flow's extraction (``make metal-load-paths``), within the
+       1.293 ns charged.
    * - F2
      - The row 1 gap, the column east of the code spectrum and, on the
        derivative, lane 1's half of the central channel beside row 4
@@ -769,5 +771,6 @@ gates-only cluster holds 12 gates and the tie.
        stage relies on the router's own layer changes, and a change
        whose antenna violation needs a diode is not fixable in metal
        (section 15.6).
-     - The antenna check of the sign-off on the trial r84, which must
-       pass with the router's layer changes alone.
+     - The antenna check of the sign-off on the trial r84 passed on the
+       router's own wiring; no violation arose, so the layer changes
+       were not exercised.

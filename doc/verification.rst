@@ -252,7 +252,10 @@ free row outside the areas without a cluster lies more than 150 um from
 one. The metal-only stage has its own checks: the change list reader runs
 on good and refused lists in CI (``make check-flow``), and ``make
 check-metal-refusals`` runs the stage on the base with six changes that it
-must refuse.
+must refuse. The trial change of run r84 on the final r80 passed the
+whole sign-off of its own configuration (``make signoff-metal``), whose
+``frozen`` check caught both of its planted faults; the project's own
+checks were not run on that changed layout.
 
 5.1 Planted faults
 ------------------

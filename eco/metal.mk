@@ -2,7 +2,7 @@
 # metal.mk  metal-only change on the spare cells of the first revision
 # ==============================================================================
 
-.PHONY: metal metal-gds signoff-metal check-metal-changes check-metal-refusals
+.PHONY: metal metal-gds signoff-metal check-metal-changes check-metal-refusals metal-load-paths
 
 # The trial change is made on a copy of the first revision's routed layout,
 # in a folder that mirrors its stage folders (views, final), and is signed
@@ -39,6 +39,21 @@ $(METAL_GDS): $(METAL_DEF) flow/stream_gds.py flow/views.tcl
 
 metal:     $(METAL_DEF) $(METAL_GDS)
 metal-gds: $(METAL_GDS)
+
+# Worst setup and hold slack through the loads of the trial's net, on the
+# base and on the changed layout, each from the flow's own extraction
+METAL_LOAD_PINS ?= _047686_/B1 _047685_/A
+
+metal-load-paths: $(METAL_DEF)
+	LOAD_ODB=$(METAL_START) LOAD_PINS='$(METAL_LOAD_PINS)' LOAD_OUT=$(METAL_FINAL_DIR)/load_paths_base.txt \
+	    $(call layout_cmd,scripts/load_paths.tcl,$(METAL_FINAL_DIR)/load_paths_base.log) \
+	    || { tail -n 3 $(METAL_FINAL_DIR)/load_paths_base.log; exit 1; }
+	LOAD_ODB=$(METAL_FINAL_DIR)/$(DESIGN_TOP).odb LOAD_PINS='$(METAL_LOAD_PINS)' LOAD_OUT=$(METAL_FINAL_DIR)/load_paths.txt \
+	    $(call layout_cmd,scripts/load_paths.tcl,$(METAL_FINAL_DIR)/load_paths.log) \
+	    || { tail -n 3 $(METAL_FINAL_DIR)/load_paths.log; exit 1; }
+	paste $(METAL_FINAL_DIR)/load_paths_base.txt $(METAL_FINAL_DIR)/load_paths.txt \
+	    | awk -F'\t' '{split($$1, b, " "); split($$2, a, " "); \
+	        printf "%-16s %-6s %-6s %8s %8s\n", b[1], b[2], b[3], (NR == 1 ? "base" : b[4]), (NR == 1 ? "changed" : a[4])}'
 
 # The change list reader on the trial list and on refused lists, and the
 # stage on the base layout with changes that only the layout can refuse

@@ -12,27 +12,25 @@ r84: metal-only stage tried on the one-lane base with spares
 
 Run r84 tried the metal-only stage (``flow/metal_eco.tcl``, integration
 notes, section 9) on a copy of the one-lane base layout with 82 spare
-clusters, the layout of run r80 as it was built when this run started,
-before route repair ran its second round (run record r80, section 1). On
-the final r80 the stage applied the same change list with the same three
-nets routed again and no router violation, but the sign-off run of that
-layout was cut off unfinished when the machine ran out of memory, so the
-figures below are those of the first build.
-The base's final DEF, database, netlist and extraction in the run's build
-folder are byte for byte those of the base build, and its GDS is a copy.
-The trial change keeps the logic equivalent: the spare
-``buf_4`` of cluster 72 is put into net ``_001032_`` as a repeater for one
-of its two loads.
+clusters, the final layout of run r80. The trial change keeps the logic
+equivalent: the spare ``buf_4`` of cluster 72 is put into net
+``_001032_`` as a repeater for one of its two loads.
 
 ::
 
-   make metal -o build/flow/final/sorsogon_acq.def
-   signoff run signoff/sorsogon_acq_metal.toml -j 4
-   make check-metal-changes check-metal-refusals -o build/flow/final/sorsogon_acq.def
-   make signoff-metal -o build/flow/final/sorsogon_acq.def
+   make metal
+   make metal-load-paths
+   make check-metal-changes check-metal-refusals
+   make signoff-metal
 
-The layout stage ran on 4 threads. ``make metal`` took 48 s with the GDS,
-the whole sign-off run 2,179 s, and the refusal test 24 s.
+The stage was first run on the first build of r80, before route repair ran
+its second round (run record r80, section 1), and its sign-off then failed
+only on that build's own slew and capacitance misses (section 5). On the
+final r80 the stage applied the same change with the same three nets routed
+again, and ``make signoff-metal`` gave ``SIGNOFF PASS`` with 31 checks in
+1,320 s on the working build, beside one other sign-off run. The figures
+of sections 2 to 4 are those of the final r80; the first build gave the
+same change report, ``frozen`` figures and path slacks.
 
 2 Change
 ========
@@ -53,7 +51,7 @@ report (``build/flow/metal/final/metal.txt``) gave:
 .. code-block:: text
 
    applied           line 7: repeater spare_72_buf _001032_ _047686_/B1
-   cells             177880 before and after
+   cells             177899 before and after
    nets rerouted     3
    rerouted          _001032_
    rerouted          spare_72_buf_out
@@ -97,9 +95,9 @@ routed again are the three that ``frozen`` counts.
 4 Timing
 ========
 
-The following table gives the slack of the paths through the two loads of
-``_001032_`` on the base and after the change, from the flow's own
-extraction of each layout.
+The following table gives the worst slack of the paths through the two
+loads of ``_001032_`` on the base and after the change, each from the
+flow's own extraction of its layout (``make metal-load-paths``).
 
 ==========================  ========  ==========  ==========
 Path                        Corner    Base (ns)   r84 (ns)
@@ -112,56 +110,47 @@ hold via ``_047685_/A``     ff        0.425       0.431
 
 The repeater costs the moved load 0.254 ns of setup slack, within the
 1.293 ns that the change was charged. The driver, the spare and the loads
-stand within 8.6 um, far closer than the 150 um of the figure. The design's worst slack is
-unchanged by the stage's extraction (setup 0.336 ns, hold 0.160 ns). The
-sign-off run gave:
+stand within 8.6 um, far closer than the 150 um of the figure. The
+sign-off run's worst slacks are those of the base r80:
 
 .. code-block:: text
 
-   PASS  slack        42 of 42 items passed, 671 s
-   setup_slack_ns=0.29696 hold_slack_ns=0.13321
+   PASS  slack        42 of 42 items passed, 136 s
+   setup_slack_ns=0.74796 hold_slack_ns=0.1332
 
 5 Sign-off
 ==========
 
-The whole sign-off run ended in ``SIGNOFF FAIL`` on two checks:
+The whole sign-off run on the final r80 (``make signoff-metal``, with the
+locked limits beside the working tree) passed:
 
 .. code-block:: text
 
-   PASS  equiv        6 of 6 items passed, 876 s
-   PASS  routing      6 of 6 items passed, 997 s
-   PASS  antenna      1 of 1 items passed, 243 s
-   PASS  drc          3 of 3 items passed, 1261 s
-   PASS  lvs          11 of 11 items passed, 1266 s
-   PASS  rtl          7 of 7 items passed, 1409 s
-   PASS  faults       2 of 2 items passed, 112 s
-   FAIL  electrical   15 of 19 items passed, 670 s
-           fail slew/func/ss_100C_1v60: 3 pins over; worst _077185_/B1_N 2.193 ns (at most 1.5)
-           fail capacitance/func/ss_100C_1v60: 1 pins over; worst load_slew12271/X 470.1 fF (at most 353.4)
-   ERROR record       0 of 1 items passed, 0 s
-   SIGNOFF FAIL sorsogon_acq_metal (not signed off): 29 passed; failed: electrical, record
-
-The electrical misses are the base's own. ``signoff run
-signoff/sorsogon_acq.toml --only electrical`` on the base gave the same
-four items with the same pins and figures, and the pins lie more than
-1,200 um from cluster 72. They stand in ``signoff/pending`` as the base's
-miss. The record check failed because ``runs/signoff.csv`` had no row for
-the configuration, so ``make signoff-metal`` now runs with ``--record``.
-A second whole run by ``make signoff-metal``, with those rows pending and
-at the tool's default core count, wrote the configuration's figures and
-took 1,574 s:
-
-.. code-block:: text
-
-   OPEN  electrical   15 of 19 items passed, 228 s
-   PASS  faults       2 of 2 items passed, 84 s
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  electrical   19 of 19 items passed, 128 s
+   PASS  frozen       4 of 4 items passed, 301 s
+   PASS  equiv        6 of 6 items passed, 501 s
+   PASS  routing      6 of 6 items passed, 682 s
+   PASS  gatesim      24 of 24 items passed, 854 s
+   PASS  lvs          11 of 11 items passed, 971 s
+   PASS  rtl          7 of 7 items passed, 1111 s
+   PASS  drc          3 of 3 items passed, 1268 s
+   PASS  faults       2 of 2 items passed, 194 s
    N/A   record       14 figures were written to runs/signoff.csv, not compared
-   SIGNOFF OPEN sorsogon_acq_metal (not signed off): 29 passed; open: electrical;
-     not applicable: lock, rebuilt, levels, record
+   SIGNOFF PASS sorsogon_acq_metal: 31 passed; not applicable: rebuilt, levels, record
 
-Lock was not applicable in both runs, because the build tree had no lock
-folder beside it. The locked limits were copied into the tree and are the
-same as the committed ones.
+The antenna check passed on the router's own wiring. The figures are the
+``sorsogon_acq_metal`` rows of ``runs/signoff.csv``; they equal the base's
+but for the wire length (3.26999e+06 um against the base's row).
+
+On the first build of r80 the same run ended in ``SIGNOFF FAIL`` on
+``electrical`` alone (three slew pins and one capacitance pin of the base,
+more than 1,200 um from cluster 72, the same four items that ``signoff run
+signoff/sorsogon_acq.toml --only electrical`` gave on that base), and on
+``record``, since ``runs/signoff.csv`` had no row for the configuration
+then. Route repair's second round on the final r80 cleared those misses
+(run record r80, section 1), and ``make signoff-metal`` runs with
+``--record``.
 
 6 Planted faults
 ================
@@ -179,7 +168,7 @@ Both registered faults were caught by ``frozen``:
 
 The change list reader refused all nine of its bad inputs (``make
 check-metal-changes``), and the stage refused all six changes of ``make
-check-metal-refusals`` on the base without writing a layout. With the
+check-metal-refusals`` on the final r80 without writing a layout. With the
 clock net test taken out of the stage, the clock net case stopped on
 another test, and the refusal test failed, as it must.
 
@@ -202,4 +191,5 @@ another test, and the refusal test failed, as it must.
 - The project's own checks (scan shift, unknown outputs, idle power,
   insertion delay and the equivalence chain) were not run on the changed
   layout.
-- The layout stage ran on 4 threads, where the committed flow sets 8.
+- On the first build of r80 the layout stage ran on 4 threads, where the
+  committed flow sets 8; on the final r80 it ran from ``make metal`` on 8.

@@ -89,7 +89,7 @@ r80    one lane with 82 clusters   sign-off         +0.748     0.0          +0.1
 r81    ECO on r80                  sign-off         +0.748     0.0          +0.133  0         0      0.645 mm2
 r82    two lanes, 100 clusters     sign-off         +0.381     0.0          +0.147  0         0      0.774 mm2
 r83    two-lane ECO on r82         sign-off         +0.241     0.0          +0.147  0         0      0.774 mm2
-r84    metal-only trial, spares    sign-off         +0.297     0.0          +0.133  0         0      0.645 mm2
+r84    metal-only trial, spares    sign-off         +0.748     0.0          +0.133  0         0      0.645 mm2
 =====  ==========================  ===============  =========  ===========  ======  ========  =====  =============
 
 Cell area is the standard-cell area, with taps from placement on. From
@@ -112,8 +112,7 @@ r71, r72, r75 and r76; its row gives the one-lane figures, and the
 two-lane figures are r75's. Run r79 gives the derivative's last step at
 global route, after repair on the routes. Runs r80 to r84 give the sign-off
 run's slack, the ECO revisions r81 and r83 at the ECO's budgets. Run r84
-is the metal-only trial on the first build of the one-lane base, before
-route repair ran its second round.
+is the metal-only trial on the final one-lane base r80.
 
 2 Records
 =========

@@ -57,3 +57,17 @@ sorsogon_acq_eco,setup_slack_ns,0.747963
 sorsogon_acq_eco,synth_cells,52497
 sorsogon_acq_eco,timed_endpoints,39126
 sorsogon_acq_eco,wire_length_um,3.2733e+06
+sorsogon_acq_metal,bench_search_cycles,5208
+sorsogon_acq_metal,cell_area_um2,644905
+sorsogon_acq_metal,core_area_um2,3.46426e+06
+sorsogon_acq_metal,die_area_um2,3.54181e+06
+sorsogon_acq_metal,excepted_endpoints,478
+sorsogon_acq_metal,exceptions,16
+sorsogon_acq_metal,hold_slack_ns,0.133204
+sorsogon_acq_metal,max_delays_ns,12.218
+sorsogon_acq_metal,period_ns,12.218
+sorsogon_acq_metal,power_mw,99.7198
+sorsogon_acq_metal,setup_slack_ns,0.747963
+sorsogon_acq_metal,synth_cells,52497
+sorsogon_acq_metal,timed_endpoints,39126
+sorsogon_acq_metal,wire_length_um,3.26999e+06

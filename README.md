@@ -115,12 +115,11 @@ The following items are still open. None of them fails a check.
   150 um from one (up to 1,540.9 um), and on r82, 839 of lane 1's 1,561
   registers do (specification, sections 15.7 and 15.8; review F4). A
   change that needs such a register there is not fixable in metal.
-- The metal-only trial r84 was signed off on the first build of the
-  one-lane base, before route repair ran its second round; on the final
-  base r80 the stage applied the same change (3 nets routed again), but
-  its sign-off run was cut off with the release runs. The stage ran only
-  a repeater on one net; no functional change
-  has been made with it, and its antenna cure relies on layer jumpers,
+- The metal-only trial r84 on the final base r80 passed its own sign-off
+  (`make signoff-metal`, `SIGNOFF PASS` with 31 checks, `frozen` 0 cells
+  added, removed, resized or moved, 3 nets routed again). The stage ran
+  only a repeater on one net; no functional change has been made with it,
+  the project's own checks were not run on the changed layout, and its antenna cure relies on layer jumpers,
   since a diode would add a cell. The new via at a spare's pin changes the
   `li1` shapes that `frozen` compares when asked to, though `base_layers`
   passes (run r84).
