@@ -44,6 +44,7 @@ step unit_faults       bash tests/unit_faults.sh
 step formal            make formal
 step formal_faults     make formal-faults
 step fault_inputs      bash tests/fault_needs_cases.sh
+step fault_patches     python3 scripts/fault_needs.py --patches signoff/sorsogon_acq.toml signoff/sorsogon_acq_eco.toml signoff/sorsogon_acq_dual.toml signoff/sorsogon_acq_dual_eco.toml signoff/sorsogon_acq_metal.toml
 step signoff_function  signoff run signoff/sorsogon_acq.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 step signoff_function_dual  signoff run signoff/sorsogon_acq_dual.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_dual
 

@@ -33,5 +33,29 @@ if [ $status -eq 0 ] || ! grep -q "^FAULT INPUTS FAIL: no configuration $cases/n
     failed=1
 fi
 
+output=$(python3 scripts/fault_needs.py --patches $cases/patch_applies.toml 2>&1)
+status=$?
+echo "$output"
+if [ $status -ne 0 ] || ! grep -q "^FAULT PATCHES PASS: 1 patches" <<< "$output"; then
+    echo "FAULT NEEDS CASES FAIL: patch_applies.toml did not pass"
+    failed=1
+fi
+
+output=$(python3 scripts/fault_needs.py --patches $cases/patch_stale.toml 2>&1)
+status=$?
+echo "$output"
+if [ $status -eq 0 ] || ! grep -q "^FAULT INPUTS FAIL: stale: $cases/stale.patch does not apply" <<< "$output"; then
+    echo "FAULT NEEDS CASES FAIL: a stale patch was not caught"
+    failed=1
+fi
+
+output=$(python3 scripts/fault_needs.py --check $cases/patch_stale.toml 2>&1)
+status=$?
+echo "$output"
+if [ $status -eq 0 ] || ! grep -q "^FAULT INPUTS FAIL: stale: " <<< "$output"; then
+    echo "FAULT NEEDS CASES FAIL: --check passed a stale patch"
+    failed=1
+fi
+
 [ $failed -eq 0 ] && echo "FAULT NEEDS CASES PASS"
 exit $failed
