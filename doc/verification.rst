@@ -328,7 +328,12 @@ the target on any that is missing (its two cases run in CI). Release 1.0
 lacked this. Its sign-off run started before any check had written the
 final netlist, which three faults read, and from a fresh clone the
 ``unknown_output`` fault failed to build. The fault scripts now stop with
-the missing file's name.
+the missing file's name. The same script also dry-runs every registered
+fault patch against the checkout (``--patches`` in CI, and with
+``--check`` before each sign-off run of ``make signoff``), since in
+release 1.3 the idle power fault's patch no longer applied to the
+``Makefile`` whose recipe it plants, and only the first release run of
+r85 found it (its case of a stale and a good patch runs in CI).
 
 The planted clock fault ties every root gate's enable high, since the
 clock tree copies each root gate once for every tap after the first. The
@@ -358,6 +363,16 @@ samples, idle power 100% of full load).
 
 5.2 Release runs
 ----------------
+
+Run r85 built the four layouts of release 1.3 from a fresh clone with
+``make signoff`` and ran each of the four configurations with
+``--release``. The first release run of the one-lane first revision
+stopped on the idle power fault, whose patch no longer applied (section
+5.1); at ``ec6b3e2`` each registered fault was caught: 12 of 12 of the
+one-lane first revision in 686 s, 5 of 5 of its ECO revision in 60 s,
+12 of 12 of the two-lane first revision in 1,419 s and 5 of 5 of its ECO
+revision in 146 s. All four runs ended in ``SIGNOFF PASS`` (32 checks
+each).
 
 Run r78 built the four layouts of release 1.2 from a fresh clone with
 ``make signoff`` and ran each of the four configurations with

@@ -90,6 +90,7 @@ r81    ECO on r80                  sign-off         +0.748     0.0          +0.1
 r82    two lanes, 100 clusters     sign-off         +0.381     0.0          +0.147  0         0      0.774 mm2
 r83    two-lane ECO on r82         sign-off         +0.241     0.0          +0.147  0         0      0.774 mm2
 r84    metal-only trial, spares    sign-off         +0.748     0.0          +0.133  0         0      0.645 mm2
+r85    fresh clone, four layouts   release          +0.748     0.0          +0.133  0         0      0.645 mm2
 =====  ==========================  ===============  =========  ===========  ======  ========  =====  =============
 
 Cell area is the standard-cell area, with taps from placement on. From
@@ -112,7 +113,10 @@ r71, r72, r75 and r76; its row gives the one-lane figures, and the
 two-lane figures are r75's. Run r79 gives the derivative's last step at
 global route, after repair on the routes. Runs r80 to r84 give the sign-off
 run's slack, the ECO revisions r81 and r83 at the ECO's budgets. Run r84
-is the metal-only trial on the final one-lane base r80.
+is the metal-only trial on the final one-lane base r80. Run r85 built all
+four layouts of release 1.3 from a fresh clone, byte for byte those of r80
+to r83; its row gives the one-lane figures, and the two-lane figures are
+r82's.
 
 2 Records
 =========
@@ -143,4 +147,5 @@ Record                              Runs
 ``r79_spare_placement.rst``         r79: placement rules of the spare clusters
 ``r80_spare_bases.rst``             r80 to r83: bases with spares and ECOs
 ``r84_metal_eco_trial.rst``         r84: metal-only stage on the spare base
+``r85_release_1_3.rst``             r85: release 1.3 from a fresh clone
 ==================================  ========================================

@@ -12,22 +12,20 @@ sky130 (sky130hd cells and the kit's SRAM macros) at 81.84 MHz.
 
 ![Routed layout with spare clusters, run r80](runs/r80_final.png)
 
-This README gives release 1.3 as a candidate, not yet declared: the
-one-lane product `sorsogon_acq` and its two-lane derivative
-`sorsogon_acq_dual`, each in two revisions (the first revision with the
-result bus on the east edge, and the ECO revision with the result bus on
-the north edge), on new bases that carry spare clusters for metal-only
-changes (specification, section 15). All four layouts passed the whole
-sign-off and every project check on the working build (runs r80 to r83).
-Run r85 then built them from a fresh clone of commit `dd62efb` with the
-locked limits beside it and an empty `HOME`: `make signoff` gave `SIGNOFF
-PASS` on `sorsogon_acq`, `sorsogon_acq_eco` and `sorsogon_acq_dual`, and
-the one-lane final and ECO DEFs were byte for byte those of r80 and r81.
-The derivative's ECO in that clone and the four `signoff run --release`
-runs were cut off unfinished when the machine ran out of memory with five
-sign-off runs at once, so release 1.3 is not declared, and release 1.2
-(commit `b5fe00d`) stays the declared release. The open work is to repeat
-run r85 to its end, with at most two sign-off runs side by side.
+This README declares release 1.3, commit `ec6b3e2`: the one-lane product
+`sorsogon_acq` and its two-lane derivative `sorsogon_acq_dual`, each in
+two revisions (the first revision with the result bus on the east edge,
+and the ECO revision with the result bus on the north edge), on new bases
+that carry spare clusters for metal-only changes (specification, section
+15). Run r85 built all four layouts from a fresh clone of commit
+`42f4312` with the locked limits beside it and an empty `HOME`: `make
+signoff` exited 0 with `SIGNOFF PASS` on all four configurations and every
+project check passing on each layout, and its final and ECO DEFs are byte
+for byte those of runs r80 to r83. `signoff run --release` gave `SIGNOFF
+PASS` on all four configurations at `ec6b3e2`, whose only change to a
+sign-off input rebased one planted fault's patch that no longer applied;
+the first release run at `42f4312` had stopped on it (run record r85).
+Later commits change only documents and records.
 
 Release 1.3 changes no RTL, constraint, outline, pin or macro place. What
 moved from release 1.2 and why:
@@ -68,12 +66,12 @@ tools' versions and the step that each runs are in `tools/README.rst`.
 
 The targets of the specification are listed against the measured results in
 the following table, with the run that gave each figure. Runs are recorded in
-`runs/` (`runs/runs.rst` lists them; `runs/r80_spare_bases.rst` holds
-excerpts of the reports of release 1.3).
+`runs/` (`runs/runs.rst` lists them; `runs/r80_spare_bases.rst` and
+`runs/r85_release_1_3.rst` hold excerpts of the reports of release 1.3).
 
 | Target | Limit | First revision | Run | ECO revision | Run | Two lanes | Run | Two-lane ECO | Run |
 |---|---|---|---|---|---|---|---|---|---|
-| Sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 31 checks, release run not finished | r80 | `SIGNOFF PASS`, 31 checks, release run not finished | r81 | `SIGNOFF PASS`, 31 checks, release run not finished | r82 | `SIGNOFF PASS`, 31 checks, release run not finished | r83 |
+| Sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 31 checks; release run 32 checks, faults 12 of 12 | r80, r85 | `SIGNOFF PASS`, 31 checks; release run 32 checks, faults 5 of 5 | r81, r85 | `SIGNOFF PASS`, 31 checks; release run 32 checks, faults 12 of 12 | r82, r85 | `SIGNOFF PASS`, 31 checks; release run 32 checks, faults 5 of 5 | r83, r85 |
 | Equivalence with the RTL | proven | chain of two jobs, spares read as unobserved | r80 | chain of three jobs | r81 | chain of two jobs | r82 | chain of three jobs | r83 |
 | Main clock, setup | 81.84 MHz (12.218 ns), 370 ps uncertainty | +0.748 ns at ss_100C_1v60 | r80 | +0.748 ns | r81 | +0.381 ns | r82 | +0.241 ns | r83 |
 | Hold, every mode and corner | no negative slack | +0.133 ns at ff_n40C_1v95 | r80 | +0.133 ns | r81 | +0.147 ns | r82 | +0.147 ns | r83 |
@@ -93,8 +91,8 @@ excerpts of the reports of release 1.3).
 | DRC, LVS, antenna | clean | clean | r80 | clean | r81 | clean | r82 | clean | r83 |
 
 Figures that rest on the SRAM views are estimates, because those views are
-typical only. The sign-off DRC does not check density. The one-lane
-layouts of the fresh-clone run r85 are byte for byte those of r80 and r81.
+typical only. The sign-off DRC does not check density. The layouts of the
+fresh-clone run r85 are byte for byte those of r80 to r83.
 
 The following items are still open. None of them fails a check.
 
@@ -119,10 +117,10 @@ The following items are still open. None of them fails a check.
   (`make signoff-metal`, `SIGNOFF PASS` with 31 checks, `frozen` 0 cells
   added, removed, resized or moved, 3 nets routed again). The stage ran
   only a repeater on one net; no functional change has been made with it,
-  the project's own checks were not run on the changed layout, and its antenna cure relies on layer jumpers,
-  since a diode would add a cell. The new via at a spare's pin changes the
-  `li1` shapes that `frozen` compares when asked to, though `base_layers`
-  passes (run r84).
+  the project's own checks were not run on the changed layout, and its
+  antenna cure relies on layer jumpers, since a diode would add a cell.
+  The new via at a spare's pin changes the `li1` shapes that `frozen`
+  compares when asked to, though `base_layers` passes (run r84).
 - The derivative's clock insertion delay is 3.276 ns, within 3.5 ns but
   over the 3.2 ns aim. The one-lane idle power, 12.32%, is over its 11%
   aim.
@@ -149,13 +147,14 @@ It checks the model and its generated files, runs the unit testbenches
 (`make unit`) and their planted faults, runs the formal proofs of the
 two-lane mutant that no test reaches (`make formal`, about 10 s) and their
 planted faults (`make formal-faults`), checks the fault input check on
-its two cases, runs `signoff run --only
+its cases and that every planted fault's patch applies to the checkout,
+runs `signoff run --only
 lock,design,bench,coverage,mutants` for both configurations, takes the flow
 of each configuration through global placement with its floorplan and
 scan checks and their planted faults, proves each placed netlist
 equivalent to the RTL, and runs `signoff run --early` on each placed DEF.
-CI took 921 s from a clean clone of commit `ce10849` with an empty
-`HOME`, beside a release run, before the formal proofs were added.
+CI passed 17 of 17 steps in 829 s from a clean clone of commit
+`ec6b3e2` with an empty `HOME`, beside two release runs (run r85).
 
 Every flow and check target builds the one-lane first revision by
 default, and the two-lane derivative with `DESIGN=sorsogon_acq_dual`
@@ -172,7 +171,7 @@ GDS), runs the whole sign-off of each of the four with `--record`, and the
 project's own checks on each layout: equivalence with the RTL, clock
 insertion delay and balance, scan shift, unknown outputs after reset and
 idle power, and for the ECO revisions also their constraint and cell count
-checks. It took 7,295 s from a fresh clone (run r78, with release runs
+checks. It took 8,930 s from a fresh clone (run r85, with one release run
 beside it), most of it in the sign-off runs. `make signoff-design DESIGN=...` runs one
 configuration. The planted faults of these checks are registered with the
 sign-off run (`[[fault]]`), and `make check-faults` and `make
