@@ -28,7 +28,7 @@ its second round (run record r80, section 1), and its sign-off then failed
 only on that build's own slew and capacitance misses (section 5). On the
 final r80 the stage applied the same change with the same three nets routed
 again, and ``make signoff-metal`` gave ``SIGNOFF PASS`` with 31 checks in
-1,320 s on the working build, beside one other sign-off run. The figures
+1,463 s on the working build, beside one other sign-off run. The figures
 of sections 2 to 4 are those of the final r80; the first build gave the
 same change report, ``frozen`` figures and path slacks.
 

@@ -100,7 +100,7 @@ Two lanes, first revision and ECO revision:
 Configuration              Commit       Checks    Faults        Verdict             Time
 =========================  ===========  ========  ============  ==================  ========
 ``sorsogon_acq``           ``42f4312``  32        11 of 12      ``SIGNOFF FAIL``    2,066 s
-``sorsogon_acq_eco``       ``42f4312``  32        5 of 5        ``SIGNOFF PASS``    1,650 s
+``sorsogon_acq_eco``       ``42f4312``  32        5 of 5        ``SIGNOFF PASS``    1,646 s
 ``sorsogon_acq``           ``ec6b3e2``  32        12 of 12      ``SIGNOFF PASS``    1,922 s
 ``sorsogon_acq_dual``      ``ec6b3e2``  32        12 of 12      ``SIGNOFF PASS``    3,058 s
 ``sorsogon_acq_dual_eco``  ``ec6b3e2``  32        5 of 5        ``SIGNOFF PASS``    1,831 s
@@ -110,7 +110,8 @@ Configuration              Commit       Checks    Faults        Verdict         
 The faults check took 686 s on the first revision, 60 s on its ECO
 revision (at both commits), 1,419 s on the derivative and 146 s on its ECO
 revision. The time of the ECO revision's run at ``42f4312`` is that of its
-log, to about 30 s, since a queue script started it.
+log file, from its creation to its last line, since a queue script
+started it.
 
 The first release run of the first revision, at ``42f4312``, failed on one
 of its release-only faults, whose patch no longer applied:
