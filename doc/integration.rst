@@ -193,8 +193,8 @@ static drop is 0.04% a rail with each of the ten SRAMs taken at 5 mW.
 A change found after the base layers are committed is made with the spare
 cells of the layout, under the rules of the specification, section 15.6.
 Every cell, fill included, keeps its master and place, and only ``mcon``,
-``met1`` to ``met4`` and their vias are routed again. ``make metal`` applies a change list to the first revision's final
-database and writes the changed layout into ``build/flow/metal/final``.
+``met1`` to ``met4`` and their vias are routed again. ``make metal``
+applies a change list to the first revision's final database and writes the changed layout into ``build/flow/metal/final``.
 ``make signoff-metal`` judges it by a sign-off configuration of its own,
 which the release runs leave out, and whose frozen check holds the base
 layers, the clock tree, the pin shapes and the outline to the base layout.
@@ -231,4 +231,7 @@ reports beside them: ``metal.txt`` (the changes applied and the nets
 routed again), ``worst_slack.txt`` (both corners) and
 ``changed_paths.txt`` (the worst paths through each reconnected pin at
 both corners). A path must have the setup slack that the specification,
-section 15.5, gives for each spare gate that a change puts on it.
+section 15.5, gives for each spare gate that a change puts on it. ``make
+metal-load-paths METAL_LOAD_PINS='PIN...'`` gives the worst setup and
+hold slack through each named load pin on the base and on the changed
+layout side by side, each from the flow's own extraction.
