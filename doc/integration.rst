@@ -194,10 +194,11 @@ A change found after the base layers are committed is made with the spare
 cells of the layout, under the rules of the specification, section 15.6.
 Every cell, fill included, keeps its master and place, and only ``mcon``,
 ``met1`` to ``met4`` and their vias are routed again. ``make metal``
-applies a change list to the first revision's final database and writes the changed layout into ``build/flow/metal/final``.
-``make signoff-metal`` judges it by a sign-off configuration of its own,
-which the release runs leave out, and whose frozen check holds the base
-layers, the clock tree, the pin shapes and the outline to the base layout.
+applies a change list to the first revision's final database and writes
+the changed layout into ``build/flow/metal/final``. ``make signoff-metal``
+judges it by a sign-off configuration of its own, which the release runs
+leave out, and whose frozen check holds the base layers, the clock tree,
+the pin shapes and the outline to the base layout.
 
 A change list holds one change a line, in words separated by blanks, and
 ``#`` starts a comment. The lines of the following table are accepted, in
