@@ -510,6 +510,7 @@ check-faults: $(CHECK_NETLIST) $(POWER_NETLIST) $(MODEL_LIST)
 # top of the tree.
 UNIT_DIR       ?= build/unit
 UNIT_TIMEOUT_S ?= 300
+UNIT_BENCH_DIR ?= tests/unit
 UNIT_RUNS      := acq_code acq_corner acq_fft acq_lane acq_surfaces \
                   $(foreach bench,acq_ctrl acq_regs acq_result,$(bench)_lanes1 $(bench)_lanes2)
 
@@ -521,7 +522,7 @@ unit_params = $(if $(findstring _lanes,$(1)),LANES=$(word 2,$(subst _lanes, ,$(1
 $(UNIT_DIR)/%.log: $(MODEL_LIST) FORCE
 	@mkdir -p $(@D)
 	@rm -f $@ $(UNIT_DIR)/$*.status
-	@{ cat $(MODEL_LIST); printf '%s\n' $(RTL_FILES) tests/unit/$(call unit_top,$*).sv; } > $(UNIT_DIR)/$*.f
+	@{ cat $(MODEL_LIST); printf '%s\n' $(RTL_FILES) $(UNIT_BENCH_DIR)/$(call unit_top,$*).sv; } > $(UNIT_DIR)/$*.f
 	@start=$$(date +%s%N); \
 	timeout $(UNIT_TIMEOUT_S) $(call simulate_params_cmd,$(UNIT_DIR)/$*.f,$(call unit_top,$*),$(call unit_params,$*)) > $@ 2>&1; \
 	status=$$?; \
@@ -551,3 +552,6 @@ include eco/eco.mk
 
 # Metal-only change on spare cells
 include eco/metal.mk
+
+# Release 1.4: functional change in metal
+include eco/flag.mk
