@@ -70,6 +70,10 @@ proc read_change_list {file} {
                 if {$count != 1} { error "change list $file line $number: disconnect takes one pin" }
                 change_pin $file $number [lindex $arguments 0]
             }
+            reset {
+                if {$count != 2} { error "change list $file line $number: reset takes a register's reset pin and a reset net" }
+                change_pin $file $number [lindex $arguments 0]
+            }
             default {
                 error "change list $file line $number: '$verb' is not a change"
             }

@@ -95,6 +95,22 @@ proc is_tie_net {net} {
     return 0
 }
 
+# The asynchronous reset or set pin of a register, and a net that already
+# reaches such pins, which a taken spare register is moved onto
+proc is_reset_pin {iterm} {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isSequential]} { return 0 }
+    expr {[[$iterm getMTerm] getName] in {RESET_B SET_B}}
+}
+
+proc is_reset_net {net} {
+    if {[is_tie_net $net]} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {[is_reset_pin $iterm]} { return 1 }
+    }
+    return 0
+}
+
 # Spare gates and their tie nets are dont_touch, which the database holds
 # against any new connection. The mark is lifted for the edit and set
 # again afterwards.
@@ -188,10 +204,30 @@ foreach change $changes {
         connect {
             lassign $arguments word net_name
             set iterm [find_iterm $number $word]
-            if {[$iterm getNet] ne "NULL"} {
-                change_error $number "$word is on [[$iterm getNet] getName]; disconnect it first"
+            if {[is_reset_pin $iterm]} {
+                change_error $number "$word is a register's reset pin; move it with reset"
+            }
+            set old [$iterm getNet]
+            if {$old ne "NULL" && ![is_tie_net $old]} {
+                change_error $number "$word is on [$old getName]; disconnect it first"
             }
             move_iterm $iterm [find_net $number $net_name]
+        }
+        reset {
+            lassign $arguments word net_name
+            set iterm [find_iterm $number $word]
+            if {![is_reset_pin $iterm]} {
+                change_error $number "$word is not the reset pin of a register"
+            }
+            set old [$iterm getNet]
+            if {$old eq "NULL" || ![is_tie_net $old]} {
+                change_error $number "$word is not on a tie cell, so the register is in use"
+            }
+            set net [find_net $number $net_name]
+            if {![is_reset_net $net]} {
+                change_error $number "$net_name drives no register's reset pin, so it is not a reset net"
+            }
+            move_iterm $iterm $net
         }
         disconnect {
             set word [lindex $arguments 0]
@@ -348,6 +384,7 @@ foreach change $changes {
     switch -- [lindex $change 1] {
         repeater   { set pins [list [lindex $change 2]/*] }
         connect    { set pins [list [lindex $change 2]] }
+        reset      { set pins [list [lindex $change 2]] }
     }
     foreach pattern $pins {
         foreach corner [dict keys $timing_corners] {

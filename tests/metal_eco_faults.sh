@@ -18,6 +18,7 @@ checks=(
     "pin_without_instance.txt  'spare_07_inv_a' is not INSTANCE/PIN"
     "empty.txt                 holds no change"
     "missing.txt               cannot be read"
+    "reset_arguments.txt       reset takes a register's reset pin and a reset net"
 )
 
 if ! command -v tclsh > /dev/null; then

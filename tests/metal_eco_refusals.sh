@@ -13,6 +13,13 @@ checks=(
     "not_buffer.txt      spare_72_inv_a is a sky130_fd_sc_hd__inv_2, not a buffer"
     "not_a_load.txt      _047684_/A is not on _001032_"
     "floating_input.txt  input _047686_/B1 is on no net after the change"
+    "connect_in_use.txt  _058492_/A1 is on net7421; disconnect it first"
+    "net_exists.txt      net net7206 exists already"
+    "disconnect_clock.txt  is a clock net, and the clock tree stays as routed"
+    "reset_by_connect.txt  spare_51_reg_a/RESET_B is a register's reset pin; move it with reset"
+    "reset_not_reset_net.txt  net7206 drives no register's reset pin, so it is not a reset net"
+    "reset_not_reset_pin.txt  spare_51_reg_a/D is not the reset pin of a register"
+    "reset_in_use.txt    is not on a tie cell, so the register is in use"
 )
 
 for variable in METAL_START REFUSAL_DIR LAYOUT_RUN DESIGN_TOP; do
