@@ -2,14 +2,14 @@
 # flag.mk  release 1.4 change made in metal on all four layouts
 # ==============================================================================
 
-.PHONY: flag-sources flag-unit
+.PHONY: flag-sources flag-unit flag-synth flag flag-eco
 
 # The RTL and testbenches stay as released, so make still builds the release
 # 1.3 bases. The change is a patch that is applied to copies of them, and the
 # changed layouts are proven against the patched copies.
 FLAG_DIR       := build/flag
 FLAG_SRC       := $(FLAG_DIR)/src
-FLAG_PATCHES   := eco/flag_rtl.patch
+FLAG_PATCHES   := eco/flag_rtl.patch eco/flag_tb.patch
 FLAG_SOURCES   := $(FLAG_SRC)/done
 FLAG_RTL_FILES := $(addprefix $(FLAG_SRC)/,$(RTL_FILES))
 
@@ -35,3 +35,72 @@ flag-sources: $(FLAG_SOURCES)
 # Unit benches on the patched RTL, with the patched register bench
 flag-unit: $(FLAG_SOURCES)
 	$(MAKE) unit UNIT_DIR=$(FLAG_DIR)/unit RTL_FILES='$(FLAG_RTL_FILES)' UNIT_BENCH_DIR=$(FLAG_SRC)/tests/unit
+
+# ------------------------------------------------------------------------------
+# Patched RTL, synthesized
+# ------------------------------------------------------------------------------
+
+# The netlist that the sign-off's equivalence reads for a changed layout, made
+# by the same synthesis as the base from the patched RTL. It is never laid out.
+FLAG_BUILD_DIR := $(BUILD_DIR)/flag
+FLAG_NETLIST   := $(FLAG_BUILD_DIR)/synth/$(DESIGN_TOP).v
+
+$(FLAG_BUILD_DIR)/views:
+	@mkdir -p $(FLAG_BUILD_DIR)
+	ln -sfn ../views $@
+
+$(FLAG_NETLIST): $(FLAG_SOURCES) $(VIEWS) FORCE | $(FLAG_BUILD_DIR)/views
+	$(MAKE) synth BUILD_DIR=$(FLAG_BUILD_DIR) RTL_FILES='$(FLAG_RTL_FILES)'
+
+flag-synth: $(FLAG_NETLIST)
+
+# ------------------------------------------------------------------------------
+# Changed layouts
+# ------------------------------------------------------------------------------
+
+# One change list for each naming. The ECO revision keeps every cell and net
+# name of its base that the list names, so it takes the base's list unless
+# it has one of its own.
+FLAG_CHANGES     := eco/flag_$(DESIGN).txt
+FLAG_ECO_CHANGES := $(firstword $(wildcard eco/flag_$(DESIGN)_eco.txt) $(FLAG_CHANGES))
+
+FLAG_FINAL_DIR     := $(FLAG_BUILD_DIR)/final
+FLAG_DEF           := $(FLAG_FINAL_DIR)/$(DESIGN_TOP).def
+FLAG_GDS           := $(FLAG_FINAL_DIR)/$(DESIGN_TOP).gds
+FLAG_ECO_DIR       := $(BUILD_DIR)/eco_flag
+FLAG_ECO_FINAL_DIR := $(FLAG_ECO_DIR)/final
+FLAG_ECO_DEF       := $(FLAG_ECO_FINAL_DIR)/$(DESIGN_TOP).def
+FLAG_ECO_GDS       := $(FLAG_ECO_FINAL_DIR)/$(DESIGN_TOP).gds
+
+$(FLAG_ECO_DIR)/views:
+	@mkdir -p $(FLAG_ECO_DIR)
+	ln -sfn ../views $@
+
+$(FLAG_BUILD_DIR)/layout.sha: $(FINAL_DEF) FORCE
+	$(call hash_inputs,$(FINAL_DEF) $(FLOW_COMMON) flow/metal_eco.tcl flow/change_list.tcl flow/congestion.tcl \
+	    $(FLAG_CHANGES) $(FUNC_SDC))
+
+$(FLAG_DEF): $(FLAG_BUILD_DIR)/layout.sha | $(FLAG_BUILD_DIR)/views
+	@mkdir -p $(FLAG_FINAL_DIR)
+	METAL_START=$(BUILD_DIR)/final/$(DESIGN_TOP).odb METAL_CHANGES=$(FLAG_CHANGES) METAL_OUT=$(FLAG_FINAL_DIR) \
+	    METAL_ROUTE_OPTIONS='$(metal_route_options)' \
+	    $(call layout_cmd,flow/metal_eco.tcl,$(FLAG_FINAL_DIR)/metal_eco.log)
+
+$(FLAG_ECO_DIR)/layout.sha: $(ECO_DEF) FORCE
+	$(call hash_inputs,$(ECO_DEF) $(FLOW_COMMON) flow/metal_eco.tcl flow/change_list.tcl flow/congestion.tcl \
+	    $(FLAG_ECO_CHANGES) $(ECO_FUNC_SDC))
+
+$(FLAG_ECO_DEF): $(FLAG_ECO_DIR)/layout.sha | $(FLAG_ECO_DIR)/views
+	@mkdir -p $(FLAG_ECO_FINAL_DIR)
+	METAL_START=$(ECO_FINAL_DIR)/$(DESIGN_TOP).odb METAL_CHANGES=$(FLAG_ECO_CHANGES) METAL_OUT=$(FLAG_ECO_FINAL_DIR) \
+	    METAL_ROUTE_OPTIONS='$(metal_route_options)' FUNC_SDC=$(ECO_FUNC_SDC) \
+	    $(call layout_cmd,flow/metal_eco.tcl,$(FLAG_ECO_FINAL_DIR)/metal_eco.log)
+
+$(FLAG_GDS): $(FLAG_DEF) flow/stream_gds.py flow/views.tcl
+	$(PYTHON_EXE) flow/stream_gds.py $(FLAG_DEF) $@ > $(FLAG_FINAL_DIR)/stream_gds.log 2>&1
+
+$(FLAG_ECO_GDS): $(FLAG_ECO_DEF) flow/stream_gds.py flow/views.tcl
+	$(PYTHON_EXE) flow/stream_gds.py $(FLAG_ECO_DEF) $@ > $(FLAG_ECO_FINAL_DIR)/stream_gds.log 2>&1
+
+flag:     $(FLAG_DEF) $(FLAG_GDS)
+flag-eco: $(FLAG_ECO_DEF) $(FLAG_ECO_GDS)
