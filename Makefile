@@ -48,7 +48,7 @@ define hash_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all ci signoff signoff-design generated handoff handoff-design synth floorplan grid global-place place clock-tree picture check-floorplan \
+.PHONY: all ci signoff signoff-bases signoff-design generated handoff handoff-design synth floorplan grid global-place place clock-tree picture check-floorplan \
         check-flow ci-flow early versions clean FORCE shift-hold global-route detailed-route route final \
         gds final-picture spare-picture spare-tables check-insertion signoff-timing npc route-repair plant-late-tap plant-free-gate-enable \
         spare-delays
@@ -309,14 +309,20 @@ $(filter $(BUILD_DIR)/synth/stages/%,$(ALL_NEEDS)): $(NETLIST) ;
 $(filter $(BUILD_DIR)/global_place/chains.txt,$(ALL_NEEDS)): $(GLOBAL_PLACE) ;
 $(filter $(addprefix $(BUILD_DIR)/final/$(DESIGN_TOP).,odb spef v),$(ALL_NEEDS)): $(FINAL_DEF) ;
 
-# The whole sign-off and the project's own checks on the final layout of each
-# revision, the ECO's built on the first's, for both configurations one after
-# the other. Every step runs, and the target fails at the end if any of them
-# failed.
+# Release 1.4: each base and its ECO revision are built and compared with the
+# DEFs of release 1.3, and the layouts changed in metal are signed off with
+# the project's own checks, for both configurations one after the other. The
+# bases' own sign-off stands on release 1.3 and is run by make signoff-bases.
+# Every step runs, and the target fails at the end if any of them failed.
 DESIGNS         := sorsogon_acq sorsogon_acq_dual
 SIGNOFF_RUN_DIR ?= build/signoff/$(DESIGN)
 
 signoff:
+	@failed=0; \
+	for design in $(DESIGNS); do $(MAKE) signoff-flag DESIGN=$$design || failed=1; done; \
+	exit $$failed
+
+signoff-bases:
 	@failed=0; \
 	for design in $(DESIGNS); do $(MAKE) signoff-design DESIGN=$$design || failed=1; done; \
 	exit $$failed

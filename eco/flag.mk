@@ -2,7 +2,7 @@
 # flag.mk  release 1.4 change made in metal on all four layouts
 # ==============================================================================
 
-.PHONY: flag-sources flag-unit flag-synth flag flag-eco
+.PHONY: flag-sources flag-unit flag-synth flag flag-eco check-base-digest signoff-flag
 
 # The RTL and testbenches stay as released, so make still builds the release
 # 1.3 bases. The change is a patch that is applied to copies of them, and the
@@ -104,3 +104,47 @@ $(FLAG_ECO_GDS): $(FLAG_ECO_DEF) flow/stream_gds.py flow/views.tcl
 
 flag:     $(FLAG_DEF) $(FLAG_GDS)
 flag-eco: $(FLAG_ECO_DEF) $(FLAG_ECO_GDS)
+
+# ------------------------------------------------------------------------------
+# Bases
+# ------------------------------------------------------------------------------
+
+# A change in metal means nothing on other base layers, so each base must
+# match the DEF of release 1.3 before its change is signed off.
+BASE_DIGESTS := eco/base_digests.txt
+
+check-base-digest:
+	bash scripts/check_base_digests.sh $(BASE_DIGESTS) $(FINAL_DEF) $(ECO_DEF)
+
+# ------------------------------------------------------------------------------
+# Sign-off of the changed layouts
+# ------------------------------------------------------------------------------
+
+# The project's checks of the bases run on each changed layout, in check
+# folders of its own, with the patched RTL where a check reads the RTL.
+FLAG_CONFIG          := signoff/$(DESIGN)_flag.toml
+FLAG_ECO_CONFIG      := signoff/$(DESIGN)_eco_flag.toml
+FLAG_SIGNOFF_DIR     := build/signoff/$(DESIGN)_flag
+FLAG_ECO_SIGNOFF_DIR := build/signoff/$(DESIGN)_eco_flag
+FLAG_FAULT_NEEDS     := $(shell python3 scripts/fault_needs.py $(FLAG_CONFIG) $(FLAG_ECO_CONFIG))
+
+signoff-flag: $(FINAL_DEF) $(ECO_DEF)
+	bash scripts/check_base_digests.sh $(BASE_DIGESTS) $(FINAL_DEF) $(ECO_DEF)
+	$(MAKE) flag-sources flag-synth flag flag-eco $(FLAG_FAULT_NEEDS)
+	python3 scripts/fault_needs.py --check $(FLAG_CONFIG) $(FLAG_ECO_CONFIG)
+	@failed=0; \
+	$(SIGNOFF) run $(FLAG_CONFIG) --record --out $(FLAG_SIGNOFF_DIR) || failed=1; \
+	$(MAKE) check-insertion BUILD_DIR=$(FLAG_BUILD_DIR) INSERTION_STAGE=final || failed=1; \
+	$(MAKE) scan-sim xcheck CHECK_DIR=$(FLAG_BUILD_DIR)/checks CHECK_DEF=$(FLAG_DEF) \
+	    SCAN_CHAINS=$(BUILD_DIR)/global_place/chains.txt RTL_FILES='$(FLAG_RTL_FILES)' || failed=1; \
+	$(MAKE) idle-power CHECK_DIR=$(FLAG_BUILD_DIR)/checks CHECK_DEF=$(FLAG_DEF) SIGNOFF_OUT=$(FLAG_SIGNOFF_DIR) || failed=1; \
+	$(SIGNOFF) run $(FLAG_ECO_CONFIG) --record --out $(FLAG_ECO_SIGNOFF_DIR) || failed=1; \
+	tclsh scripts/check_eco_constraints.tcl $(ECO_FUNC_SDC) $(FLAG_ECO_DEF) || failed=1; \
+	python3 scripts/check_eco_cells.py --base $(ECO_START_DEF) --eco $(FLAG_ECO_DEF) \
+	    --synth $(NETLIST) --lef $(BUILD_DIR)/views/sky130_fd_sc_hd.lef \
+	    --chains $(BUILD_DIR)/global_place/chains.txt || failed=1; \
+	$(MAKE) check-insertion BUILD_DIR=$(FLAG_ECO_DIR) FUNC_SDC=$(ECO_FUNC_SDC) INSERTION_STAGE=final || failed=1; \
+	$(MAKE) scan-sim xcheck CHECK_DIR=$(FLAG_ECO_DIR)/checks CHECK_DEF=$(FLAG_ECO_DEF) \
+	    SCAN_CHAINS=$(BUILD_DIR)/global_place/chains.txt RTL_FILES='$(FLAG_RTL_FILES)' || failed=1; \
+	$(MAKE) idle-power CHECK_DIR=$(FLAG_ECO_DIR)/checks CHECK_DEF=$(FLAG_ECO_DEF) SIGNOFF_OUT=$(FLAG_ECO_SIGNOFF_DIR) || failed=1; \
+	exit $$failed

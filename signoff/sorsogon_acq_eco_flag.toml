@@ -121,3 +121,28 @@ from     = ["u_regs.rdata"]
 to       = ["u_reg_port.reg_rdata"]
 gated_by = ["u_reg_port.u_ack_sync.sync_stage2"]
 reason   = "held in clk from the access until the request falls, and captured in reg_clk when the synchronized acknowledge rises"
+
+# ------------------------------------------------------------------------------
+# Faults of the change in metal
+# ------------------------------------------------------------------------------
+
+# A spare gate of the change resized, and moved one site
+[[fault]]
+name  = "flag_spare_resized"
+build = "bash tests/faults/spare_changed.sh resized build/flow/eco_flag/final/sorsogon_acq.def spare_51_nand2_a"
+fails = "frozen"
+needs = ["build/flow/eco/final/sorsogon_acq.def", "build/flow/eco_flag/final/sorsogon_acq.def"]
+
+[[fault]]
+name  = "flag_spare_moved"
+build = "bash tests/faults/spare_changed.sh moved build/flow/eco_flag/final/sorsogon_acq.def spare_51_nand2_a"
+fails = "frozen"
+needs = ["build/flow/eco/final/sorsogon_acq.def", "build/flow/eco_flag/final/sorsogon_acq.def"]
+
+# A base whose placement differs from release 1.3
+[[fault]]
+name    = "base_differs"
+build   = "bash tests/faults/spare_changed.sh moved build/flow/eco/final/sorsogon_acq.def spare_51_nand2_a"
+command = "make check-base-digest -o build/flow/eco/final/sorsogon_acq.def"
+says    = "BASE DIGEST FAIL"
+needs   = ["build/flow/final/sorsogon_acq.def", "build/flow/eco/final/sorsogon_acq.def"]
