@@ -466,9 +466,13 @@ scan-sim: $(CHECK_NETLIST) $(MODEL_LIST)
 	    TIMEOUT_S=600 SIMULATE='$(call gate_sim_cmd,$(CHECK_DIR)/scan/files.f,scan_shift_tb)' \
 	    bash scripts/scan_sim.sh
 
+# The RTL that the netlist is compared with. A changed layout names its
+# patched RTL here, since RTL_FILES also feeds the base's synthesis.
+XCHECK_RTL_FILES ?= $(RTL_FILES)
+
 xcheck: $(CHECK_NETLIST) $(MODEL_LIST)
 	XCHECK_DIR=$(CHECK_DIR)/xcheck NETLIST=$(CHECK_NETLIST) MODEL_LIST=$(MODEL_LIST) \
-	    RTL_FILES='$(RTL_FILES)' TIMEOUT_S=600 \
+	    RTL_FILES='$(XCHECK_RTL_FILES)' TIMEOUT_S=600 \
 	    SIMULATE_RTL='$(call simulate_cmd,$(CHECK_DIR)/xcheck/rtl.f,xcheck_tb)' \
 	    SIMULATE_NETLIST='$(call gate_sim_cmd,$(CHECK_DIR)/xcheck/netlist.f,xcheck_tb)' \
 	    bash scripts/xcheck.sh

@@ -143,7 +143,8 @@ Address  Name                Access  Reset          Fields
                                                     to issue the command, reads 0
 0x01     ``STATUS``          RO      0x0000_0000    [3:0] ``STATE``; [4] ``REPORT_BUSY``;
                                                     [5] ``CODE_LOADED``; [11:8] ``DWELL_INDEX``
-0x02     ``FLAGS``           W1C     0x0000_0000    [0] ``REPLICA_REFUSED``
+0x02     ``FLAGS``           W1C     0x0000_0000    [0] ``REPLICA_REFUSED``; [1] ``INTERVAL_LOST``
+                                                    from release 1.4
 0x03     ``DWELL_LEN``       RW      0x0000_0001    [3:0] accumulated intervals a dwell, shadowed
 0x04     ``THRESHOLD``       RW      0x0000_FFFF    [15:0] report threshold, shadowed
 0x05     ``CAP``             RW      0x0000_LL10    [7:0] lane 0 cap; [15:8] lane 1 cap, shadowed
@@ -155,13 +156,31 @@ Address  Name                Access  Reset          Fields
 0x0B     ``REP_DROPPED``     RO      0x0000_0000    [15:0] dropped replica samples, saturating
 0x0C     ``DWELLS``          RO      0x0000_0000    [15:0] completed dwells, wrapping
 0x0D     ``SEARCH_CYCLES``   RO      0x0000_0000    [15:0] cycles of the last search, saturating
-0x0E     ``ID``              RO      0x534F_000L    [3:0] ``LANES``; [31:16] 0x534F
+0x0E     ``ID``              RO      0x534F_00RL    [3:0] ``LANES``; [7:4] ``REVISION``;
+                                                    [31:16] 0x534F
 =======  ==================  ======  =============  ==============================================
 
 Bits not listed read 0. With one lane, the lane 1 fields of ``CAP`` and
 ``RATE`` read 0 and ignore writes, so ``CAP`` resets to 0x0000_0010 with one
 lane (``LL`` is 00) and to 0x0000_1010 with two (``LL`` is 10). A
 ``DWELL_LEN`` of 0 acts as 1.
+
+``REVISION`` (``R`` above) is the metal revision of the layout. It reads 0
+on the layouts of release 1.3 and 1 on those of release 1.4, which add
+``INTERVAL_LOST`` in metal (specification, section 16). On release 1.3,
+``FLAGS`` bit 1 reads 0 and ignores writes.
+
+``INTERVAL_LOST`` is set by every lost interval, the event that ``LOST``
+counts, also while ``LOST`` stands at 65,535. A record over a cap, which
+``CAPPED`` counts, never sets it. It is cleared by a write of 1 to bit 1,
+and bit 0 is cleared only by a 1 in bit 0, so software clears each flag on
+its own. A loss in the ``clk`` cycle in which the write takes effect leaves
+the flag set. The write reaches the ``clk`` domain through a two-stage
+synchronizer, so the register port cannot tell that cycle from the one
+before it. A loss in those two ``clk`` cycles may be kept or cleared, an
+outcome left free. A loss before them is cleared and a loss after them is
+kept. The main reset clears the flag, and a register-port reset alone
+keeps it.
 
 5.2 States
 ----------

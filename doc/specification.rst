@@ -1586,3 +1586,174 @@ table.
 
 .. include:: spares_sorsogon_acq_dual.rst
    :start-after: .. table densities
+
+16 Change in metal (release 1.4)
+================================
+
+Release 1.4 adds ``FLAGS[1]`` ``INTERVAL_LOST`` and ``ID[7:4]``
+``REVISION`` (interface, section 5.1) to all four layouts of release 1.3 in
+the metal layers alone, with the spare cells that those layouts hold. The
+RTL and the testbench of release 1.3 are kept as they are. The change is a
+patch that make applies to copies of them, and the changed layouts are
+proven against the patched copies.
+
+16.1 Logic
+----------
+
+The flag is a spare scan register on the ungated tap of ``clk``. Its reset
+pin moves from its cluster's tie cell to a net of the main domain's
+synchronized reset, and it stays in its scan chain. Its next state is the
+following.
+
+.. code-block:: text
+
+   keep = not (write and flags_select and wdata_q[1])
+   next = lost or (flag and keep)
+
+``lost`` is the sequencer's interval-loss pulse, which ``LOST`` counts
+ahead of its saturation test, so a record over a cap never sets the flag.
+``write`` is the register bank's one-cycle write pulse of an access, and
+``flags_select`` its decode of address 0x02, the two nets with which the
+clear of ``REPLICA_REFUSED`` is built. ``wdata_q[1]`` is the register
+front end's held write data. The ``reg_wdata`` port and the held address
+and direction are never used alone, because they stay set until the next
+request. The two read terms are ORed into bits 1 and 4 of the read data
+ahead of the register that holds it for the register port, so the read
+path keeps its qualified crossing.
+
+.. code-block:: text
+
+   read_data[1] = read_value[1] or (flags_select and flag)
+   read_data[4] = read_value[4] or id_select
+
+16.2 One-lane layout
+--------------------
+
+The change takes spare register a of cluster 51, on the ungated tap and in
+chain 5, 8 um from a register on the reset net that it joins. Cluster 51
+stands about 100 um east of the flag logic of the register bank, and
+cluster 46 about 100 um west of it. The cells taken are given in the
+following table.
+
+=====================  ============  =================================================
+Cell                   Type          Function
+=====================  ============  =================================================
+``spare_51_reg_a``     ``sdfrtp_1``  ``INTERVAL_LOST``, reset by ``net5345``
+``spare_51_nand2_a``   ``nand2_2``   write pulse and FLAGS select
+``spare_51_mux2``      ``mux2_2``    ``keep``: held write data bit 1 selects the
+                                     clear, the tie high otherwise
+``spare_51_a21oi``     ``a21oi_2``   inverted next state
+``spare_51_inv_a``     ``inv_2``     next state
+``spare_46_a22o``      ``a22o_2``    read data bit 1
+``spare_51_a22o``      ``a22o_2``    read data bit 4
+=====================  ============  =================================================
+
+The nets that the change joins, and their routed length on the base and
+on the changed layout of run r86, are given in the following table.
+
+=========================  ===================================  ==========  ==========
+Net                        Role                                 Base (um)   Change (um)
+=========================  ===================================  ==========  ==========
+``net7206``                write pulse                          753.6       954.9
+``_003677_``               FLAGS select                         36.3        313.9
+``net748``                 held write data bit 1                839.5       989.7
+``u_ctrl.lost``            loss pulse                           31.2        97.9
+``net5345``                main reset                           385.5       431.7
+``scan_chain_5_247``       flag output                          14.6        265.4
+``_012269_``               read value bit 1                     129.1       115.4
+``_024003_``               read value bit 4                     40.1        141.5
+``net7210``                ID select                            757.9       969.3
+``interval_lost_next``     next state                           new         9.2
+``read_flags_1``           read data bit 1                      new         51.3
+``read_id_4``              read data bit 4                      new         122.2
+=========================  ===================================  ==========  ==========
+
+Four connections are longer than 150 um: the flag output to cluster 46
+(251 um), the FLAGS select to both clusters (278 um), the ID select
+(211 um) and the write pulse (201 um). They are budgeted by the 350 um
+figures of section 15.5. The setup slack of each changed path at the slow
+corner, from the flow's extraction of the base and of the change, is given
+against its budget in the following table. Every path keeps more slack
+than the change costs it.
+
+====================================  ===================================  ==========  =======  =======
+Path                                  Spare gates                          Budget      Before   After
+====================================  ===================================  ==========  =======  =======
+read value bit 4 to ``rdata[4]``      ``a22o``                             1.650 ns    2.284    0.897
+read value bit 1 to ``rdata[1]``      ``a22o``                             1.650 ns    3.056    2.496
+FLAGS select to the flag              ``nand2``, ``mux2``, ``a21oi``,      5.558 ns    6.214    3.019
+                                      ``inv``, at 350 um
+write pulse to the flag               the same                             5.558 ns    7.833    6.994
+write data bit 1 to the flag          ``mux2``, ``a21oi``, ``inv``         3.105 ns    8.930    7.814
+loss pulse to the flag                ``a21oi``, ``inv``                   2.374 ns    5.454    9.754
+flag to ``rdata[1]``                  ``a22o`` at 350 um                   3.152 ns    new      7.802
+FLAGS select to ``REPLICA_REFUSED``   none, 278 um more wire               none        6.214    3.416
+====================================  ===================================  ==========  =======  =======
+
+The slack before is that of the design net that the spare joins, to its
+own endpoint, and the slack after is that of the changed endpoint. The
+last row is a path of the base whose driver takes the change's long wire.
+
+16.3 Two-lane layout
+--------------------
+
+The derivative's register bank lies in the east of the central channel
+beside row 3, where cluster 80 holds two spare registers of the ungated
+tap. Its netlist has no single net for the FLAGS select, which synthesis
+splits into the low address bits (``_001034_``) and the middle ones
+(``_001036_``), so the change builds the select from both with a spare
+``nand2``. Read data bit 4 takes the ID select of an access (``_001285_``),
+which the upper ID bits already take, ORed into the next state of the read
+data register beside the register port. The cells taken are given in the
+following table.
+
+=====================  ============  =================================================
+Cell                   Type          Function
+=====================  ============  =================================================
+``spare_80_reg_a``     ``sdfrtp_1``  ``INTERVAL_LOST``, reset by ``net5973``
+``spare_80_nand2_a``   ``nand2_2``   write pulse and held write data bit 1
+``spare_80_nand2_b``   ``nand2_2``   inverted FLAGS select
+``spare_80_mux2``      ``mux2_2``    ``keep``
+``spare_80_a21oi``     ``a21oi_2``   inverted next state
+``spare_80_inv_a``     ``inv_2``     next state
+``spare_80_inv_b``     ``inv_2``     FLAGS select
+``spare_80_a22o``      ``a22o_2``    read data bit 1
+``spare_77_a22o``      ``a22o_2``    read data register bit 4, next state
+=====================  ============  =================================================
+
+Every connection of the change is shorter than 150 um of added wire: the
+longest are the ID select (117 um more), the middle address decode (88 um
+more) and the read data bit 1 net (46 um). The setup slack of each changed
+path at the slow corner, from the flow's extraction of the base and of
+the change of run r86, is given in the following table.
+
+====================================  ===================================  ==========  =======  =======
+Path                                  Spare gates                          Budget      Before   After
+====================================  ===================================  ==========  =======  =======
+read value bit 1 to ``rdata[1]``      ``a22o``                             1.650 ns    4.766    3.752
+``rdata[4]`` next state               ``a22o``                             1.650 ns    4.658    4.008
+FLAGS select to the flag and to       ``nand2``, then ``mux2``,            3.810 ns    6.894    6.012
+``rdata[1]``                          ``a21oi``, ``inv``
+write pulse to the flag               ``nand2``, ``mux2``, ``a21oi``,      3.810 ns    8.342    7.896
+                                      ``inv``
+write data bit 1 to the flag          the same                             3.810 ns    9.864    8.669
+loss pulse to the flag                ``a21oi``, ``inv``                   2.374 ns    4.481    9.599
+====================================  ===================================  ==========  =======  =======
+
+16.4 ECO revisions
+------------------
+
+The pin-move ECO of each lane count moves only the result bus and its
+port buffers, and keeps every cell and net that its base's change list
+names, so each ECO revision takes its base's list. The changed paths of
+the one-lane ECO revision time as on its base, to the picosecond, in the
+flow's extraction.
+
+16.5 Bases
+----------
+
+A change in metal holds only on the base layers that it was made for.
+``make signoff`` builds each base, compares the SHA-256 of its final DEF,
+which holds every cell and its place, with that of release 1.3, and stops
+on a difference before the change is applied. The GDS is not compared,
+because its writer stamps the time into it.

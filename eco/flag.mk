@@ -2,7 +2,7 @@
 # flag.mk  release 1.4 change made in metal on all four layouts
 # ==============================================================================
 
-.PHONY: flag-sources flag-unit flag-synth flag flag-eco check-base-digest signoff-flag
+.PHONY: flag-sources flag-unit flag-synth flag flag-eco check-base-digest signoff-flag flag-pictures
 
 # The RTL and testbenches stay as released, so make still builds the release
 # 1.3 bases. The change is a patch that is applied to copies of them, and the
@@ -136,7 +136,7 @@ signoff-flag: $(FINAL_DEF) $(ECO_DEF)
 	$(SIGNOFF) run $(FLAG_CONFIG) --record --out $(FLAG_SIGNOFF_DIR) || failed=1; \
 	$(MAKE) check-insertion BUILD_DIR=$(FLAG_BUILD_DIR) INSERTION_STAGE=final || failed=1; \
 	$(MAKE) scan-sim xcheck CHECK_DIR=$(FLAG_BUILD_DIR)/checks CHECK_DEF=$(FLAG_DEF) \
-	    SCAN_CHAINS=$(BUILD_DIR)/global_place/chains.txt RTL_FILES='$(FLAG_RTL_FILES)' || failed=1; \
+	    SCAN_CHAINS=$(BUILD_DIR)/global_place/chains.txt XCHECK_RTL_FILES='$(FLAG_RTL_FILES)' || failed=1; \
 	$(MAKE) idle-power CHECK_DIR=$(FLAG_BUILD_DIR)/checks CHECK_DEF=$(FLAG_DEF) SIGNOFF_OUT=$(FLAG_SIGNOFF_DIR) || failed=1; \
 	$(SIGNOFF) run $(FLAG_ECO_CONFIG) --record --out $(FLAG_ECO_SIGNOFF_DIR) || failed=1; \
 	tclsh scripts/check_eco_constraints.tcl $(ECO_FUNC_SDC) $(FLAG_ECO_DEF) || failed=1; \
@@ -145,6 +145,18 @@ signoff-flag: $(FINAL_DEF) $(ECO_DEF)
 	    --chains $(BUILD_DIR)/global_place/chains.txt || failed=1; \
 	$(MAKE) check-insertion BUILD_DIR=$(FLAG_ECO_DIR) FUNC_SDC=$(ECO_FUNC_SDC) INSERTION_STAGE=final || failed=1; \
 	$(MAKE) scan-sim xcheck CHECK_DIR=$(FLAG_ECO_DIR)/checks CHECK_DEF=$(FLAG_ECO_DEF) \
-	    SCAN_CHAINS=$(BUILD_DIR)/global_place/chains.txt RTL_FILES='$(FLAG_RTL_FILES)' || failed=1; \
+	    SCAN_CHAINS=$(BUILD_DIR)/global_place/chains.txt XCHECK_RTL_FILES='$(FLAG_RTL_FILES)' || failed=1; \
 	$(MAKE) idle-power CHECK_DIR=$(FLAG_ECO_DIR)/checks CHECK_DEF=$(FLAG_ECO_DEF) SIGNOFF_OUT=$(FLAG_ECO_SIGNOFF_DIR) || failed=1; \
 	exit $$failed
+
+# ------------------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------------------
+
+# The die plan of each changed layout with the taken spares and the change's
+# nets marked, and a close view of them
+flag-pictures: $(FLAG_DEF) $(FLAG_ECO_DEF)
+	$(PYTHON_EXE) flow/change_picture.py $(FLAG_DEF) $(FLAG_CHANGES) $(FLAG_FINAL_DIR)/$(DESIGN_TOP)_change.png \
+	    $(FLAG_FINAL_DIR)/$(DESIGN_TOP)_change_zoom.png $(BUILD_DIR)/views/*.lef
+	$(PYTHON_EXE) flow/change_picture.py $(FLAG_ECO_DEF) $(FLAG_ECO_CHANGES) $(FLAG_ECO_FINAL_DIR)/$(DESIGN_TOP)_change.png \
+	    $(FLAG_ECO_FINAL_DIR)/$(DESIGN_TOP)_change_zoom.png $(BUILD_DIR)/views/*.lef
