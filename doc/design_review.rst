@@ -774,3 +774,183 @@ gates-only cluster holds 12 gates and the tie.
      - The antenna check of the sign-off on the trial r84 passed on the
        router's own wiring; no violation arose, so the layer changes
        were not exercised.
+
+10 Review of the functional change in metal
+===========================================
+
+The plan of release 1.4, a functional change made in metal on all four
+layouts of release 1.3, was reviewed with the requirements and the whole
+plan, in ordinary operation, at resets and mode changes and against the
+budgets. The findings and their cover are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The GDS writer stamps the time into its headers, so a rebuilt
+       base never matches a GDS digest and the run would stop before
+       the change.
+     - major
+     - The base check compares the SHA-256 of each final DEF, which
+       holds every cell and place, with release 1.3's
+       (``eco/base_digests.txt``). The GDS is not compared, since it is
+       written with a time stamp (specification, section 16.5).
+     - ``scripts/check_base_digests.sh`` passed on the four bases of the
+       working build, whose DEFs equal those of the fresh-clone run r85,
+       and failed on a copy with one spare moved by one site. The
+       planted fault ``base_differs`` of each changed layout's
+       configuration repeats that.
+   * - G2
+     - A spare gate budgeted by the Liberty estimate of section 15 can
+       take more slack than the path has.
+     - major
+     - Changes are budgeted by the measured first- and further-spare
+       figures of section 15.5, and a connection of over 150 um by the
+       350 um figures.
+     - The slack tables of specification, sections 16.2 and 16.3, from
+       the extraction of each change (``make flag-paths``, run r86).
+   * - G3
+     - A set term taken from a shared count would set the flag on a dwell
+       with records over the cap and no lost interval.
+     - major
+     - The set term is the sequencer's interval-loss pulse, which
+       ``LOST`` counts; ``CAPPED`` never sets the flag.
+     - The patched bench's dwell with records over the cap and no loss,
+       and the equivalence of each changed layout with the resynthesized
+       patched RTL (sign-off ``equiv``, run r86).
+   * - G4
+     - A clear from the held address and direction holds the flag at 0
+       until the next request; a clear from the ``reg_wdata`` port is an
+       unregistered port into ``clk``.
+     - major
+     - The clear is the write pulse of an access with the FLAGS select
+       and the held write data bit 1.
+     - The patched bench's loss after a clear, the crossing check of
+       each changed layout, and its equivalence with the patched RTL.
+   * - G5
+     - A loss within the synchronizer's uncertainty of a clear is kept
+       or cleared, which the ports cannot tell apart, and the bench
+       lacked a main reset in mid-traffic and an access right after each
+       reset.
+     - minor
+     - The interface gives that window as an outcome left free, and the
+       patched bench accepts either outcome in it and adds the reset
+       cases.
+     - The patched bench on the patched RTL (sign-off ``bench`` of the
+       four configurations of release 1.4).
+   * - G6
+     - A layout left at release 1.3 would go unsigned in the release run.
+     - minor
+     - ``make signoff`` then signs off that layout's release 1.3
+       configuration in the same run.
+     - Not exercised: the change fitted on all four layouts, so no
+       layout stays at release 1.3 and ``make signoff`` has no such
+       branch.
+
+11 Review of the change's specification
+=======================================
+
+Section 16 and the interface's new fields, as first written, were reviewed
+by a reviewer who had only the requirements, the specification and the
+interface, and gave H1 to H10. The findings and their cover are given in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The free window was given against the cycle in which the write
+       takes effect, which the ports cannot see, so a testbench could not
+       tell whether a loss lay inside it. Reaching ``LOST``'s saturation
+       takes about 10^9 cycles.
+     - major
+     - The interface gives the window against the port's events.
+     - Open in part: the interface text states the window in ``clk``
+       cycles against the write's own cycle; its latency from the
+       register port's request is not yet given.
+   * - H2
+     - Connections of over 150 um were charged 150 um figures, the ID
+       select's path to ``rdata[4]`` had no row, and the flag output's
+       driver is not among those of section 15.5.
+     - major
+     - Every connection that adds over 150 um is named and charged its
+       350 um figure; the tables now give every joined net's driver.
+     - Specification, sections 16.2 and 16.3 (run r86). The sign-off
+       slack check of each changed layout.
+   * - H3
+     - The slack before and after were taken at different endpoints, so
+       the cost could not be read.
+     - major
+     - Each row now gives the worst slack through the same driver pin
+       on the base and on the changed layout.
+     - ``make flag-paths`` (run r86).
+   * - H4
+     - Design nets that take long new branches (write pulse, held write
+       data, ID select, reset, loss pulse, chain link) had no figure.
+     - major
+     - Every joined design net's driver is timed before and after, at
+       setup and hold.
+     - ``make flag-paths`` (run r86). Slew and capacitance limits rest on
+       the sign-off's electrical check.
+   * - H5
+     - No hold figure was given.
+     - major
+     - The tables give hold at ff_n40C_1v95 through every changed
+       driver.
+     - ``make flag-paths`` (run r86), and the sign-off hold check at every
+       corner and mode.
+   * - H6
+     - On one lane the held write data drove the select of a spare
+       ``mux2`` whose two data inputs were high between accesses. A
+       select edge from the asynchronous port can glitch a multiplexer
+       and clear the flag at a ``clk`` edge.
+     - major
+     - The held data and the address now reach ``keep`` only through a
+       gate that the write pulse holds (one lane: ``nand2``, ``inv``,
+       ``nand2``; two lanes: the multiplexer is selected by the write
+       term). The change lists were rewritten and routed again.
+     - The change lists of run r86 and specification, section 16.1.
+   * - H7
+     - The two-lane section lacked its net lengths, and the ID select
+       ORed into the read data register's next state could force bit 4
+       while the register holds.
+     - minor
+     - Section 16.3 gives the longest added wires and states that the ID
+       select of an access is the ID decode ANDed with the one-cycle
+       access pulse, high only when the register loads.
+     - Specification, section 16.3; the equivalence of the two-lane
+       changed layout with the patched RTL (run r86).
+   * - H8
+     - The flag's reset source was not named.
+     - minor
+     - Section 16.1 names the main synchronizer and its scan-mode bypass,
+       as for every register of the register bank.
+     - The reset crossing check of each changed layout.
+   * - H9
+     - Sections 16.4 and 16.5 claimed equal timing for both ECO
+       revisions, gave no order of the two changes and compared no
+       masks.
+     - minor
+     - Section 16.4 states the order and that only the one-lane ECO
+       revision was timed apart; 16.5 names the digest file and states
+       that the GDS is not compared.
+     - Open: no layer comparison of the GDS is made.
+   * - H10
+     - ``REVISION`` could be read as the pin-move revision, and the ID
+       values were not listed.
+     - minor
+     - The interface lists the four ID values and defines ``REVISION``
+       as the metal revision, the same on both pin revisions.
+     - Interface, section 5.1.

@@ -165,10 +165,13 @@ Bits not listed read 0. With one lane, the lane 1 fields of ``CAP`` and
 lane (``LL`` is 00) and to 0x0000_1010 with two (``LL`` is 10). A
 ``DWELL_LEN`` of 0 acts as 1.
 
-``REVISION`` (``R`` above) is the metal revision of the layout. It reads 0
-on the layouts of release 1.3 and 1 on those of release 1.4, which add
-``INTERVAL_LOST`` in metal (specification, section 16). On release 1.3,
-``FLAGS`` bit 1 reads 0 and ignores writes.
+``REVISION`` (``R`` above) is the metal revision of the layout, the same
+on both pin revisions, and never decreases. It reads 0 on the layouts of
+release 1.3 and 1 on those of release 1.4, which add ``INTERVAL_LOST`` in
+metal (specification, section 16). On release 1.3, ``FLAGS`` bit 1 reads 0
+and ignores writes. ``ID`` therefore reads 0x534F_0001 (one lane) and
+0x534F_0002 (two lanes) on release 1.3, and 0x534F_0011 and 0x534F_0012
+on release 1.4.
 
 ``INTERVAL_LOST`` is set by every lost interval, the event that ``LOST``
 counts, also while ``LOST`` stands at 65,535. A record over a cap, which

@@ -1601,23 +1601,26 @@ proven against the patched copies.
 ----------
 
 The flag is a spare scan register on the ungated tap of ``clk``. Its reset
-pin moves from its cluster's tie cell to a net of the main domain's
-synchronized reset, and it stays in its scan chain. Its next state is the
-following.
+pin moves from its cluster's tie cell to a net of the main reset, which the
+main synchronizer drives through the scan-mode reset bypass, as for every
+register of the register bank. It stays in its scan chain. Its next state
+is the following.
 
 .. code-block:: text
 
-   keep = not (write and flags_select and wdata_q[1])
+   keep = not (write and wdata_q[1] and flags_select)
    next = lost or (flag and keep)
 
-``lost`` is the sequencer's interval-loss pulse, which ``LOST`` counts
-ahead of its saturation test, so a record over a cap never sets the flag.
-``write`` is the register bank's one-cycle write pulse of an access, and
-``flags_select`` its decode of address 0x02, the two nets with which the
-clear of ``REPLICA_REFUSED`` is built. ``wdata_q[1]`` is the register
-front end's held write data. The ``reg_wdata`` port and the held address
-and direction are never used alone, because they stay set until the next
-request. The two read terms are ORed into bits 1 and 4 of the read data
+``lost`` is the sequencer's interval-loss pulse, the event that ``LOST``
+counts. ``CAPPED`` counts records over a cap from another event, so such a
+record never sets the flag. ``write`` is the register bank's one-cycle
+write pulse of an access, and ``flags_select`` its decode of address 0x02,
+the nets with which the clear of ``REPLICA_REFUSED`` is built.
+``wdata_q[1]`` is the register front end's held write data. The held data
+and address change at any time against ``clk``, so each reaches ``keep``
+only through a gate that the write pulse holds constant between accesses,
+and neither drives the select of a multiplexer. The ``reg_wdata`` port is
+never used. The read terms are ORed into bits 1 and 4 of the read data
 ahead of the register that holds it for the register port, so the read
 path keeps its qualified crossing.
 
@@ -1639,60 +1642,72 @@ following table.
 Cell                   Type          Function
 =====================  ============  =================================================
 ``spare_51_reg_a``     ``sdfrtp_1``  ``INTERVAL_LOST``, reset by ``net5345``
-``spare_51_nand2_a``   ``nand2_2``   write pulse and FLAGS select
-``spare_51_mux2``      ``mux2_2``    ``keep``: held write data bit 1 selects the
-                                     clear, the tie high otherwise
+``spare_51_nand2_a``   ``nand2_2``   write pulse and held write data bit 1, inverted
+``spare_51_inv_a``     ``inv_2``     write pulse and held write data bit 1
+``spare_51_nand2_b``   ``nand2_2``   ``keep``, with the FLAGS select
 ``spare_51_a21oi``     ``a21oi_2``   inverted next state
-``spare_51_inv_a``     ``inv_2``     next state
+``spare_51_inv_b``     ``inv_2``     next state
 ``spare_46_a22o``      ``a22o_2``    read data bit 1
 ``spare_51_a22o``      ``a22o_2``    read data bit 4
 =====================  ============  =================================================
 
-The nets that the change joins, and their routed length on the base and
-on the changed layout of run r86, are given in the following table.
+The design nets that the change joins, and their routed length on the base
+and on the changed layout of run r86, are given in the following table.
 
 =========================  ===================================  ==========  ==========
 Net                        Role                                 Base (um)   Change (um)
 =========================  ===================================  ==========  ==========
-``net7206``                write pulse                          753.6       954.9
-``_003677_``               FLAGS select                         36.3        313.9
-``net748``                 held write data bit 1                839.5       989.7
-``u_ctrl.lost``            loss pulse                           31.2        97.9
-``net5345``                main reset                           385.5       431.7
-``scan_chain_5_247``       flag output                          14.6        265.4
-``_012269_``               read value bit 1                     129.1       115.4
+``net7206``                write pulse                          753.6       946.4
+``_003677_``               FLAGS select                         36.3        318.6
+``net748``                 held write data bit 1                839.5       986.9
+``u_ctrl.lost``            loss pulse                           31.2        101.3
+``net5345``                main reset                           385.5       423.2
+``scan_chain_5_247``       flag output and chain                14.6        274.9
+``_012269_``               read value bit 1                     129.1       119.5
 ``_024003_``               read value bit 4                     40.1        141.5
-``net7210``                ID select                            757.9       969.3
-``interval_lost_next``     next state                           new         9.2
-``read_flags_1``           read data bit 1                      new         51.3
-``read_id_4``              read data bit 4                      new         122.2
+``net7210``                ID select                            757.9       968.2
 =========================  ===================================  ==========  ==========
 
-Four connections are longer than 150 um: the flag output to cluster 46
-(251 um), the FLAGS select to both clusters (278 um), the ID select
-(211 um) and the write pulse (201 um). They are budgeted by the 350 um
-figures of section 15.5. The setup slack of each changed path at the slow
-corner, from the flow's extraction of the base and of the change, is given
-against its budget in the following table. Every path keeps more slack
-than the change costs it.
+Five connections add more than 150 um of wire: the flag output to cluster
+46 (260 um), the FLAGS select to both clusters (282 um), the ID select
+(210 um), the write pulse (193 um) and the held write data (147 um, taken
+as over). They are budgeted by the 350 um figures of section 15.5.
 
-====================================  ===================================  ==========  =======  =======
-Path                                  Spare gates                          Budget      Before   After
-====================================  ===================================  ==========  =======  =======
-read value bit 4 to ``rdata[4]``      ``a22o``                             1.650 ns    2.284    0.897
-read value bit 1 to ``rdata[1]``      ``a22o``                             1.650 ns    3.056    2.496
-FLAGS select to the flag              ``nand2``, ``mux2``, ``a21oi``,      5.558 ns    6.214    3.019
-                                      ``inv``, at 350 um
-write pulse to the flag               the same                             5.558 ns    7.833    6.994
-write data bit 1 to the flag          ``mux2``, ``a21oi``, ``inv``         3.105 ns    8.930    7.814
-loss pulse to the flag                ``a21oi``, ``inv``                   2.374 ns    5.454    9.754
-flag to ``rdata[1]``                  ``a22o`` at 350 um                   3.152 ns    new      7.802
-FLAGS select to ``REPLICA_REFUSED``   none, 278 um more wire               none        6.214    3.416
-====================================  ===================================  ==========  =======  =======
+The worst setup slack at ss_100C_1v60 and hold slack at ff_n40C_1v95
+through the driver of every design net that the change joins, on the base
+and on the changed layout, and through every driver that the change adds,
+are given in the following table (``make flag-paths``, flow extraction of
+run r86). A decode of held port data has no hold check, since only a
+maximum delay times it.
 
-The slack before is that of the design net that the spare joins, to its
-own endpoint, and the slack after is that of the changed endpoint. The
-last row is a path of the base whose driver takes the change's long wire.
+===========================  =============================  ========  ========  ========  ========
+Driver                       Net                            Setup     Setup     Hold      Hold
+                                                            base      change    base      change
+===========================  =============================  ========  ========  ========  ========
+``_050225_/Y``               FLAGS select                   5.866     2.456     none      none
+``_058476_/Y``               read value bit 1               3.056     2.651     0.884     0.984
+``_069428_/Y``               read value bit 4               2.284     0.965     0.900     1.182
+``rebuffer5345/X``           main reset                     7.067     7.047     1.323     1.322
+``rebuffer7206/Y``           write pulse                    6.429     6.227     1.195     1.260
+``rebuffer7210/X``           ID select                      5.642     4.167     none      none
+``rebuffer748/Y``            held write data bit 1          8.901     8.074     none      none
+``u_ctrl.lost``              loss pulse                     5.454     5.153     0.291     0.321
+``spare_51_reg_a/Q``         flag                           new       7.752     new       0.574
+``spare_51_inv_a/Y``         write term                     new       7.306     new       1.293
+``spare_51_nand2_b/Y``       ``keep``                       new       3.388     new       1.293
+``spare_51_inv_b/Y``         next state                     new       3.388     new       0.321
+``spare_46_a22o/X``          read data bit 1                new       2.456     new       0.984
+``spare_51_a22o/X``          read data bit 4                new       0.965     new       1.182
+===========================  =============================  ========  ========  ========  ========
+
+The read data bit 4 path has the least slack. Its read value had 2.284 ns
+on the base, more than the 1.650 ns first-spare figure of ``a22o``, and it
+lost 1.319 ns. It takes the ID select over 210 um, whose 350 um
+``a22o`` figure (3.152 ns) its base slack of 5.642 ns covers. The FLAGS
+select lost 3.410 ns to its 282 um of new branches, since its driver is a
+``nor3_1``; the 350 um chain that it enters (``nand2``, ``a21oi``, ``inv``)
+is charged 3.192 + 0.796 + 0.483 = 4.471 ns, which its base slack of
+5.866 ns covers.
 
 16.3 Two-lane layout
 --------------------
@@ -1702,52 +1717,67 @@ beside row 3, where cluster 80 holds two spare registers of the ungated
 tap. Its netlist has no single net for the FLAGS select, which synthesis
 splits into the low address bits (``_001034_``) and the middle ones
 (``_001036_``), so the change builds the select from both with a spare
-``nand2``. Read data bit 4 takes the ID select of an access (``_001285_``),
-which the upper ID bits already take, ORed into the next state of the read
-data register beside the register port. The cells taken are given in the
-following table.
+``nand2``. The multiplexer that forms ``keep`` is selected by the write
+term, and the select reaches only its data input. Read data bit 4 takes
+the ID select of an access (``_001285_``, the AND of the ID decode and the
+one-cycle access pulse), which the upper ID bits already take, ORed into
+the next state of the read data register beside the register port. It is
+high only in the cycle in which the register loads, so the register keeps
+its qualified crossing. The cells taken are given in the following table.
 
 =====================  ============  =================================================
 Cell                   Type          Function
 =====================  ============  =================================================
 ``spare_80_reg_a``     ``sdfrtp_1``  ``INTERVAL_LOST``, reset by ``net5973``
-``spare_80_nand2_a``   ``nand2_2``   write pulse and held write data bit 1
+``spare_80_nand2_a``   ``nand2_2``   write pulse and held write data bit 1, inverted
+``spare_80_inv_b``     ``inv_2``     write pulse and held write data bit 1
 ``spare_80_nand2_b``   ``nand2_2``   inverted FLAGS select
-``spare_80_mux2``      ``mux2_2``    ``keep``
+``spare_80_mux2``      ``mux2_2``    ``keep``, selected by the write term
 ``spare_80_a21oi``     ``a21oi_2``   inverted next state
 ``spare_80_inv_a``     ``inv_2``     next state
-``spare_80_inv_b``     ``inv_2``     FLAGS select
+``spare_80_nor2_a``    ``nor2_2``    FLAGS select, both inputs on its inverse
 ``spare_80_a22o``      ``a22o_2``    read data bit 1
 ``spare_77_a22o``      ``a22o_2``    read data register bit 4, next state
 =====================  ============  =================================================
 
-Every connection of the change is shorter than 150 um of added wire: the
-longest are the ID select (117 um more), the middle address decode (88 um
-more) and the read data bit 1 net (46 um). The setup slack of each changed
-path at the slow corner, from the flow's extraction of the base and of
-the change of run r86, is given in the following table.
+Every connection adds less than 150 um of wire. The longest are the ID
+select of an access (117 um), the middle address decode (88 um) and the
+read data bit 1 net (46 um). The slacks, as for one lane, are given in the following table
+(run r86).
 
-====================================  ===================================  ==========  =======  =======
-Path                                  Spare gates                          Budget      Before   After
-====================================  ===================================  ==========  =======  =======
-read value bit 1 to ``rdata[1]``      ``a22o``                             1.650 ns    4.766    3.752
-``rdata[4]`` next state               ``a22o``                             1.650 ns    4.658    4.008
-FLAGS select to the flag and to       ``nand2``, then ``mux2``,            3.810 ns    6.894    6.012
-``rdata[1]``                          ``a21oi``, ``inv``
-write pulse to the flag               ``nand2``, ``mux2``, ``a21oi``,      3.810 ns    8.342    7.896
-                                      ``inv``
-write data bit 1 to the flag          the same                             3.810 ns    9.864    8.669
-loss pulse to the flag                ``a21oi``, ``inv``                   2.374 ns    4.481    9.599
-====================================  ===================================  ==========  =======  =======
+===========================  =============================  ========  ========  ========  ========
+Driver                       Net                            Setup     Setup     Hold      Hold
+                                                            base      change    base      change
+===========================  =============================  ========  ========  ========  ========
+``_058338_/X``               FLAGS select, low bits         3.134     2.950     none      none
+``_058340_/Y``               FLAGS select, middle bits      3.107     3.029     none      none
+``_058589_/X``               ID select of an access         5.350     5.034     1.490     1.191
+``_090010_/Y``               read value bit 1               4.766     3.737     0.718     0.894
+``_090024_/X``               read data bit 4, next state    4.658     4.005     0.416     0.525
+``rebuffer3535/X``           write pulse                    6.482     6.521     1.322     1.311
+``rebuffer5973/X``           main reset                     8.223     8.182     0.947     0.958
+``rebuffer10000/X``          held write data bit 1          9.721     8.386     0.439     0.438
+``u_ctrl.lost``              loss pulse                     4.304     4.283     0.452     0.398
+``spare_80_reg_a/Q``         flag                           new       8.628     new       0.291
+``spare_80_inv_b/Y``         write term                     new       7.606     new       1.451
+``spare_80_mux2/X``          ``keep``                       new       6.067     new       1.451
+``spare_80_inv_a/Y``         next state                     new       6.067     new       0.304
+``spare_80_nor2_a/Y``        FLAGS select                   new       5.688     new       none
+``spare_80_a22o/X``          read data bit 1                new       3.737     new       0.680
+``spare_77_a22o/X``          read data bit 4                new       4.005     new       0.525
+===========================  =============================  ========  ========  ========  ========
 
 16.4 ECO revisions
 ------------------
 
-The pin-move ECO of each lane count moves only the result bus and its
-port buffers, and keeps every cell and net that its base's change list
-names, so each ECO revision takes its base's list. The changed paths of
-the one-lane ECO revision time as on its base, to the picosecond, in the
-flow's extraction.
+Each ECO revision is the release 1.3 pin-move ECO of its base, which moved
+only the result bus and its port buffers in the north-east corner. The
+change is applied to it after that ECO, which is not run again, and every
+cell and net that its base's change list names is unchanged in it, so it
+takes its base's list. The one-lane ECO revision's changed paths time as
+on its base, to the picosecond, in the flow's extraction of the first
+version of the change. The two-lane ECO revision was not timed apart from
+its sign-off.
 
 16.5 Bases
 ----------
@@ -1755,5 +1785,7 @@ flow's extraction.
 A change in metal holds only on the base layers that it was made for.
 ``make signoff`` builds each base, compares the SHA-256 of its final DEF,
 which holds every cell and its place, with that of release 1.3, and stops
-on a difference before the change is applied. The GDS is not compared,
-because its writer stamps the time into it.
+on a difference before the change is applied. The digests are kept in
+``eco/base_digests.txt``. The GDS is not compared, because its writer
+stamps the time into it, and no layer-by-layer comparison of the GDS is
+made.

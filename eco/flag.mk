@@ -2,7 +2,7 @@
 # flag.mk  release 1.4 change made in metal on all four layouts
 # ==============================================================================
 
-.PHONY: flag-sources flag-unit flag-synth flag flag-eco check-base-digest signoff-flag flag-pictures
+.PHONY: flag-sources flag-unit flag-synth flag flag-eco check-base-digest signoff-flag flag-pictures flag-paths
 
 # The RTL and testbenches stay as released, so make still builds the release
 # 1.3 bases. The change is a patch that is applied to copies of them, and the
@@ -160,3 +160,27 @@ flag-pictures: $(FLAG_DEF) $(FLAG_ECO_DEF)
 	    $(FLAG_FINAL_DIR)/$(DESIGN_TOP)_change_zoom.png $(BUILD_DIR)/views/*.lef
 	$(PYTHON_EXE) flow/change_picture.py $(FLAG_ECO_DEF) $(FLAG_ECO_CHANGES) $(FLAG_ECO_FINAL_DIR)/$(DESIGN_TOP)_change.png \
 	    $(FLAG_ECO_FINAL_DIR)/$(DESIGN_TOP)_change_zoom.png $(BUILD_DIR)/views/*.lef
+
+# ------------------------------------------------------------------------------
+# Changed paths
+# ------------------------------------------------------------------------------
+
+# Worst setup and hold at each corner through the driver of every net that
+# the change joins, on the base and on the changed layout, and through each
+# driver that the change adds, each from the flow's own extraction
+FLAG_PATHS       := eco/flag_paths_$(DESIGN).txt
+flag_path_pins    = $(shell awk '$$1 == "$(1)" { $$1 = ""; print }' $(FLAG_PATHS))
+
+flag-paths: $(FLAG_DEF)
+	@test -n "$(call flag_path_pins,base)" || { echo "no base pins in $(FLAG_PATHS)"; exit 1; }
+	LOAD_ALLOW_NONE=1 LOAD_ODB=$(BUILD_DIR)/final/$(DESIGN_TOP).odb LOAD_PINS='$(call flag_path_pins,base)' LOAD_OUT=$(FLAG_FINAL_DIR)/paths_base.txt \
+	    $(call layout_cmd,scripts/load_paths.tcl,$(FLAG_FINAL_DIR)/paths_base.log) \
+	    || { tail -n 3 $(FLAG_FINAL_DIR)/paths_base.log; exit 1; }
+	LOAD_ALLOW_NONE=1 LOAD_ODB=$(FLAG_FINAL_DIR)/$(DESIGN_TOP).odb LOAD_PINS='$(call flag_path_pins,base) $(call flag_path_pins,change)' \
+	    LOAD_OUT=$(FLAG_FINAL_DIR)/paths.txt \
+	    $(call layout_cmd,scripts/load_paths.tcl,$(FLAG_FINAL_DIR)/paths.log) \
+	    || { tail -n 3 $(FLAG_FINAL_DIR)/paths.log; exit 1; }
+	@awk 'NR == FNR { if (FNR > 1) before[$$1 " " $$2 " " $$3] = $$4; next } \
+	    FNR == 1 { printf "%-28s %-6s %-6s %8s %8s  %s\n", "pin", "corner", "check", "base", "change", "endpoint"; next } \
+	    { key = $$1 " " $$2 " " $$3; printf "%-28s %-6s %-6s %8s %8s  %s\n", $$1, $$2, $$3, (key in before ? before[key] : "new"), $$4, $$5 }' \
+	    $(FLAG_FINAL_DIR)/paths_base.txt $(FLAG_FINAL_DIR)/paths.txt | tee $(FLAG_FINAL_DIR)/paths_compared.txt

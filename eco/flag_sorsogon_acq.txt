@@ -6,18 +6,23 @@
 # of clk and in chain 5, moved onto the main reset beside the sequencer
 reset      spare_51_reg_a/RESET_B  net5345
 
-# Clear strobe: the FLAGS write strobe (write pulse and FLAGS decode) with
-# the held write data bit 1
+# Clear strobe: the write pulse with the held write data bit 1, then the
+# FLAGS select. The held data and the address change at any time against
+# clk, so each reaches the keep term only through a gate that the write
+# pulse holds: no select of a mux is fed from them.
 net        interval_lost_write_n
 connect    spare_51_nand2_a/A      net7206
-connect    spare_51_nand2_a/B      _003677_
+connect    spare_51_nand2_a/B      net748
 connect    spare_51_nand2_a/Y      interval_lost_write_n
 
+net        interval_lost_write
+connect    spare_51_inv_a/A        interval_lost_write_n
+connect    spare_51_inv_a/Y        interval_lost_write
+
 net        interval_lost_keep
-connect    spare_51_mux2/A0        spare_51_hi
-connect    spare_51_mux2/A1        interval_lost_write_n
-connect    spare_51_mux2/S         net748
-connect    spare_51_mux2/X         interval_lost_keep
+connect    spare_51_nand2_b/A      interval_lost_write
+connect    spare_51_nand2_b/B      _003677_
+connect    spare_51_nand2_b/Y      interval_lost_keep
 
 # Next state: set by the sequencer's loss event, else kept unless cleared
 net        interval_lost_next_n
@@ -27,8 +32,8 @@ connect    spare_51_a21oi/B1       u_ctrl.lost
 connect    spare_51_a21oi/Y        interval_lost_next_n
 
 net        interval_lost_next
-connect    spare_51_inv_a/A        interval_lost_next_n
-connect    spare_51_inv_a/Y        interval_lost_next
+connect    spare_51_inv_b/A        interval_lost_next_n
+connect    spare_51_inv_b/Y        interval_lost_next
 connect    spare_51_reg_a/D        interval_lost_next
 
 # FLAGS[1]: read data bit 1 ORed with the FLAGS select and the flag, ahead

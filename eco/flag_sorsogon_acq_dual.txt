@@ -7,11 +7,18 @@
 reset      spare_80_reg_a/RESET_B  net5973
 
 # Clear strobe: the write pulse with the held write data bit 1, and the FLAGS
-# decode from its two halves, as the REPLICA_REFUSED clear takes them
+# decode from its two halves, as the REPLICA_REFUSED clear takes them. The
+# held data and the address change at any time against clk, so the mux's
+# select is the write term, which the write pulse holds low between
+# accesses, and the decode reaches only its data input.
 net        interval_lost_write_n
 connect    spare_80_nand2_a/A      net3535
 connect    spare_80_nand2_a/B      net9992
 connect    spare_80_nand2_a/Y      interval_lost_write_n
+
+net        interval_lost_write
+connect    spare_80_inv_b/A        interval_lost_write_n
+connect    spare_80_inv_b/Y        interval_lost_write
 
 net        flags_select_n
 connect    spare_80_nand2_b/A      _001034_
@@ -19,9 +26,9 @@ connect    spare_80_nand2_b/B      _001036_
 connect    spare_80_nand2_b/Y      flags_select_n
 
 net        interval_lost_keep
-connect    spare_80_mux2/A0        interval_lost_write_n
-connect    spare_80_mux2/A1        spare_80_hi
-connect    spare_80_mux2/S         flags_select_n
+connect    spare_80_mux2/A0        spare_80_hi
+connect    spare_80_mux2/A1        flags_select_n
+connect    spare_80_mux2/S         interval_lost_write
 connect    spare_80_mux2/X         interval_lost_keep
 
 # Next state: set by the sequencer's loss event, else kept unless cleared
@@ -39,8 +46,9 @@ connect    spare_80_reg_a/D        interval_lost_next
 # FLAGS[1]: read data bit 1 ORed with the FLAGS select and the flag, ahead
 # of the buffer that carries it to the read data register
 net        flags_select
-connect    spare_80_inv_b/A        flags_select_n
-connect    spare_80_inv_b/Y        flags_select
+connect    spare_80_nor2_a/A       flags_select_n
+connect    spare_80_nor2_a/B       flags_select_n
+connect    spare_80_nor2_a/Y       flags_select
 
 net        read_flags_1
 connect    spare_80_a22o/A1        _034193_

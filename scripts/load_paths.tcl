@@ -30,6 +30,9 @@ set spef $::env(LOAD_OUT).spef
 write_spef $spef
 foreach corner [dict keys $timing_corners] { read_spef -corner $corner $spef }
 
+# A pin with no path of a check, such as a decode of held port data that
+# only a maximum delay times, is listed as none where LOAD_ALLOW_NONE is 1.
+set allow_none [expr {[info exists ::env(LOAD_ALLOW_NONE)] && $::env(LOAD_ALLOW_NONE) eq "1"}]
 set out [open $::env(LOAD_OUT) w]
 puts $out [format "%-16s %-6s %-6s %8s  %s" pin corner check slack endpoint]
 foreach pin $::env(LOAD_PINS) {
@@ -37,7 +40,12 @@ foreach pin $::env(LOAD_PINS) {
     foreach corner [dict keys $timing_corners] {
         foreach check {max min} {
             set paths [find_timing_paths -path_delay $check -scenes $corner -through [get_pins $pin]]
-            if {[llength $paths] != 1} { fail "no $check path through $pin at $corner" }
+            if {![llength $paths] && $allow_none} {
+                puts $out [format "%-16s %-6s %-6s %8s  %s" $pin $corner \
+                    [expr {$check eq "max" ? "setup" : "hold"}] none "no timed path"]
+                continue
+            }
+            if {![llength $paths]} { fail "no $check path through $pin at $corner" }
             set path [lindex $paths 0]
             puts $out [format "%-16s %-6s %-6s %8.3f  %s" $pin $corner \
                 [expr {$check eq "max" ? "setup" : "hold"}] [sta::time_sta_ui [$path slack]] \
