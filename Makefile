@@ -548,12 +548,14 @@ unit: $(foreach run,$(UNIT_RUNS),$(UNIT_DIR)/$(run).log)
 
 .PHONY: formal formal-faults
 
-# The lane write premise on the two-lane build, and lane 1's merged_c mutant
-# against the lane under it. Each job must end in a proof within TIMEOUT_S.
+# The lane write premise on the two-lane build, lane 1's merged_c mutant
+# against the lane under it, and the corner group's two reset mutants
+# (sampled_valid, en_corner) against the design after a main reset. Each job
+# must end in a proof within TIMEOUT_S.
 formal:
 	TIMEOUT_S=120 bash scripts/formal.sh
 
-# Both jobs on planted faults, each of which must fail
+# The jobs on planted faults, each of which must fail
 formal-faults:
 	bash tests/formal_faults.sh
 

@@ -123,16 +123,124 @@ All runs together cover 98.9% of the RTL's lines (1,234 of 1,248) and
 sign-off call with all twelve runs. The ``long_dwell`` and ``saturation``
 runs leave both figures as they were. Of the drawn mutants, the runs catch
 29 of 30 over all modules and 19 of 20 in control logic. Both survivors
-remove a reset that the design makes redundant, and no test can reach
-them.
+remove a reset that the design makes redundant. Formal proofs show that
+neither changes an output in functional mode once ``rst_n`` has been low,
+so no test can kill them (section 3.1).
 
-- ``u_corner.sampled_valid`` never reset. The group clocks run during a
-  main reset, and the synchronized reset lasts at least two clock edges,
-  so the register is cleared from its reset input within the reset.
-- ``u_ctrl.en_corner`` never reset. The register only keeps the corner
-  group's clock running during reset. A reset that starts while it is
-  low still clears the group through the asynchronous reset, and at power
-  up the simulator starts every register at its reset value of 0.
+- ``u_corner.sampled_valid`` never reset. Its only reader is
+  ``captured_valid``, which keeps its reset. The corner group's clock runs
+  while the group's reset is held, so the mutant takes ``bank_read_en``,
+  which is 0, before the reset ends.
+- ``u_ctrl.en_corner`` never reset. The register keeps the corner group's
+  clock running during a reset. The mutant falls at the first edge of the
+  reset, because the sequencer is then idle, so the group takes at most
+  one clock edge in reset. Its registers with a reset are cleared without
+  a clock, and the others keep values that the design would have replaced
+  in reset. None of those values reaches an output.
+
+3.1 Proofs of the reset survivors
+---------------------------------
+
+The mutant checks of ``signoff run signoff/sorsogon_acq.toml --only
+mutants --out build/signoff/mutants_one`` and of the same call on
+``signoff/sorsogon_acq_dual.toml`` (``build/signoff/mutants_dual``) list
+these survivors as mutants 4 (``rtl/acq_corner.sv``, line 298) and 109
+(``rtl/acq_ctrl.sv``, line 538) of the one-lane draw and mutant 5, the same
+as 4, of the two-lane draw. Both checks passed, each with 29 of 30 and
+19 of 20 caught, in 301 s and 288 s on four cores. The sign-off command's
+own proof does not replace the survivors, so its draw still counts them. The top-level
+testbench is frozen. A unit testbench could show either mutant only with a
+reset during which the group takes no clock edge, which the design never
+gives it, and it does not count for the draw. Each mutant is therefore
+answered by a proof.
+
+Each proof claims that the design with the mutant gives the same outputs
+as the design in every cycle, for every input sequence, from every start
+state that both share, with the mutated register free in the mutant. The
+specification gives no minimum width of the ``rst_n`` pulse, so ``rst_n``
+is low only in the first step of a job (half a clock period) and free after
+it, and later resets of any length are covered as well. The corner group's
+own synchronizer releases its reset two main clock edges after the
+sequencer's, so the group takes clock edges in reset however short the
+pulse is. ``scan_mode`` is low in every step, because scan mode bypasses
+the synchronizers, and the other scan inputs are free.
+
+``make formal`` runs the jobs of the following table besides those of
+section 6.6. The times are those of one ``make formal`` call on a machine
+running other jobs, which took 70 s for all six jobs (exit 0).
+
+============================  =============================================  ======================  =====
+Job                           Claim                                          Method                  Time
+============================  =============================================  ======================  =====
+``sampled_valid_reset``       the one-lane top level with mutant 4 equals    k-induction, 12 steps   8 s
+                              the design                                     (6 cycles)
+``sampled_valid_reset_dual``  the same on the two-lane top level (mutant 5)  k-induction, 12 steps   7 s
+                                                                             (6 cycles)
+``en_corner_reset``           the one-lane top level with mutant 109 equals  k-induction, 4 steps    30 s
+                              the design, given the result of                (2 cycles)
+                              ``interpolator_reset``
+``interpolator_reset``        two interpolators whose clocks differ only     k-induction, 4 steps    14 s
+                              in reset, with the same start and loads,
+                              give the same results
+============================  =============================================  ======================  =====
+
+Each top-level job reads the top level with the sequencer, the reset
+synchronizers, the root clock gates, the code unit and the corner group
+(corner and keystone units) as written. The transform, the code unit's
+complex multiplier, the result and register units, the register port, the
+lanes and every SRAM macro are cut, so their outputs are free at every
+step. ``tests/formal/reset_mutants.py`` writes the mutated RTL at every
+run, and fails unless the register is assigned exactly twice, once with
+its reset value. For mutant 4 it writes the corner unit with
+``sampled_valid`` taken at every clock edge. For mutant 109 it adds a
+never-reset copy of ``en_corner`` to the sequencer, and fails if the
+sequencer reads ``en_corner``, so that the sequencer with the copy on its
+port is the mutant.
+
+The job binds a second corner group into the top level, with the group's
+own inputs and reset. For mutant 4 it holds the mutated corner unit and
+takes the design's clock and keystone outputs. For mutant 109 it holds
+both units, clocked by a root clock gate on the never-reset copy. The
+copy's bank read data is taken equal to the design's in the cycle after a
+read. This is sound because the job asserts that both sets of banks take
+the same accesses, and that an edge taken by only one group finds every
+bank port deselected. Registers without a reset start from the design's values.
+Registers that load at every edge (the capture registers and the
+keystone's slot registers) start free and are compared only behind their
+valid flags. The job asserts that every output of the group is equal in
+every step, as are the group's other registers, and that the mutated
+register agrees once the group's reset has ended.
+
+The interpolator's multipliers in two copies made ``en_corner_reset`` take
+84 to 213 s in trial runs, so that job cuts both interpolators and assumes
+the result of ``interpolator_reset``. It asserts that job's premises, which are equal
+clocks outside reset, no load in reset, and the same loads and inputs.
+An interpolator's outputs are registers, so its result in a cycle rests
+only on premises of earlier cycles. Up to any cycle in which both designs
+have taken the same inputs, the group's outputs are the only place where
+they can differ, and the job shows that they are equal in the next cycle,
+so the designs agree at every port.
+
+``make formal-faults`` runs each job on a planted fault, as in section
+6.6.3, with the results of the following table. It passed in 31 s with
+all eight fault runs (exit 0).
+
+==========================  ==========================================  ============================================
+Fault                       Planted in the copy                         Result
+==========================  ==========================================  ============================================
+``corner_clock_stopped``    ``en_corner`` reset to 0, so the corner     both ``sampled_valid_reset`` jobs
+                            group takes no edge in reset                ``DONE (FAIL, rc=2)``, ``sampled_valid``
+                                                                        differs after the reset in step 9
+``interpolator_free_load``  the interpolator's coefficient and sample   ``DONE (FAIL, rc=2)``, the coefficients or
+                            registers load at every edge                samples differ in step 1
+``inverse_free_load``       the corner's inverse read data loads at     ``en_corner_reset`` ``DONE (FAIL, rc=2)``,
+                            every edge                                  ``inv_im`` differs in step 1
+==========================  ==========================================  ============================================
+
+Nothing is claimed in scan mode. With ``scan_mode`` free, the induction of
+``sampled_valid_reset`` does not close, and ``en_corner_reset`` fails in
+step 1 on its own ``clock_latch`` assertion. Whether either mutant can show
+at a port in scan mode was not decided.
 
 4 Known gaps
 ============

@@ -10,10 +10,14 @@ FORMAL_DIR=build/formal
 TIMEOUT_S=${TIMEOUT_S:-120}
 SBY=${SBY:-sby}
 jobs=("$@")
-[ ${#jobs[@]} -gt 0 ] || jobs=(doppler_premise lane_miter)
+[ ${#jobs[@]} -gt 0 ] || jobs=(doppler_premise lane_miter sampled_valid_reset sampled_valid_reset_dual
+                                interpolator_reset en_corner_reset)
 
 mkdir -p "$FORMAL_DIR"
 if ! python3 tests/formal/prepare.py "$FORMAL_DIR/src"; then
+    exit 1
+fi
+if ! python3 tests/formal/reset_mutants.py "$FORMAL_DIR/src"; then
     exit 1
 fi
 

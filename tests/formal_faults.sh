@@ -66,4 +66,41 @@ else
     failed=1
 fi
 
+# The corner group clock stopped during reset, so that the never-reset
+# sampled_valid of the mutant reaches captured_valid after the reset
+copy_tree "$FAULT_DIR/corner_clock_stopped"
+sequencer=$FAULT_DIR/corner_clock_stopped/rtl/acq_ctrl.sv
+sed -i "s/^      en_corner   <= 1'b1;/      en_corner   <= 1'b0;/" "$sequencer"
+if grep -q "^      en_corner   <= 1'b0;" "$sequencer"; then
+    expect_fail corner_clock_stopped sampled_valid_reset 'DONE (FAIL' 'corner_sampled_valid'
+    expect_fail corner_clock_stopped sampled_valid_reset_dual 'DONE (FAIL' 'corner_sampled_valid'
+else
+    echo "FAIL  corner_clock_stopped: the reset value of en_corner was not found in $sequencer"
+    failed=1
+fi
+
+# The interpolator's input registers load at every edge, so that the edges
+# that one copy alone takes in reset change them
+copy_tree "$FAULT_DIR/interpolator_free_load"
+interpolator=$FAULT_DIR/interpolator_free_load/rtl/acq_interpolator.sv
+sed -i 's/^    if (load) begin$/    if (1'"'"'b1) begin/' "$interpolator"
+if grep -q "^    if (1'b1) begin$" "$interpolator"; then
+    expect_fail interpolator_free_load interpolator_reset 'DONE (FAIL' '\(coefficients\|samples\)'
+else
+    echo "FAIL  interpolator_free_load: the load condition was not found in $interpolator"
+    failed=1
+fi
+
+# The corner's inverse read data loads at every edge, so that the edges that
+# the design alone takes in reset change an output
+copy_tree "$FAULT_DIR/inverse_free_load"
+corner=$FAULT_DIR/inverse_free_load/rtl/acq_corner.sv
+sed -i 's/^    if (inverse_pipe\[3\]) begin$/    if (1'"'"'b1) begin/' "$corner"
+if grep -q "^    if (1'b1) begin$" "$corner"; then
+    expect_fail inverse_free_load en_corner_reset 'DONE (FAIL' 'out_inv_'
+else
+    echo "FAIL  inverse_free_load: the load condition of inv_re was not found in $corner"
+    failed=1
+fi
+
 [ $failed -eq 0 ]
