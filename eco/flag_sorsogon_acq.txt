@@ -19,9 +19,16 @@ net        interval_lost_write
 connect    spare_51_inv_a/A        interval_lost_write_n
 connect    spare_51_inv_a/Y        interval_lost_write
 
+# The FLAGS select's driver is a nor3_1 beside its one load, so its copy
+# on a buf_1 drives the spare buf_4 of cluster 51, which carries it to both
+# clusters
+net        flags_select
+connect    spare_51_buf/A          net3054
+connect    spare_51_buf/X          flags_select
+
 net        interval_lost_keep
 connect    spare_51_nand2_b/A      interval_lost_write
-connect    spare_51_nand2_b/B      _003677_
+connect    spare_51_nand2_b/B      flags_select
 connect    spare_51_nand2_b/Y      interval_lost_keep
 
 # Next state: set by the sequencer's loss event, else kept unless cleared
@@ -41,7 +48,7 @@ connect    spare_51_reg_a/D        interval_lost_next
 net        read_flags_1
 connect    spare_46_a22o/A1        _012269_
 connect    spare_46_a22o/A2        spare_46_hi
-connect    spare_46_a22o/B1        _003677_
+connect    spare_46_a22o/B1        flags_select
 connect    spare_46_a22o/B2        scan_chain_5_247
 connect    spare_46_a22o/X         read_flags_1
 disconnect rebuffer7421/A
