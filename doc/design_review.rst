@@ -876,10 +876,16 @@ the following table.
        tell whether a loss lay inside it. Reaching ``LOST``'s saturation
        takes about 10^9 cycles.
      - major
-     - The interface gives the window against the port's events.
-     - Open in part: the interface text states the window in ``clk``
-       cycles against the write's own cycle; its latency from the
-       register port's request is not yet given.
+     - The interface gives the latency of a set from the interval's
+       first sample and of a clear from the ``reg_clk`` edge that takes
+       the write, and the one free ``clk`` cycle between them. A loss
+       under saturation is tested in the unit bench, since the top bench
+       would need about 537 million cycles.
+     - The patched bench's ``saturation`` run sweeps a clear across each
+       of 33 losses and fails unless the edges before, in and after the
+       window are each hit; the patched unit bench's loss one cycle
+       before, in and after the write strobe, and its loss with ``LOST``
+       saturated.
    * - H2
      - Connections of over 150 um were charged 150 um figures, the ID
        select's path to ``rdata[4]`` had no row, and the flag output's

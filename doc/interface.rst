@@ -177,13 +177,16 @@ on release 1.4.
 counts, also while ``LOST`` stands at 65,535. A record over a cap, which
 ``CAPPED`` counts, never sets it. It is cleared by a write of 1 to bit 1,
 and bit 0 is cleared only by a 1 in bit 0, so software clears each flag on
-its own. A loss in the ``clk`` cycle in which the write takes effect leaves
-the flag set. The write reaches the ``clk`` domain through a two-stage
-synchronizer, so the register port cannot tell that cycle from the one
-before it. A loss in those two ``clk`` cycles may be kept or cleared, an
-outcome left free. A loss before them is cleared and a loss after them is
-kept. The main reset clears the flag, and a register-port reset alone
-keeps it.
+its own. A loss is set on the second ``clk`` edge after the edge that takes
+in the interval's first sample. A write is taken by the register port on a
+``reg_clk`` edge, reaches the ``clk`` domain through a two-stage
+synchronizer on the first ``clk`` edge after it (E1), or on the second when
+the first stage misses that edge, and clears the flag two ``clk`` edges
+later. A set and a clear on the same edge leave the flag set. A loss whose
+first sample is taken in on E1 is therefore kept or cleared, an outcome
+left free, which spans one ``clk`` cycle (12.218 ns). A loss taken in on an
+earlier edge is cleared, and one taken in on E2 or later is kept. The main
+reset clears the flag, and a register-port reset alone keeps it.
 
 5.2 States
 ----------

@@ -48,6 +48,11 @@ step fault_patches     python3 scripts/fault_needs.py --patches signoff/sorsogon
 step signoff_function  signoff run signoff/sorsogon_acq.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 step signoff_function_dual  signoff run signoff/sorsogon_acq_dual.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_dual
 
+# Release 1.4 change, on the patched copies of the RTL and benches
+step flag_unit              make flag-unit
+step signoff_function_flag  signoff run signoff/sorsogon_acq_flag.toml --only lock,design,bench --out build/signoff/ci_function_flag
+step signoff_function_dual_flag  signoff run signoff/sorsogon_acq_dual_flag.toml --only lock,design,bench --out build/signoff/ci_function_dual_flag
+
 # ------------------------------------------------------------------------------
 # Flow through global placement
 # ------------------------------------------------------------------------------
