@@ -1644,6 +1644,7 @@ Cell                   Type          Function
 ``spare_51_reg_a``     ``sdfrtp_1``  ``INTERVAL_LOST``, reset by ``net5345``
 ``spare_51_nand2_a``   ``nand2_2``   write pulse and held write data bit 1, inverted
 ``spare_51_inv_a``     ``inv_2``     write pulse and held write data bit 1
+``spare_51_buf``       ``buf_4``     FLAGS select, repeated for both clusters
 ``spare_51_nand2_b``   ``nand2_2``   ``keep``, with the FLAGS select
 ``spare_51_a21oi``     ``a21oi_2``   inverted next state
 ``spare_51_inv_b``     ``inv_2``     next state
@@ -1657,21 +1658,30 @@ and on the changed layout of run r86, are given in the following table.
 =========================  ===================================  ==========  ==========
 Net                        Role                                 Base (um)   Change (um)
 =========================  ===================================  ==========  ==========
-``net7206``                write pulse                          753.6       946.4
-``_003677_``               FLAGS select                         36.3        318.6
-``net748``                 held write data bit 1                839.5       986.9
+``net7206``                write pulse                          753.6       952.5
+``net3054``                FLAGS select, ``buf_1`` copy         4.5         173.0
+``flags_select``           FLAGS select, repeated               new         282.3
+``net748``                 held write data bit 1                839.5       978.1
 ``u_ctrl.lost``            loss pulse                           31.2        101.3
-``net5345``                main reset                           385.5       423.2
-``scan_chain_5_247``       flag output and chain                14.6        274.9
-``_012269_``               read value bit 1                     129.1       119.5
-``_024003_``               read value bit 4                     40.1        141.5
+``net5345``                main reset                           385.5       422.4
+``scan_chain_5_247``       flag output and chain                14.6        271.8
+``_012269_``               read value bit 1                     129.1       114.7
+``_024003_``               read value bit 4                     40.1        114.0
 ``net7210``                ID select                            757.9       968.2
 =========================  ===================================  ==========  ==========
 
 Five connections add more than 150 um of wire: the flag output to cluster
-46 (260 um), the FLAGS select to both clusters (282 um), the ID select
-(210 um), the write pulse (193 um) and the held write data (147 um, taken
-as over). They are budgeted by the 350 um figures of section 15.5.
+46 (257 um), the FLAGS select's copy to the repeater (169 um) and on to
+both clusters (282 um), the ID select (210 um) and the write pulse
+(199 um). The held write data adds 139 um. They
+are budgeted by the 350 um figures of section 15.5. The FLAGS select's own
+driver is a ``nor3_1`` beside its one load. Taken from it directly over
+282 um of new branches, it broke the slew and capacitance limits at the
+sign-off of the first version of the change (3.483 ns against 1.473 ns,
+74.11 fF against 29.31 fF). The change therefore takes the select from its
+``buf_1`` copy (``net3054``) into the spare ``buf_4`` of cluster 51, which
+carries it to both clusters. The lengths above are those of that version,
+in run r86.
 
 The worst setup slack at ss_100C_1v60 and hold slack at ff_n40C_1v95
 through the driver of every design net that the change joins, on the base
@@ -1684,30 +1694,31 @@ maximum delay times it.
 Driver                       Net                            Setup     Setup     Hold      Hold
                                                             base      change    base      change
 ===========================  =============================  ========  ========  ========  ========
-``_050225_/Y``               FLAGS select                   5.866     2.456     none      none
-``_058476_/Y``               read value bit 1               3.056     2.651     0.884     0.984
-``_069428_/Y``               read value bit 4               2.284     0.965     0.900     1.182
-``rebuffer5345/X``           main reset                     7.067     7.047     1.323     1.322
-``rebuffer7206/Y``           write pulse                    6.429     6.227     1.195     1.260
-``rebuffer7210/X``           ID select                      5.642     4.167     none      none
-``rebuffer748/Y``            held write data bit 1          8.901     8.074     none      none
-``u_ctrl.lost``              loss pulse                     5.454     5.153     0.291     0.321
-``spare_51_reg_a/Q``         flag                           new       7.752     new       0.574
-``spare_51_inv_a/Y``         write term                     new       7.306     new       1.293
-``spare_51_nand2_b/Y``       ``keep``                       new       3.388     new       1.293
-``spare_51_inv_b/Y``         next state                     new       3.388     new       0.321
-``spare_46_a22o/X``          read data bit 1                new       2.456     new       0.984
-``spare_51_a22o/X``          read data bit 4                new       0.965     new       1.182
+``rebuffer3054/X``           FLAGS select, copy             6.214     4.130     none      none
+``_058476_/Y``               read value bit 1               3.056     2.706     0.884     0.972
+``_069428_/Y``               read value bit 4               2.284     1.012     0.900     1.179
+``rebuffer5345/X``           main reset                     7.067     7.084     1.323     1.318
+``rebuffer7206/Y``           write pulse                    6.429     6.210     1.195     1.272
+``rebuffer7210/X``           ID select                      5.642     4.158     none      none
+``rebuffer748/Y``            held write data bit 1          8.901     8.232     none      none
+``u_ctrl.lost``              loss pulse                     5.454     5.154     0.291     0.327
+``spare_51_reg_a/Q``         flag                           new       7.786     new       0.571
+``spare_51_buf/X``           FLAGS select, repeated         new       4.130     new       none
+``spare_51_inv_a/Y``         write term                     new       7.425     new       1.305
+``spare_51_nand2_b/Y``       ``keep``                       new       4.928     new       1.305
+``spare_51_inv_b/Y``         next state                     new       4.928     new       0.327
+``spare_46_a22o/X``          read data bit 1                new       2.706     new       0.972
+``spare_51_a22o/X``          read data bit 4                new       1.012     new       1.179
 ===========================  =============================  ========  ========  ========  ========
 
 The read data bit 4 path has the least slack. Its read value had 2.284 ns
 on the base, more than the 1.650 ns first-spare figure of ``a22o``, and it
-lost 1.319 ns. It takes the ID select over 210 um, whose 350 um
+lost 1.272 ns. It takes the ID select over 210 um, whose 350 um
 ``a22o`` figure (3.152 ns) its base slack of 5.642 ns covers. The FLAGS
-select lost 3.410 ns to its 282 um of new branches, since its driver is a
-``nor3_1``; the 350 um chain that it enters (``nand2``, ``a21oi``, ``inv``)
-is charged 3.192 + 0.796 + 0.483 = 4.471 ns, which its base slack of
-5.866 ns covers.
+select's copy had 6.214 ns on the base, which covers the 350 um figure of
+the ``buf_4`` (2.631 ns) and the further figures of the ``nand2``,
+``a21oi`` and ``inv`` that follow it (0.581 + 0.796 + 0.483 ns), 4.491 ns
+in all; it kept 4.130 ns.
 
 16.3 Two-lane layout
 --------------------
