@@ -48,7 +48,7 @@ define hash_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all ci signoff signoff-bases signoff-design generated handoff handoff-design synth floorplan grid global-place place clock-tree picture check-floorplan \
+.PHONY: all ci signoff signoff-bases signoff-design generated handoff handoff-bases handoff-design synth floorplan grid global-place place clock-tree picture check-floorplan \
         check-flow ci-flow early versions clean FORCE shift-hold global-route detailed-route route final \
         gds final-picture spare-picture spare-tables check-insertion signoff-timing npc route-repair plant-late-tap plant-free-gate-enable \
         spare-delays
@@ -273,12 +273,18 @@ versions: tool_versions
 ci:
 	bash scripts/ci.sh
 
-# Hand-off views of both revisions: GDS, LEF, Liberty by corner, netlist,
+# Hand-off views of the four layouts of release 1.4 (make handoff) or of the
+# four bases (make handoff-bases): GDS, LEF, Liberty by corner, netlist,
 # SPEF by corner from the sign-off extraction, and the constraints by mode.
 HANDOFF_DIR     := $(BUILD_DIR)/handoff
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
 handoff:
+	@failed=0; \
+	for design in $(DESIGNS); do $(MAKE) handoff-flag DESIGN=$$design || failed=1; done; \
+	exit $$failed
+
+handoff-bases:
 	@failed=0; \
 	for design in $(DESIGNS); do $(MAKE) handoff-design DESIGN=$$design || failed=1; done; \
 	exit $$failed

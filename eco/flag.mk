@@ -2,7 +2,7 @@
 # flag.mk  release 1.4 change made in metal on all four layouts
 # ==============================================================================
 
-.PHONY: flag-sources flag-unit flag-synth flag flag-eco check-base-digest signoff-flag flag-pictures flag-paths
+.PHONY: flag-sources flag-unit flag-synth flag flag-eco check-base-digest signoff-flag flag-pictures flag-paths handoff-flag
 
 # The RTL and testbenches stay as released, so make still builds the release
 # 1.3 bases. The change is a patch that is applied to copies of them, and the
@@ -184,3 +184,27 @@ flag-paths: $(FLAG_DEF)
 	    FNR == 1 { printf "%-28s %-6s %-6s %8s %8s  %s\n", "pin", "corner", "check", "base", "change", "endpoint"; next } \
 	    { key = $$1 " " $$2 " " $$3; printf "%-28s %-6s %-6s %8s %8s  %s\n", $$1, $$2, $$3, (key in before ? before[key] : "new"), $$4, $$5 }' \
 	    $(FLAG_FINAL_DIR)/paths_base.txt $(FLAG_FINAL_DIR)/paths.txt | tee $(FLAG_FINAL_DIR)/paths_compared.txt
+
+# ------------------------------------------------------------------------------
+# Hand-off
+# ------------------------------------------------------------------------------
+
+# Views of both changed layouts of the configuration, as make handoff-design
+# writes them for the bases, from each one's sign-off extraction
+define flag_handoff
+	@mkdir -p $(1)/handoff
+	@for corner in $(HANDOFF_CORNERS); do \
+	    test -f $(3)/parasitics/$$corner.spef || { echo "no extraction for $$corner in $(3): run make signoff first"; exit 1; }; \
+	    cp $(3)/parasitics/$$corner.spef $(1)/handoff/$(DESIGN_TOP)_$$corner.spef; \
+	    BUILD_DIR=$(1) FUNC_SDC=$(2) HANDOFF_CORNER=$$corner HANDOFF_SPEF=$(3)/parasitics/$$corner.spef \
+	        HANDOFF_DIR=$(1)/handoff $(call layout_cmd,flow/handoff.tcl,$(1)/handoff/handoff_$$corner.log) || exit 1; \
+	done
+	cp $(1)/final/$(DESIGN_TOP).gds $(1)/final/$(DESIGN_TOP).v $(1)/handoff/
+	cp $(2) $(1)/handoff/func.sdc
+	cp $(SHIFT_SDC) $(1)/handoff/shift.sdc
+	ls $(1)/handoff
+endef
+
+handoff-flag: $(FLAG_DEF) $(FLAG_GDS) $(FLAG_ECO_DEF) $(FLAG_ECO_GDS)
+	$(call flag_handoff,$(FLAG_BUILD_DIR),$(FUNC_SDC),$(FLAG_SIGNOFF_DIR))
+	$(call flag_handoff,$(FLAG_ECO_DIR),$(ECO_FUNC_SDC),$(FLAG_ECO_SIGNOFF_DIR))
