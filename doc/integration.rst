@@ -212,12 +212,18 @@ Line                              Change
                                   the listed load pins of ``NET`` on a new
                                   net, ``SPARE_out``.
 ``net NAME``                      A new net without pins.
-``connect INSTANCE/PIN NET``      A pin on no net joins ``NET``.
+``connect INSTANCE/PIN NET``      A pin on no net, or on a tie cell's net,
+                                  joins ``NET``.
 ``disconnect INSTANCE/PIN``       A pin leaves its net.
+``reset INSTANCE/PIN NET``        A spare register's reset pin leaves its
+                                  tie net and joins ``NET``, which must
+                                  already reach the reset pin of another
+                                  register.
 ================================  ==========================================
 
-A spare gate's input must be disconnected from its tie net before it is
-connected to another net. A line that would add, remove, move or resize a
+A pin on a net other than a tie cell's must be disconnected before it is
+connected to another net, and a register's reset pin moves only by
+``reset``. A line that would add, remove, move or resize a
 cell (``add``, ``remove``, ``move``, ``resize`` and the like) is refused
 before the layout is read. The stage also stops on a cell, pin or net that
 does not exist, on a supply net, on a clock net or one that reaches a
@@ -236,3 +242,25 @@ section 15.5, gives for each spare gate that a change puts on it. ``make
 metal-load-paths METAL_LOAD_PINS='PIN...'`` gives the worst setup and
 hold slack through each named load pin on the base and on the changed
 layout side by side, each from the flow's own extraction.
+
+10 Release 1.4
+==============
+
+Release 1.4 adds ``FLAGS[1]`` ``INTERVAL_LOST``, a W1C event bit that every
+lost interval sets, and ``ID[7:4]`` ``REVISION`` (interface, section 5.1).
+Both are made in metal on the release 1.3 layouts, so the block keeps its
+outline, pins, macros, clock tree, cells and their places, and its views
+change only in the timing of the register bank's paths. Firmware tells the
+revisions apart by ``ID``: 0x534F_0001 or 0x534F_0002 on release 1.3, and
+0x534F_0011 or 0x534F_0012 on release 1.4, the last digit being the lane
+count. On release 1.3, ``FLAGS`` bit 1 reads 0 and ignores writes, so a
+driver that clears bit 1 with bit 0 serves both.
+
+``make flag`` and ``make flag-eco`` apply the change list of the
+configuration (``eco/flag_sorsogon_acq.txt`` or
+``eco/flag_sorsogon_acq_dual.txt``) to each base and to its ECO revision,
+into ``flag`` and ``eco_flag`` under the build folder, after ``make
+signoff`` has checked each base's DEF against its release 1.3 digest. The
+patched RTL and benches are built by ``make flag-sources`` into
+``build/flag/src``, from ``eco/flag_rtl.patch`` and ``eco/flag_tb.patch``.
+
