@@ -91,6 +91,7 @@ r82    two lanes, 100 clusters     sign-off         +0.381     0.0          +0.1
 r83    two-lane ECO on r82         sign-off         +0.241     0.0          +0.147  0         0      0.774 mm2
 r84    metal-only trial, spares    sign-off         +0.748     0.0          +0.133  0         0      0.645 mm2
 r85    fresh clone, four layouts   release          +0.748     0.0          +0.133  0         0      0.645 mm2
+r86    release 1.4 in metal        sign-off         +0.748     0.0          +0.134  0         0      0.645 mm2
 =====  ==========================  ===============  =========  ===========  ======  ========  =====  =============
 
 Cell area is the standard-cell area, with taps from placement on. From
@@ -148,4 +149,5 @@ Record                              Runs
 ``r80_spare_bases.rst``             r80 to r83: bases with spares and ECOs
 ``r84_metal_eco_trial.rst``         r84: metal-only stage on the spare base
 ``r85_release_1_3.rst``             r85: release 1.3 from a fresh clone
+``r86_release_1_4_change.rst``      r86: release 1.4 change in metal
 ==================================  ========================================
