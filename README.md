@@ -27,6 +27,34 @@ sign-off input rebased one planted fault's patch that no longer applied;
 the first release run at `42f4312` had stopped on it (run record r85).
 Later commits change only documents and records.
 
+Release 1.4 is in progress and not declared. It adds `FLAGS[1]`
+`INTERVAL_LOST`, an event bit that every lost interval sets and software
+clears by writing 1, and `ID[7:4]` `REVISION`, which reads 1, made in metal
+alone on all four release 1.3 layouts with the spare cells that they hold
+(specification, section 16; interface, section 5.1). The base layers stay
+those of release 1.3 (commit `ec6b3e2`), which `make signoff` checks by
+each base's DEF digest before it applies the change. The RTL and testbench
+of release 1.3 are unchanged; the change is a patch in `eco/` that make
+applies to copies of them. What stands, from run r86 on the working build:
+
+| Target | Limit | One lane | Two lanes | One-lane ECO | Two-lane ECO |
+|---|---|---|---|---|---|
+| Sign-off of the changed layout | `SIGNOFF PASS` | `SIGNOFF PASS`, 31 checks, faults 3 of 3 | `SIGNOFF PASS`, 31 checks, faults 3 of 3 | see run record r86 | see run record r86 |
+| Frozen base layers | 0 cells added, removed, resized or moved | 0, 0, 0, 0; 90 nets rerouted | 0, 0, 0, 0; 43 nets rerouted | | |
+| Setup at ss_100C_1v60, 370 ps and 5% OCV | positive | +0.748 ns | +0.381 ns | | |
+| Hold, every corner and mode | positive | +0.134 ns | +0.147 ns | | |
+| Least slack of a changed path | positive | +1.012 ns (read data bit 4) | +3.737 ns (read data bit 1) | as one lane | |
+| Clock insertion delay | at most 3.5 ns | 3.123 ns | 3.276 ns | 3.123 ns | 3.276 ns |
+| Scan shift, unknown outputs after reset | pass | pass | pass | pass | pass |
+| ECO constraint and cell checks | pass, at most 3% | | | 34 of 1,574 cells | 34 of 1,911 cells |
+
+Still open for release 1.4: `make signoff` has not been run as one target
+from a fresh clone, no `signoff run --release` has been run on the four
+new configurations, the project's own equivalence chain to the patched
+RTL is not built (equivalence rests on the sign-off's `equiv` and `rtl`
+checks of each changed layout), and no layer comparison of the GDS is
+made. Run record r86 gives what was run.
+
 Release 1.3 changes no RTL, constraint, outline, pin or macro place. What
 moved from release 1.2 and why:
 
@@ -114,13 +142,9 @@ The following items are still open. None of them fails a check.
   registers do (specification, sections 15.7 and 15.8; review F4). A
   change that needs such a register there is not fixable in metal.
 - The metal-only trial r84 on the final base r80 passed its own sign-off
-  (`make signoff-metal`, `SIGNOFF PASS` with 31 checks, `frozen` 0 cells
-  added, removed, resized or moved, 3 nets routed again). The stage ran
-  only a repeater on one net; no functional change has been made with it,
-  the project's own checks were not run on the changed layout, and its
-  antenna cure relies on layer jumpers, since a diode would add a cell.
-  The new via at a spare's pin changes the `li1` shapes that `frozen`
-  compares when asked to, though `base_layers` passes (run r84).
+  (`make signoff-metal`, `SIGNOFF PASS` with 31 checks). Its antenna
+  cure relies on layer jumpers, since a diode would add a cell, and no
+  change so far has needed one (runs r84 and r86).
 - The derivative's clock insertion delay is 3.276 ns, within 3.5 ns but
   over the 3.2 ns aim. The one-lane idle power, 12.32%, is over its 11%
   aim.
@@ -145,8 +169,10 @@ The test command, which CI runs on every landing, is:
 
 It checks the model and its generated files, runs the unit testbenches
 (`make unit`) and their planted faults, runs the formal proofs of the
-two-lane mutant that no test reaches (`make formal`, about 10 s) and their
-planted faults (`make formal-faults`), checks the fault input check on
+mutants that no test reaches (`make formal`, about 70 s) and their
+planted faults (`make formal-faults`), runs the unit testbenches and the
+testbench on the release 1.4 patched RTL (`make flag-unit`, and `signoff
+run --only lock,design,bench` of both release 1.4 configurations), checks the fault input check on
 its cases and that every planted fault's patch applies to the checkout,
 runs `signoff run --only
 lock,design,bench,coverage,mutants` for both configurations, takes the flow
@@ -167,18 +193,22 @@ with its `_eco` revision).
 `make signoff` rebuilds every result of both configurations and both
 revisions of each from a clean checkout (synthesis, floorplan, placement,
 clock tree, routing, the repair on routes, GDS, then the ECO stage and its
-GDS), runs the whole sign-off of each of the four with `--record`, and the
-project's own checks on each layout: equivalence with the RTL, clock
-insertion delay and balance, scan shift, unknown outputs after reset and
-idle power, and for the ECO revisions also their constraint and cell count
-checks. It took 8,930 s from a fresh clone (run r85, with one release run
-beside it), most of it in the sign-off runs. `make signoff-design DESIGN=...` runs one
-configuration. The planted faults of these checks are registered with the
+GDS), stops unless each base's final DEF carries its release 1.3 digest,
+applies the release 1.4 change in metal to the four layouts, and runs the
+whole sign-off of each changed layout with `--record` and the project's
+own checks on it: clock insertion delay and balance, scan shift, unknown
+outputs after reset and idle power, and for the ECO revisions also their
+constraint and cell count checks. The bases' own sign-off stands on
+release 1.3 and is run by `make signoff-bases`, which took 8,930 s from a
+fresh clone (run r85); `make signoff` in its release 1.4 form has not yet
+been timed as one target. `make signoff-flag DESIGN=...` and `make
+signoff-design DESIGN=...` run one configuration. The planted faults of these checks are registered with the
 sign-off run (`[[fault]]`), and `make check-faults` and `make
 check-eco-faults` run them by hand. `make handoff` then writes the
-hand-off views of every layout (GDS, LEF, Liberty and SPEF by corner,
-netlist, constraints by mode) into `handoff` and `eco/handoff` under each
-build folder. Each stage keeps a database, and runs again only when the
+hand-off views of the four changed layouts (GDS, LEF, Liberty and SPEF by
+corner, netlist, constraints by mode) into `flag/handoff` and
+`eco_flag/handoff` under each build folder, and `make handoff-bases` those
+of the bases. Each stage keeps a database, and runs again only when the
 content of its inputs changes.
 
 The ECO revision moves the result bus to the north edge at the budgets of
