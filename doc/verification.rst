@@ -825,3 +825,83 @@ Fault              Planted in the copy                              Result
 The counterexample of ``no_premise`` sends two odd words in consecutive
 cycles, of code phases 0 and 64, then raises ``last``. The lane reports a
 peak at code phase 64 and the mutant at code phase 0.
+
+7 Release 1.4 bench
+===================
+
+The fields of release 1.4 (interface, section 5.1) are tested by a patch to
+the testbench and to the register unit bench, ``eco/flag_tb.patch``, which
+``make flag-sources`` applies with the RTL patch to copies under
+``build/flag/src``. The frozen bench keeps testing release 1.3.
+
+7.1 Checks and cases
+--------------------
+
+The checks sit inside the existing runs, since the design file allows
+twelve. The cases of the following table are added.
+
+==========================  ===================================================
+Run                         Check
+==========================  ===================================================
+``registers``               ``ID`` reads 0x534F_0011 or 0x534F_0012
+``backpressure``            a lost interval sets the flag, a write of
+                            0xFFFF_FFFD keeps it, a write of 2 clears it,
+                            ``LOST`` stays 1
+``cap``, ``long_dwell``     records over the cap without a lost interval
+                            leave the flag at 0
+``scale``                   the flag reads 0 after a case without loss
+``saturation``              a clear swept across each of 33 losses; outside
+                            the free ``clk`` cycle the exact outcome, inside
+                            it either; fails unless the edge before, in and
+                            after the window are each hit
+``main_reset``              a main reset in mid-search clears the flag, read
+                            in the first cycle after the reset; ``ID``
+``reg_reset``               a register-port reset alone keeps the flag, read
+                            in the first cycle after it; a later clear works
+==========================  ===================================================
+
+The register unit bench adds: set by a loss, kept by writes to bit 0 or of
+0 to bit 1, cleared by bit 1 and set again by a later loss; each flag
+cleared only by its own bit; ``capped`` pulses never set it; a loss one
+cycle before, in and one cycle after the write strobe (0, 1, 1); a loss
+with ``LOST`` saturated sets it; both resets; ``ID`` on both lane counts.
+The top bench cannot reach a saturated ``LOST``, which takes about 537
+million cycles, so that case rests on the unit bench alone.
+
+7.2 Results
+-----------
+
+On the patched RTL, ``signoff run --only design,bench,coverage,mutants`` of
+``signoff/sorsogon_acq_flag.toml`` and ``signoff/sorsogon_acq_dual_flag.toml``
+passed every run, with 98.9% and 98.4% of lines and branches on one lane
+and 99.1% and 98.6% on two. The mutant draw caught 29 of 30 and 19 of 20
+on each lane count, with the survivors of release 1.3 (section 3). No
+mutant was drawn in the new logic. ``make flag-unit`` passed 11 of 11. The
+same checks ran again in the sign-off runs of run r86, with the same
+figures.
+
+7.3 Checks seen to fail
+-----------------------
+
+Copies of the patched RTL with one fault each were run through all twelve
+runs of the patched bench on one lane and the register unit bench on both
+lane counts. The outcomes are given in the following table.
+
+===========================================  ===================================  ===============
+Fault                                        Patched bench                        Unit bench
+===========================================  ===================================  ===============
+flag set by ``lost`` or ``capped``           fails ``cap``, ``long_dwell``        fails
+flag cleared by bit 0                        fails ``saturation``,                fails
+                                             ``backpressure``, ``reg_reset``
+flag cleared by the register-port reset      fails ``reg_reset``                  not wired there
+``REVISION`` 0                               fails ``registers``, ``main_reset``  fails
+clear from held address and direction        fails ``saturation``,                fails
+                                             ``backpressure``
+flag without the main reset                  fails 8 runs                         fails
+clear wins over a loss in the same cycle     passes (inside the free window)      fails
+set only below ``LOST``'s saturation         passes (saturation unreachable)      fails
+release 1.3 RTL                              fails 5 runs                         fails
+===========================================  ===================================  ===============
+
+The last two faults pass the top bench and are caught only by the unit
+bench. This is listed as a weakness of the top bench.
