@@ -15,7 +15,8 @@ Run r86 made the change of release 1.4 (``FLAGS[1]`` ``INTERVAL_LOST`` and
 release 1.3 layouts of the working build, whose final DEFs carry the
 digests of ``eco/base_digests.txt`` (those of the fresh-clone run r85), and
 signed off the changed layouts. The commands, by configuration, were the
-following.
+following. Each sign-off of the four release 1.4 configurations ran once
+on the final change lists.
 
 ::
 
@@ -93,26 +94,33 @@ The sign-off runs gave the following.
    exit 0 1759 s
    SIGNOFF PASS sorsogon_acq_dual_flag: 31 passed; not applicable: rebuilt, levels, record
    exit 0 2058 s
+   SIGNOFF PASS sorsogon_acq_eco_flag: 31 passed; not applicable: rebuilt, levels, record
+   exit 0 2053 s
+   SIGNOFF PASS sorsogon_acq_dual_eco_flag: 31 passed; not applicable: rebuilt, levels, record
+   exit 0 2335 s
 
 Their ``frozen`` figures, worst slacks and other figures are given in the
 following table. ``nets_rerouted`` counts every net whose wires differ
 from the base, which includes neighbours that the router moved.
 
-==============================  ============  ============
-Figure                          One lane      Two lanes
-==============================  ============  ============
-``cells_added``                 0             0
-``cells_removed``               0             0
-``cells_resized``               0             0
-``cells_moved``                 0             0
-``nets_rerouted``               90            43
-setup slack, ss_100C_1v60       +0.748 ns     +0.381 ns
-hold slack, ff_n40C_1v95        +0.134 ns     +0.147 ns
-power at full load              99.72 mW      113.03 mW
-lines and branches covered      98.9%, 98.4%  99.1%, 98.6%
-mutants caught, all, control    29/30, 19/20  29/30, 19/20
-planted faults caught           3 of 3        3 of 3
-==============================  ============  ============
+==============================  ============  ============  ============  ============
+Figure                          One lane      Two lanes     One-lane ECO  Two-lane ECO
+==============================  ============  ============  ============  ============
+``cells_added``                 0             0             0             0
+``cells_removed``               0             0             0             0
+``cells_resized``               0             0             0             0
+``cells_moved``                 0             0             0             0
+``nets_rerouted``               90            43            90            43
+setup slack, ss_100C_1v60       +0.748 ns     +0.381 ns     +0.748 ns     +0.241 ns
+hold slack, ff_n40C_1v95        +0.134 ns     +0.147 ns     +0.134 ns     +0.147 ns
+power at full load              99.72 mW      113.03 mW     99.72 mW      113.03 mW
+lines and branches covered      98.9%, 98.4%  99.1%, 98.6%  98.9%, 98.4%  99.1%, 98.6%
+mutants caught, all, control    29/30, 19/20  29/30, 19/20  29/30, 19/20  29/30, 19/20
+planted faults caught           3 of 3        3 of 3        3 of 3        3 of 3
+==============================  ============  ============  ============  ============
+
+The ECO revisions are judged at their ECO budgets, and the two-lane ECO's
+setup slack is that of its base, r83.
 
 The worst setup and hold paths of each layout are those of its base,
 outside the register bank. The mutant survivors are those of release 1.3
@@ -129,13 +137,25 @@ layouts. The latest clock pin is 3.123 ns on one lane and 3.276 ns on two,
 as on the bases. The ECO revisions' constraint check and cell check
 passed (34 of at most 1,574 and of at most 1,911 cells touched against the
 bases). The idle power check reads the frozen bench's ``idle`` and
-``workload`` runs on the changed netlists; its results are in section 6.
+``workload`` runs on the changed netlists, with each sign-off's
+extraction:
+
+.. code-block:: text
+
+   one lane   aim: ratio 12.33% against 11% (missed), workload 40.8443 mW against 40.751 mW (missed)
+              IDLE POWER PASS
+   two lanes  aim: ratio 12.64% against 13.4% (met)
+              IDLE POWER PASS
+   one-lane ECO  aim: ratio 12.33% against 11% (missed), workload 40.8457 mW against 40.751 mW (missed)
+              IDLE POWER PASS
+   two-lane ECO  aim: ratio 12.64% against 13.4% (met)
+              IDLE POWER PASS
+
+Both are within the limit of 15%, and within 0.01 point of their bases.
 
 6 Not run or open
 =================
 
-- The sign-off runs of the ECO revisions and the idle power checks are
-  given in section 7 where they finished before this record was written.
 - ``make signoff`` was not run as one target, and not from a fresh clone,
   so release 1.4 is not declared. No ``signoff run --release`` was run on
   the four new configurations.

@@ -42,6 +42,20 @@ sorsogon_acq_dual_eco,setup_slack_ns,0.241029
 sorsogon_acq_dual_eco,synth_cells,63723
 sorsogon_acq_dual_eco,timed_endpoints,45826
 sorsogon_acq_dual_eco,wire_length_um,3.93612e+06
+sorsogon_acq_dual_eco_flag,bench_search_cycles,5208
+sorsogon_acq_dual_eco_flag,cell_area_um2,774010
+sorsogon_acq_dual_eco_flag,core_area_um2,4.33075e+06
+sorsogon_acq_dual_eco_flag,die_area_um2,4.41741e+06
+sorsogon_acq_dual_eco_flag,excepted_endpoints,542
+sorsogon_acq_dual_eco_flag,exceptions,16
+sorsogon_acq_dual_eco_flag,hold_slack_ns,0.147049
+sorsogon_acq_dual_eco_flag,max_delays_ns,12.218
+sorsogon_acq_dual_eco_flag,period_ns,12.218
+sorsogon_acq_dual_eco_flag,power_mw,113.029
+sorsogon_acq_dual_eco_flag,setup_slack_ns,0.240874
+sorsogon_acq_dual_eco_flag,synth_cells,64056
+sorsogon_acq_dual_eco_flag,timed_endpoints,45829
+sorsogon_acq_dual_eco_flag,wire_length_um,3.93674e+06
 sorsogon_acq_dual_flag,bench_search_cycles,5208
 sorsogon_acq_dual_flag,cell_area_um2,774010
 sorsogon_acq_dual_flag,core_area_um2,4.33075e+06
@@ -71,6 +85,20 @@ sorsogon_acq_eco,setup_slack_ns,0.747963
 sorsogon_acq_eco,synth_cells,52497
 sorsogon_acq_eco,timed_endpoints,39126
 sorsogon_acq_eco,wire_length_um,3.2733e+06
+sorsogon_acq_eco_flag,bench_search_cycles,5208
+sorsogon_acq_eco_flag,cell_area_um2,644905
+sorsogon_acq_eco_flag,core_area_um2,3.46426e+06
+sorsogon_acq_eco_flag,die_area_um2,3.54181e+06
+sorsogon_acq_eco_flag,excepted_endpoints,482
+sorsogon_acq_eco_flag,exceptions,16
+sorsogon_acq_eco_flag,hold_slack_ns,0.133599
+sorsogon_acq_eco_flag,max_delays_ns,12.218
+sorsogon_acq_eco_flag,period_ns,12.218
+sorsogon_acq_eco_flag,power_mw,99.7227
+sorsogon_acq_eco_flag,setup_slack_ns,0.748246
+sorsogon_acq_eco_flag,synth_cells,52569
+sorsogon_acq_eco_flag,timed_endpoints,39129
+sorsogon_acq_eco_flag,wire_length_um,3.27499e+06
 sorsogon_acq_flag,bench_search_cycles,5208
 sorsogon_acq_flag,cell_area_um2,644905
 sorsogon_acq_flag,core_area_um2,3.46426e+06

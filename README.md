@@ -39,17 +39,20 @@ applies to copies of them. What stands, from run r86 on the working build:
 
 | Target | Limit | One lane | Two lanes | One-lane ECO | Two-lane ECO |
 |---|---|---|---|---|---|
-| Sign-off of the changed layout | `SIGNOFF PASS` | `SIGNOFF PASS`, 31 checks, faults 3 of 3 | `SIGNOFF PASS`, 31 checks, faults 3 of 3 | see run record r86 | see run record r86 |
-| Frozen base layers | 0 cells added, removed, resized or moved | 0, 0, 0, 0; 90 nets rerouted | 0, 0, 0, 0; 43 nets rerouted | | |
-| Setup at ss_100C_1v60, 370 ps and 5% OCV | positive | +0.748 ns | +0.381 ns | | |
-| Hold, every corner and mode | positive | +0.134 ns | +0.147 ns | | |
-| Least slack of a changed path | positive | +1.012 ns (read data bit 4) | +3.737 ns (read data bit 1) | as one lane | |
+| Sign-off of the changed layout | `SIGNOFF PASS` | `SIGNOFF PASS`, 31 checks, faults 3 of 3 | `SIGNOFF PASS`, 31 checks, faults 3 of 3 | `SIGNOFF PASS`, 31 checks, faults 3 of 3 | `SIGNOFF PASS`, 31 checks, faults 3 of 3 |
+| Frozen base layers | 0 cells added, removed, resized or moved | 0, 0, 0, 0; 90 nets rerouted | 0, 0, 0, 0; 43 nets rerouted | 0, 0, 0, 0; 90 nets rerouted | 0, 0, 0, 0; 43 nets rerouted |
+| Setup at ss_100C_1v60, 370 ps and 5% OCV | positive | +0.748 ns | +0.381 ns | +0.748 ns | +0.241 ns at the ECO budgets |
+| Hold, every corner and mode | positive | +0.134 ns | +0.147 ns | +0.134 ns | +0.147 ns |
+| Least slack of a changed path | positive | +1.012 ns (read data bit 4) | +3.737 ns (read data bit 1) | not timed apart | not timed apart |
 | Clock insertion delay | at most 3.5 ns | 3.123 ns | 3.276 ns | 3.123 ns | 3.276 ns |
 | Scan shift, unknown outputs after reset | pass | pass | pass | pass | pass |
+| Idle standard-cell power | at most 15% of full load | 12.33% | 12.64% | 12.33% | 12.64% |
 | ECO constraint and cell checks | pass, at most 3% | | | 34 of 1,574 cells | 34 of 1,911 cells |
 
-Still open for release 1.4: `make signoff` has not been run as one target
-from a fresh clone, no `signoff run --release` has been run on the four
+All four changed layouts passed sign-off in run r86 (1,759 s, 2,053 s,
+2,058 s and 2,335 s, up to three side by side) with every project check
+passing on each. Still open for release 1.4: `make signoff` has not been
+run as one target from a fresh clone, no `signoff run --release` has been run on the four
 new configurations, the project's own equivalence chain to the patched
 RTL is not built (equivalence rests on the sign-off's `equiv` and `rtl`
 checks of each changed layout), and no layer comparison of the GDS is
