@@ -182,8 +182,9 @@ lock,design,bench,coverage,mutants` for both configurations, takes the flow
 of each configuration through global placement with its floorplan and
 scan checks and their planted faults, proves each placed netlist
 equivalent to the RTL, and runs `signoff run --early` on each placed DEF.
-CI passed 17 of 17 steps in 829 s from a clean clone of commit
-`ec6b3e2` with an empty `HOME`, beside two release runs (run r85).
+CI passed 20 of 20 steps in 1,456 s from a clean clone of commit
+`edce49b` with an empty `HOME`, beside three sign-off runs (run r86), and
+17 of 17 in 829 s at commit `ec6b3e2` (run r85).
 
 Every flow and check target builds the one-lane first revision by
 default, and the two-lane derivative with `DESIGN=sorsogon_acq_dual`
