@@ -259,6 +259,7 @@ check-flow: $(GLOBAL_PLACE)
 	bash tests/flow_faults.sh
 	bash tests/congestion_faults.sh
 	bash tests/metal_eco_faults.sh
+	bash tests/route_repair_faults.sh
 	OPENROAD=$(OPENROAD) bash tests/floorplan_faults.sh $(GLOBAL_PLACE)
 
 $(BUILD_DIR)/placed.def: $(PLACED_DEF)

@@ -50,6 +50,21 @@ proc net_pins {net} {
     lsort $pins
 }
 
+# The router writes its report only at the end of a finished route, so a
+# missing report counts as a failed route.
+proc route_and_read {report} {
+    file delete $report
+    detailed_route -output_drc $report -bottom_routing_layer met1 -top_routing_layer met4 \
+        -droute_end_iter 64 -verbose 1
+    if {![file readable $report]} { error "route_repair: no violation report $report" }
+    set in [open $report]
+    set violations [regexp -all -line {^\s*violation type:} [read $in]]
+    close $in
+    if {$violations} { error "route_repair: $violations routing violations remain ($report)" }
+    puts "route_repair: 0 routing violations read from $report"
+    return $violations
+}
+
 # Rerouting the touched nets can detour one through a crowded channel past
 # its slew limit (run r79: 0.47 pF on a 300 um net beside the read hub), so
 # the round is repeated on the new extraction while design rules fail, three
@@ -125,22 +140,16 @@ while 1 {
 
     # Routing
 
+    # Every route of the pass, the antenna rounds' too, writes the report
+    # afresh, and the report of the last route is read.
     set drc_report $dir/drc.rpt
-    file delete $drc_report
-    detailed_route -output_drc $drc_report -bottom_routing_layer met1 -top_routing_layer met4 \
-        -droute_end_iter 64 -verbose 1
-    if {![file readable $drc_report]} { error "route_repair: no violation report $drc_report" }
-    set in [open $drc_report]
-    set violations [regexp -all -line {^\s*violation type:} [read $in]]
-    close $in
-    if {$violations} { error "route_repair: $violations routing violations remain ($drc_report)" }
-
+    set violations [route_and_read $drc_report]
+    set antenna_cell sky130_fd_sc_hd__diode_2
     set round 0
     while {[set antennas [check_antennas -report_file $dir/antenna_$round.rpt]] && $round < 3} {
         incr round
         repair_antennas $antenna_cell -ratio_margin 30
-        detailed_route -output_drc $drc_report -bottom_routing_layer met1 -top_routing_layer met4 \
-            -droute_end_iter 64 -verbose 1
+        set violations [route_and_read $drc_report]
     }
     if {$antennas} { error "route_repair: $antennas nets break an antenna rule ($dir/antenna_$round.rpt)" }
 
@@ -152,6 +161,7 @@ while 1 {
     puts "route_repair: round $pass leaves $failing slew and capacitance violations"
     if {!$failing || $pass == 3} break
 }
+if {$failing} { error "route_repair: $failing slew and capacitance violations remain after $pass rounds" }
 
 # ------------------------------------------------------------------------------
 # Reports
@@ -161,7 +171,7 @@ report_worst_slack -max -digits 3  > $dir/after.txt
 report_worst_slack -min -digits 3 >> $dir/after.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/electrical.txt
 set out [open $dir/route_repair.txt w]
-puts $out "route_repair: $pass rounds, [llength $touched] nets routed again in the last, 0 routing violations, $round rounds of antenna repair"
+puts $out "route_repair: $pass rounds, [llength $touched] nets routed again in the last, $violations routing violations and $antennas antenna violations after $round rounds of antenna repair, $failing slew and capacitance violations"
 close $out
 file delete $dir/before.spef $dir/after.spef
 
