@@ -274,15 +274,15 @@ versions: tool_versions
 ci:
 	bash scripts/ci.sh
 
-# Hand-off views of the four layouts of release 1.4 (make handoff) or of the
-# four bases (make handoff-bases): GDS, LEF, Liberty by corner, netlist,
+# Hand-off views of the four layouts changed in metal (make handoff) or of
+# the four bases (make handoff-bases): GDS, LEF, Liberty by corner, netlist,
 # SPEF by corner from the sign-off extraction, and the constraints by mode.
 HANDOFF_DIR     := $(BUILD_DIR)/handoff
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
 handoff:
 	@failed=0; \
-	for design in $(DESIGNS); do $(MAKE) handoff-flag DESIGN=$$design || failed=1; done; \
+	for design in $(DESIGNS); do $(MAKE) handoff-change DESIGN=$$design || failed=1; done; \
 	exit $$failed
 
 handoff-bases:
@@ -316,17 +316,18 @@ $(filter $(BUILD_DIR)/synth/stages/%,$(ALL_NEEDS)): $(NETLIST) ;
 $(filter $(BUILD_DIR)/global_place/chains.txt,$(ALL_NEEDS)): $(GLOBAL_PLACE) ;
 $(filter $(addprefix $(BUILD_DIR)/final/$(DESIGN_TOP).,odb spef v),$(ALL_NEEDS)): $(FINAL_DEF) ;
 
-# Release 1.4: each base and its ECO revision are built and compared with the
-# DEFs of release 1.3, and the layouts changed in metal are signed off with
-# the project's own checks, for both configurations one after the other. The
-# bases' own sign-off stands on release 1.3 and is run by make signoff-bases.
-# Every step runs, and the target fails at the end if any of them failed.
+# Each base and its ECO revision are built and compared with the DEFs of
+# release 1.3, and the layouts changed in metal by the change in CHANGE
+# (eco/change.mk) are signed off with the project's own checks, for both
+# configurations one after the other. The bases' own sign-off stands on
+# release 1.3 and is run by make signoff-bases. Every step runs, and the
+# target fails at the end if any of them failed.
 DESIGNS         := sorsogon_acq sorsogon_acq_dual
 SIGNOFF_RUN_DIR ?= build/signoff/$(DESIGN)
 
 signoff:
 	@failed=0; \
-	for design in $(DESIGNS); do $(MAKE) signoff-flag DESIGN=$$design || failed=1; done; \
+	for design in $(DESIGNS); do $(MAKE) signoff-change DESIGN=$$design || failed=1; done; \
 	exit $$failed
 
 signoff-bases:
@@ -572,5 +573,5 @@ include eco/eco.mk
 # Metal-only change on spare cells
 include eco/metal.mk
 
-# Release 1.4: functional change in metal
-include eco/flag.mk
+# Functional changes in metal
+include eco/change.mk

@@ -26,7 +26,7 @@
        default:     return 32'h0000_0000;
      endcase
    endfunction
-@@ -822,7 +825,7 @@
+@@ -859,7 +862,7 @@
    endtask
  
    // A case from its replica load to its last record
@@ -35,7 +35,7 @@
      watchdog_arm(case_spacing * total_samples + 80000);
      expect_records(record_count);
      load_replica();
-@@ -832,7 +835,11 @@
+@@ -869,7 +872,11 @@
        reg_expect(DWELL_LEN, dwell_len, "read-back");
      end
      enable_capture();
@@ -48,7 +48,7 @@
      finish_case(dropped_extra);
    endtask
  
-@@ -847,6 +854,96 @@
+@@ -884,6 +891,96 @@
    endtask
  
    // ========================================================================
@@ -145,7 +145,7 @@
    // Tests
    // ========================================================================
  
-@@ -1118,6 +1215,25 @@
+@@ -1155,6 +1252,25 @@
  
      // Clean run
      run_case();
@@ -171,7 +171,7 @@
    endtask
  
    task automatic test_reg_reset();
-@@ -1199,6 +1315,29 @@
+@@ -1236,6 +1352,29 @@
        end
      join
      finish_case();
@@ -201,7 +201,7 @@
    endtask
  
    task automatic test_disable();
-@@ -1294,6 +1433,26 @@
+@@ -1511,6 +1650,26 @@
      load_case(name);
      trace_active = 1'b1;
      run_case();
@@ -228,15 +228,15 @@
    endtask
  
    // ========================================================================
-@@ -1361,7 +1520,7 @@
-       "scale":        test_case("scale");
-       "disable":      test_disable();
-       "long_dwell":   test_case("long_dwell");
--      "saturation":   test_case("saturation");
-+      "saturation":   test_saturation();
-       default:        fail({"unknown test ", test_name});
+@@ -1548,7 +1707,7 @@
+       "scale":               test_case("scale");
+       "disable":             test_disable();
+       "long_dwell":          test_case("long_dwell");
+-      "saturation":          test_case("saturation");
++      "saturation":          test_saturation();
+       default:               fail({"unknown test ", test_name});
      endcase
-     finish_bench();
+   endtask
 --- a/tests/unit/acq_regs_tb.sv
 +++ b/tests/unit/acq_regs_tb.sv
 @@ -81,7 +81,9 @@

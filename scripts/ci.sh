@@ -44,12 +44,16 @@ step unit_faults       bash tests/unit_faults.sh
 step formal            make formal
 step formal_faults     make formal-faults
 step fault_inputs      bash tests/fault_needs_cases.sh
-step fault_patches     python3 scripts/fault_needs.py --patches signoff/sorsogon_acq.toml signoff/sorsogon_acq_eco.toml signoff/sorsogon_acq_dual.toml signoff/sorsogon_acq_dual_eco.toml signoff/sorsogon_acq_metal.toml
+step fault_patches     python3 scripts/fault_needs.py --patches signoff/sorsogon_acq.toml signoff/sorsogon_acq_eco.toml signoff/sorsogon_acq_dual.toml signoff/sorsogon_acq_dual_eco.toml signoff/sorsogon_acq_metal.toml signoff/sorsogon_acq_port_reset.toml signoff/sorsogon_acq_eco_port_reset.toml signoff/sorsogon_acq_dual_port_reset.toml signoff/sorsogon_acq_dual_eco_port_reset.toml
 step signoff_function  signoff run signoff/sorsogon_acq.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 step signoff_function_dual  signoff run signoff/sorsogon_acq_dual.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_dual
 
-# Release 1.4 change, on the patched copies of the RTL and benches
-step flag_unit              make flag-unit
+# Changes in metal, on the patched copies of the RTL and benches: the
+# register port change, and the release 1.4 change made after it
+step change_sources         make change-sources
+step signoff_function_port_reset  signoff run signoff/sorsogon_acq_port_reset.toml --only lock,design,bench --out build/signoff/ci_function_port_reset
+step signoff_function_dual_port_reset  signoff run signoff/sorsogon_acq_dual_port_reset.toml --only lock,design,bench --out build/signoff/ci_function_dual_port_reset
+step flag_unit              make change-unit CHANGE=flag
 step signoff_function_flag  signoff run signoff/sorsogon_acq_flag.toml --only lock,design,bench --out build/signoff/ci_function_flag
 step signoff_function_dual_flag  signoff run signoff/sorsogon_acq_dual_flag.toml --only lock,design,bench --out build/signoff/ci_function_dual_flag
 

@@ -110,17 +110,24 @@ modes  = ["func"]
 reason = "register-port reset, asynchronous assertion and synchronized release"
 
 [[crossing]]
+scheme = "reset"
+from   = ["u_rst_sync.reset_stage2"]
+to     = ["u_reg_rst_sync.reset_stage1", "u_reg_rst_sync.reset_stage2"]
+modes  = ["func"]
+reason = "the main synchronizer's reset also resets the register front end, asserted asynchronously and released through the reg_clk synchronizer after the register bank"
+
+[[crossing]]
 scheme   = "qualified"
 from     = ["u_reg_port.addr_q", "u_reg_port.wdata_q", "u_reg_port.we_q"]
 gated_by = ["u_regs.u_req_sync.sync_stage2"]
-reason   = "held from acceptance until the acknowledge has returned low, and read in clk only while the synchronized request is high"
+reason   = "held from acceptance until the acknowledge has returned low, and read in clk only while the synchronized request is high; the main reset clears the request in both domains at once"
 
 [[crossing]]
 scheme   = "qualified"
 from     = ["u_regs.rdata"]
 to       = ["u_reg_port.reg_rdata"]
 gated_by = ["u_reg_port.u_ack_sync.sync_stage2"]
-reason   = "held in clk from the access until the request falls, and captured in reg_clk when the synchronized acknowledge rises"
+reason   = "held in clk from the access until the request falls, and captured in reg_clk when the synchronized acknowledge rises; the main reset clears the front end with the register bank, so an acknowledge of an access before the reset answers no request"
 
 # ------------------------------------------------------------------------------
 # Faults of the change in metal

@@ -96,14 +96,14 @@ reason = "register-port reset, asynchronous assertion and synchronized release"
 scheme   = "qualified"
 from     = ["u_reg_port.addr_q", "u_reg_port.wdata_q", "u_reg_port.we_q"]
 gated_by = ["u_regs.u_req_sync.sync_stage2"]
-reason   = "held from acceptance until the acknowledge has returned low, and read in clk only while the synchronized request is high"
+reason   = "held from acceptance until the acknowledge has returned low, and read in clk only while the synchronized request is high; on this base a main reset alone clears the request in clk and not in reg_clk, which the register port change in metal mends (specification, section 17)"
 
 [[crossing]]
 scheme   = "qualified"
 from     = ["u_regs.rdata"]
 to       = ["u_reg_port.reg_rdata"]
 gated_by = ["u_reg_port.u_ack_sync.sync_stage2"]
-reason   = "held in clk from the access until the request falls, and captured in reg_clk when the synchronized acknowledge rises"
+reason   = "held in clk from the access until the request falls, and captured in reg_clk when the synchronized acknowledge rises; on this base a main reset alone clears it while an acknowledge is on its way, which the register port change in metal mends (specification, section 17)"
 
 # ------------------------------------------------------------------------------
 # Faults of the metal-only stage
