@@ -814,7 +814,7 @@ budgets. The findings and their cover are given in the following table.
        figures of section 15.5, and a connection of over 150 um by the
        350 um figures.
      - The slack tables of specification, sections 16.2 and 16.3, from
-       the extraction of each change (``make flag-paths``, run r86).
+       the extraction of each change (``make change-paths CHANGE=flag``, run r86).
    * - G3
      - A set term taken from a shared count would set the flag on a dwell
        with records over the cap and no lost interval.
@@ -901,21 +901,21 @@ the following table.
      - major
      - Each row now gives the worst slack through the same driver pin
        on the base and on the changed layout.
-     - ``make flag-paths`` (run r86).
+     - ``make change-paths CHANGE=flag`` (run r86).
    * - H4
      - Design nets that take long new branches (write pulse, held write
        data, ID select, reset, loss pulse, chain link) had no figure.
      - major
      - Every joined design net's driver is timed before and after, at
        setup and hold.
-     - ``make flag-paths`` (run r86). Slew and capacitance limits rest on
+     - ``make change-paths CHANGE=flag`` (run r86). Slew and capacitance limits rest on
        the sign-off's electrical check.
    * - H5
      - No hold figure was given.
      - major
      - The tables give hold at ff_n40C_1v95 through every changed
        driver.
-     - ``make flag-paths`` (run r86), and the sign-off hold check at every
+     - ``make change-paths CHANGE=flag`` (run r86), and the sign-off hold check at every
        corner and mode.
    * - H6
      - On one lane the held write data drove the select of a spare
@@ -960,3 +960,99 @@ the following table.
      - The interface lists the four ID values and defines ``REVISION``
        as the metal revision, the same on both pin revisions.
      - Interface, section 5.1.
+
+12 Review of the register port change
+=====================================
+
+The register port's reset outcomes (specification, sections 6.2 and 6.4,
+and interface, sections 4.1 and 4.2), as first rewritten for the register
+port change of section 17, were reviewed by a reviewer who had only the
+requirements, the specification and the interface, and gave J1 to J7.
+The reviewer worked main resets before, at and after the edge that raises
+``reg_ack``, resets of one to five ``clk`` cycles at each step of a
+transfer, both resets together and overlapping, and the scan-mode bypass,
+and found no stale acknowledge or repeated access in them. The findings
+and their cover are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - A request raised after ``reg_ack`` fell, with a main reset of five
+       ``clk`` cycles between, is taken on the seventh ``reg_clk`` edge,
+       over the 6 cycles stated; a first request after ``reg_rst_n`` waits
+       for a longer ``rst_n``; the bound after ``rst_n`` was counted from
+       a release that the ports cannot see. The reviewer's figure left out
+       the two stages of the acknowledge synchronizer, which restart from
+       1 after the front end's reset.
+     - major
+     - The 6-cycle bound holds with both domains out of reset. The first
+       request after a reset is taken at most 8 ``reg_clk`` cycles after
+       the later of ``rst_n`` and ``reg_rst_n`` rises (main release by
+       36.7 ns, front end release by two or three ``reg_clk`` edges more,
+       then two edges of the acknowledge synchronizer and the taking
+       edge).
+     - Interface, sections 4.1 and 4.2. The bench's
+       ``main_reset_transfer`` test allows 20 cycles more than
+       ``ACK_CYCLES`` across a reset.
+   * - J2
+     - The new outcomes were stated for every layout, but only the
+       layouts with the register port change have them. The release 1.3
+       RTL, which make still builds, answers a transfer in flight across
+       a main reset with cleared data. ``REVISION`` reads 0 on both.
+     - major
+     - The interface and specification name the register port change
+       where they state the new outcomes, and the interface and the
+       integration notes give the release 1.3 behaviour. ``REVISION`` is
+       left as it is, because the change adds no field.
+     - Interface, section 4.2; integration notes, section 11. Listed as
+       open in the README.
+   * - J3
+     - ``rst_n`` clears ``reg_ack`` and ``reg_rdata`` asynchronously to
+       ``reg_clk``. A reset that falls just before the edge that raises
+       ``reg_ack`` leaves a pulse of a few nanoseconds, and one inside the
+       requester's setup and hold window can show an acknowledge with
+       part of its data cleared.
+     - minor
+     - An access counts as answered only when ``reg_ack`` was sampled
+       high before ``rst_n`` fell, and the interface states the
+       asynchronous clear. A ``reg_rdata`` reset by ``reg_rst_n`` alone
+       would move 32 register reset pins, which a change in metal cannot
+       do.
+     - Interface, section 4.2. Listed as a weakness of the bench, which
+       does not model the window.
+   * - J4
+     - The crossing list of section 9 named only the two synchronizers
+       and two qualified buses, but the change adds the main reset into
+       the front end's reset synchronizer.
+     - minor
+     - Sections 6.4 and 9 name the crossing. The sign-off configurations
+       of the changed layouts list it with its reason.
+     - The sign-off crossing check of each changed layout (run r87).
+   * - J5
+     - E1 was not placed against the ports. With the ``clk`` tree's
+       insertion delay over the ``reg_clk`` tree's, a netlist run with
+       delays can sample the request one edge earlier at the ports.
+     - minor
+     - Edges are counted at the registers, and each window may open one
+       edge earlier at the ports.
+     - Interface, section 4.1.
+   * - J6
+     - Section 6.2 said both halves restart together, and then that the
+       front end leaves reset after the register bank.
+     - minor
+     - Both halves are cleared together; the release order stands.
+     - Specification, section 6.2.
+   * - J7
+     - The list of outcomes left free in section 2.6 left out those of
+       the replica load and the register port.
+     - minor
+     - Section 2.6 refers to them.
+     - Specification, section 2.6.
+

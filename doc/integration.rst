@@ -256,11 +256,33 @@ revisions apart by ``ID``: 0x534F_0001 or 0x534F_0002 on release 1.3, and
 count. On release 1.3, ``FLAGS`` bit 1 reads 0 and ignores writes, so a
 driver that clears bit 1 with bit 0 serves both.
 
-``make flag`` and ``make flag-eco`` apply the change list of the
-configuration (``eco/flag_sorsogon_acq.txt`` or
-``eco/flag_sorsogon_acq_dual.txt``) to each base and to its ECO revision,
-into ``flag`` and ``eco_flag`` under the build folder, after ``make
-signoff`` has checked each base's DEF against its release 1.3 digest. The
-patched RTL and benches are built by ``make flag-sources`` into
-``build/flag/src``, from ``eco/flag_rtl.patch`` and ``eco/flag_tb.patch``.
+Release 1.4 is made after the register port change (section 11), and
+``make change change-eco CHANGE=flag`` applies both change lists of the
+configuration, the register port change's first, to each base and to its
+ECO revision, into ``flag`` and ``eco_flag`` under the build folder. The
+patched RTL and benches are built by ``make change-sources CHANGE=flag``
+into ``build/flag/src``, from the patches of both changes.
+
+11 Register port change
+=======================
+
+The register port change (specification, section 17) resets the register
+front end with the main reset, so a transfer in flight across ``rst_n``
+is either answered with its own read data or performed again after the
+reset (interface, section 4.2). It changes no port, register or timing
+budget, and the views change only in the three nets that it joins. The
+release 1.3 layouts without it answer such a transfer with read data that
+the reset cleared, and can perform it twice, so a requester there must
+not access the port from the fall of ``rst_n`` until the main domain is
+out of reset and every transfer in flight has been acknowledged.
+
+``make change`` and ``make change-eco`` apply the change list of the
+configuration (``eco/port_reset_sorsogon_acq.txt`` or
+``eco/port_reset_sorsogon_acq_dual.txt``) to each base and to its ECO
+revision, into ``port_reset`` and ``eco_port_reset`` under the build
+folder, after ``make signoff`` has checked each base's DEF against its
+release 1.3 digest. The patched RTL and bench are built by ``make
+change-sources`` into ``build/port_reset/src``, from
+``eco/port_reset_rtl.patch`` and ``eco/port_reset_tb.patch``. ``REVISION``
+does not tell the layouts with this change from those without it.
 

@@ -99,31 +99,61 @@ the addressed register before the access, for a write as for a read. With
 both domains out of reset, ``reg_ack`` rises within 12 ``reg_clk`` cycles
 of ``reg_req``.
 
+A request is taken on the first ``reg_clk`` edge at which ``reg_req`` is
+high and the previous acknowledge, synchronized to ``reg_clk``, is low, at
+most 6 ``reg_clk`` cycles after ``reg_ack`` falls with both domains out
+of reset. A request raised at once after ``reg_ack`` falls is usually
+taken on the fourth edge after that fall. The ``clk`` domain samples the
+request through a two-stage synchronizer on the first ``clk`` edge after
+the edge that takes it (E1), or on E1 + 1 when the first stage misses E1.
+A write takes effect two ``clk`` edges after that sample, on E1 + 2 or
+E1 + 3. Edges are counted at the registers. At the ports the ``clk``
+tree's insertion delay exceeds the ``reg_clk`` tree's, so each window
+counted from E1 may open one ``clk`` edge earlier.
+
 Accesses are word accesses. ``reg_addr`` is a word address. An address
 not listed in section 5 reads 0 and ignores writes.
 
 4.2 Resets and the register port
 --------------------------------
 
-The outcome of each reset for a transfer is given in the following table.
+The outcome of each reset for a transfer on the layouts with the register
+port change (specification, section 17), which ``make signoff`` builds,
+is given in the following table.
 
 =================================  ==============================================
 Case                               Outcome
 =================================  ==============================================
-``rst_n`` low                      ``reg_ack`` is low within 3 ``reg_clk`` cycles
-                                   and stays low until the main domain is out of
-                                   reset. A request held across the reset is
-                                   performed after it.
-``reg_rst_n`` low, request not     The request is lost, with no effect.
-yet sampled by ``clk``
-``reg_rst_n`` low, request         The access completes in the main domain with
-sampled by ``clk``                 its own address and data. Its acknowledge is
+``rst_n`` low                      The front end is reset with the main domain.
+                                   ``reg_ack`` falls within a few nanoseconds and
+                                   stays low until the main domain is out of
+                                   reset. An access that the main domain
+                                   performed before the reset is answered only if
+                                   ``reg_ack`` was sampled high on a ``reg_clk``
+                                   edge before ``rst_n`` fell. A request held
+                                   across the reset is performed after it and
+                                   returns the register's value after the reset.
+``reg_rst_n`` low before E1        The request is lost, with no effect.
+``reg_rst_n`` low after E1 + 1     The access completes in the main domain with
+                                   its own address and data. Its acknowledge is
                                    lost.
-First request after ``reg_rst_n``  Accepted once the synchronized acknowledge is
-                                   low, at most 6 ``reg_clk`` cycles after the
-                                   reset ends. It is never answered by an
-                                   acknowledge of an earlier request.
+``reg_rst_n`` low between E1 and   Either of the two outcomes above.
+E1 + 1
+First request after a reset        Taken once the front end is out of reset and
+                                   its synchronized acknowledge is low, at most 8
+                                   ``reg_clk`` cycles after the later of
+                                   ``rst_n`` and ``reg_rst_n`` rises. It is never
+                                   answered by an acknowledge of an earlier
+                                   request.
 =================================  ==============================================
+
+``reg_req`` is low while ``reg_rst_n`` is low. ``rst_n`` clears
+``reg_ack`` and ``reg_rdata`` asynchronously to ``reg_clk``, so a
+requester whose sampling edge falls within a few nanoseconds after
+``rst_n`` falls can see either value. On the release 1.3 layouts without
+the register port change, ``rst_n`` does not reset the front end, and a
+transfer in flight across it can be answered with read data that the
+reset cleared or be performed twice (integration notes, section 11).
 
 5 Registers
 ===========
@@ -142,7 +172,11 @@ Address  Name                Access  Reset          Fields
 0x00     ``CTRL``            RW      0x0000_0000    [0] ``ENABLE``; [1] ``REPLICA_LOAD``, write 1
                                                     to issue the command, reads 0
 0x01     ``STATUS``          RO      0x0000_0000    [3:0] ``STATE``; [4] ``REPORT_BUSY``;
-                                                    [5] ``CODE_LOADED``; [11:8] ``DWELL_INDEX``
+                                                    [5] ``CODE_LOADED``; [11:8] ``DWELL_INDEX``,
+                                                    the interval of the dwell in capture or
+                                                    search, counted from 0; 0 in idle and
+                                                    after a dwell's last interval, and kept
+                                                    by a lost interval
 0x02     ``FLAGS``           W1C     0x0000_0000    [0] ``REPLICA_REFUSED``; [1] ``INTERVAL_LOST``
                                                     from release 1.4
 0x03     ``DWELL_LEN``       RW      0x0000_0001    [3:0] accumulated intervals a dwell, shadowed
@@ -178,15 +212,13 @@ counts, also while ``LOST`` stands at 65,535. A record over a cap, which
 ``CAPPED`` counts, never sets it. It is cleared by a write of 1 to bit 1,
 and bit 0 is cleared only by a 1 in bit 0, so software clears each flag on
 its own. A loss is set on the second ``clk`` edge after the edge that takes
-in the interval's first sample. A write is taken by the register port on a
-``reg_clk`` edge, reaches the ``clk`` domain through a two-stage
-synchronizer on the first ``clk`` edge after it (E1), or on the second when
-the first stage misses that edge, and clears the flag two ``clk`` edges
-later. A set and a clear on the same edge leave the flag set. A loss whose
-first sample is taken in on E1 is therefore kept or cleared, an outcome
-left free, which spans one ``clk`` cycle (12.218 ns). A loss taken in on an
-earlier edge is cleared, and one taken in on E2 or later is kept. The main
-reset clears the flag, and a register-port reset alone keeps it.
+in the interval's first sample. A write clears the flag when it takes
+effect (section 4.1), and a set and a clear on the same edge leave the
+flag set. A loss whose first sample is taken in on E1 is therefore kept
+or cleared, an outcome left free, which spans one ``clk`` cycle
+(12.218 ns). A loss taken in on an earlier edge is cleared, and one taken
+in on E1 + 1 or later is kept. The main reset clears the flag, and a
+register-port reset alone keeps it.
 
 5.2 States
 ----------
@@ -203,7 +235,7 @@ Code   State               Meaning
 4      flush               flush of row 7
 5      keystone            keystone phase
 6      inverse             inverse phase with its flush
-7      Doppler wait        waiting for a report to drain
+7      Doppler wait        waiting for a report to end
 8      Doppler             Doppler phase
 =====  ==================  ===================================================
 
@@ -219,9 +251,14 @@ Case                                            Outcome
 Configuration write during a dwell              Shadow value changes. The dwell in progress and
                                                 its report keep the active values.
 Configuration write in the cycle that a         The copy takes the value before the write.
-dwell starts
+dwell starts                                    A write reaches the dwell whose count-0 sample
+                                                is taken in on the ``clk`` edge before it
+                                                takes effect (section 4.1) or later, that is
+                                                on E1 + 1 or later, or E1 + 2 or later when
+                                                the first synchronizer stage misses E1.
 ``REPLICA_LOAD`` outside idle                   Refused, ``FLAGS.REPLICA_REFUSED`` set, nothing
-                                                else changes.
+                                                else changes. The ``ENABLE`` bit of that write
+                                                is written as in any ``CTRL`` write.
 ``REPLICA_LOAD`` and ``ENABLE`` in one write    In idle, the load runs first, then the engine
                                                 arms.
 ``FLAGS`` write of 1 in the cycle a refusal     The flag stays set.

@@ -70,8 +70,8 @@ of the one before, so they run one after another.
 3. Keystone. For each range-frequency bin the resampler computes eight
    output slow-time samples at the bin's own scale, one a cycle, and writes
    the bin back once all its taps have been read (section 3.7).
-4. Inverse. Rows 0 to 7 are read one after another at one word a cycle and
-   pass the transform in inverse mode. The outputs are written back in
+4. Inverse. Rows 0 to 7 are read one after another, each from bin 0 to
+   bin 255, at one word a cycle, and pass the transform in inverse mode. The outputs are written back in
    place. A flush follows, as in phase 2.
 5. Doppler. Each lane reads the eight slow-time samples of every code
    phase, removes its quadratic phase, takes an 8-point DFT, scales the
@@ -117,18 +117,22 @@ search.
 
 A report drains while ``res_ready`` allows. The Doppler phase of the next
 interval reads the surfaces that the report is reading, so it waits until
-the report has drained. A waiting Doppler phase must start before the next
+the report has ended, that is until ``REPORT_BUSY`` falls, once the
+surfaces have been read, every record taken and every cell over a cap
+counted. A waiting Doppler phase must start before the next
 capture begins, because the capture rewrites the corner-turn buffer and
 its row exponents. The rule is exact. If a capture is due (a sample with
 count 0 while ``ENABLE`` is set) while the Doppler phase still waits, the
 held interval is discarded, ``LOST`` is incremented, the dwell index is
 unchanged, and the new capture starts on time. With ``ENABLE`` clear no
-capture is due, so the Doppler phase waits until the report has drained
+capture is due, so the Doppler phase waits until the report has ended
 and then runs. A lost interval never counts towards its dwell.
 
-With ``res_ready`` high, a report of at most 256 records a lane drains
-in about 1,100 cycles a lane, well within the capture that it overlaps, so no
-interval is lost.
+With ``res_ready`` high, a report ends in about 1,100 cycles a lane, and
+in up to about 2,300 cycles with one lane and 4,100 with two when most
+cells reach the threshold, because ``CAPPED`` counts one cell a cycle.
+Both are well within the capture that the report overlaps, so no interval
+is lost at the nominal rate.
 
 2.5 Replica load
 ----------------
@@ -136,9 +140,12 @@ interval is lost.
 The local replica is loaded once per code. A write of 1 to
 ``CTRL.REPLICA_LOAD`` is accepted only in idle, that is with ``ENABLE``
 clear, the sequencer idle and no report in progress. Otherwise the command
-is refused, ``FLAGS.REPLICA_REFUSED`` is set, and nothing else changes. An
+is refused, ``FLAGS.REPLICA_REFUSED`` is set, and nothing else changes.
+The ``ENABLE`` bit of that write is written as in any ``CTRL`` write. An
 accepted command starts the replica load. The next 256 replica samples
-(``rep_valid`` high) pass the forward transform, a flush follows, and the
+(``rep_valid`` high), from the one taken in on E1 + 3 of the command's
+write (interface, section 4.1), or on E1 + 4 when the first synchronizer
+stage misses E1, pass the forward transform, a flush follows, and the
 conjugate spectrum is written to the code memory. The sequencer then
 returns to idle and sets ``STATUS.CODE_LOADED``. Replica samples that
 arrive outside the replica load, or after its 256th, are dropped and
@@ -151,14 +158,21 @@ The outcome of the following cases depends on a few cycles of synchronizer
 and pipeline timing and is left free. A testbench must accept either
 outcome.
 
-- The last record of a report is taken within 3 cycles of a count of 0
-  while the Doppler phase waits. Either the held interval is discarded or
+- The report ends within 3 cycles of a count of 0 while the Doppler phase
+  waits. Either the held interval is discarded or
   the Doppler phase runs and the new interval is not captured. ``LOST``
   is incremented once in both cases.
-- A write that sets ``ENABLE`` lands within 3 cycles of a count of 0.
-  The capture starts with that interval or with the next one.
-- A sample arrives within 4 cycles after ``rst_n`` rises. It may or may
-  not be counted.
+- A write that sets ``ENABLE`` in idle captures the interval whose count-0
+  sample is taken in on the ``clk`` edge after the write takes effect, or
+  later (interface, section 4.1). That edge is E1 + 3, or E1 + 4 when the
+  first synchronizer stage misses E1, so an interval whose count-0 sample
+  is taken in on E1 + 3 is captured or not.
+- A sample or replica sample arrives within 4 cycles after ``rst_n``
+  rises. It may or may not be counted.
+
+The first replica sample of a load (section 2.5) and the outcomes of the
+register port left free (interface, sections 4.2, 5.1 and 5.3) also
+depend on the synchronizer.
 
 2.7 Idle
 --------
@@ -484,21 +498,30 @@ ports carry the 20 MHz shift clock.
 ----------
 
 Both resets assert asynchronously and release through a two-stage
-synchronizer in their own domain. Each clock group of the main domain
-takes its reset from a two-stage synchronizer of its own, fed by the main
+synchronizer in their own domain. Each reset is held low for at least one
+cycle of its own clock. Each clock group of the main domain takes its
+reset from a two-stage synchronizer of its own, fed by the main
 synchronizer, so that its reset net stays inside the group. The groups
-leave reset together, two cycles after the sequencer and register bank. In scan mode the synchronizer is
-bypassed, so the reset port drives the registers directly. A reset of one
-domain alone does the following.
+leave reset together, two cycles after the sequencer and register bank.
+With the register port change (section 17), the front end's synchronizer
+takes ``reg_rst_n`` ANDed with the main synchronizer's output, so the
+main reset resets the front end at once, and the front end leaves reset
+after the register bank. In scan mode the
+synchronizers are bypassed, so the reset ports drive the registers
+directly. A reset of one domain alone does the following.
 
 - ``rst_n`` aborts capture, search and report, clears every register of
   the register bank to its reset value, empties the result path (a record
   on the bus is dropped and ``res_valid`` falls at once), and restarts the
   sample count, so interval alignment restarts with it. Memory contents
-  are kept, but ``STATUS.CODE_LOADED`` is cleared. The acknowledge of the
-  register port is held low until the main domain is out of reset, so no
-  register transfer is accepted while the logic behind it is in reset. A
-  request that is pending across the reset is performed after it.
+  are kept, but ``STATUS.CODE_LOADED`` is cleared. With the register
+  port change it also resets the register front end, so both halves of
+  the handshake are cleared together. The acknowledge of the register port is held low until the main domain
+  is out of reset, and no register transfer is accepted while the logic
+  behind it is in reset. An access performed before the reset is not
+  answered unless its acknowledge was already high, and a request that is
+  pending across the reset is performed after it (interface, section
+  4.2).
 - ``reg_rst_n`` resets only the front end. It loses the acknowledge of a
   transfer in flight. A request that the main domain has already sampled
   completes there with the address and data of that request, because the
@@ -525,7 +548,14 @@ which happens only after the acknowledge has returned low. The main
 domain reads them only while its synchronized request is high, so they
 are stable whenever they are used. Read data is held in ``clk`` from the
 access until the request falls, and is captured in ``reg_clk`` when the
-synchronized acknowledge rises. Every crossing is bounded in the
+synchronized acknowledge rises. With the register port change, the main
+reset clears the request, the acknowledge and the read data in both
+domains at once, and after it the
+front end takes no request until the synchronized acknowledge is low, so
+neither half is left holding a step of the handshake that the other has
+lost. The main synchronizer's reset reaches the front end's reset
+synchronizer as a further crossing, released through its two stages.
+Every crossing is bounded in the
 constraints by one ``clk`` period with the clock latency ignored.
 
 7 Units
@@ -791,8 +821,9 @@ holds because no timed input of one tree is written from the other in
 shift. The floorplan check shows that every scan chain holds the
 registers of one clock alone and that every scan flip-flop is on a chain
 (section 11). The sign-off crossing check finds no crossing but the two
-synchronizers and the two qualified buses of section 6.4, each ending on
-registers, and every register is a scan flip-flop whose data input
+synchronizers and the two qualified buses of section 6.4, and with the
+register port change (section 17) the main synchronizer's reset into the
+front end's reset synchronizer, each ending on registers, and every register is a scan flip-flop whose data input
 ``scan_en`` deselects in shift. The hand-off constraints of the shift mode
 carry the exception.
 
@@ -947,7 +978,10 @@ lengths and end registers of the scan stitching.
 
 The RTL is frozen at commit ``c0c471f`` (*Give each clock group its own
 reset synchronizer, and keep the port buffers*). After freeze an RTL
-change needs a reason from a report, a review or a failing test.
+change needs a reason from a report, a review or a failing test. The
+register port change (section 17) and the change of release 1.4 (section
+16) are made in metal, as patches that make applies to copies of the RTL,
+so the RTL here stays that of release 1.3.
 
 The standard-cell area at placement (cells and taps) was 619,843 um2 (run
 r38), and the outline derived from it in section 8.2 is used from run r47
@@ -1592,7 +1626,10 @@ table.
 
 Release 1.4 adds ``FLAGS[1]`` ``INTERVAL_LOST`` and ``ID[7:4]``
 ``REVISION`` (interface, section 5.1) to all four layouts of release 1.3 in
-the metal layers alone, with the spare cells that those layouts hold. The
+the metal layers alone, with the spare cells that those layouts hold. It
+is made after the register port change of section 17, whose patches and
+change list come first. The figures below were measured before that
+change existed (run r86). The
 RTL and the testbench of release 1.3 are kept as they are. The change is a
 patch that make applies to copies of them, and the changed layouts are
 proven against the patched copies.
@@ -1686,7 +1723,7 @@ in run r86.
 The worst setup slack at ss_100C_1v60 and hold slack at ff_n40C_1v95
 through the driver of every design net that the change joins, on the base
 and on the changed layout, and through every driver that the change adds,
-are given in the following table (``make flag-paths``, flow extraction of
+are given in the following table (``make change-paths CHANGE=flag``, flow extraction of
 run r86). A decode of held port data has no hold check, since only a
 maximum delay times it.
 
@@ -1800,3 +1837,70 @@ on a difference before the change is applied. The digests are kept in
 ``eco/base_digests.txt``. The GDS is not compared, because its writer
 stamps the time into it, and no layer-by-layer comparison of the GDS is
 made.
+
+17 Register port change in metal
+================================
+
+The register port change makes the front end's reset follow the main
+reset (sections 6.2 and 6.4) on all four layouts of release 1.3, in the
+metal layers alone, with one spare cell a layout. The RTL and testbench
+of release 1.3 are kept as they are. The change is a patch that make
+applies to copies of them, and the changed layouts are proven against the
+patched copies.
+
+17.1 Logic
+----------
+
+The patch feeds the front end's reset synchronizer with the register-port
+reset ANDed with the main synchronizer's output.
+
+.. code-block:: text
+
+   reg_rst_in_n = reg_rst_n and rst_sync_n
+
+On the layout the AND is a spare ``a22o``, whose B inputs stay on its
+cluster's tie low. The port buffer of ``reg_rst_n`` drives a new net to
+its A1 input, and A2 takes the net of the main synchronizer's buffer tree
+that resets the register bank's handshake registers beside it. Its output
+drives the net that the port buffer drove, which reaches both
+synchronizer stages and the scan-mode bypass multiplexer. No reset pin
+moves, and no cell is added, removed, resized or moved.
+
+17.2 Layouts
+------------
+
+The spare taken and the nets joined on each base, with their routed
+length on the base and on the changed layout of run r87, are given in the
+following table. The ECO revisions hold the same cells and nets, with the
+same lengths.
+
+=========  ==================  =================  =============================  =========  =========
+Layout     Spare               Net                Role                           Base (um)  Change (um)
+=========  ==================  =================  =============================  =========  =========
+One lane   ``spare_33_a22o``   ``port_reset_in``  port buffer to A1              new        106.0
+                               ``net5325``        main reset, to A2              371.9      431.1
+                               ``net7632``        front end reset synchronizer   56.4       58.6
+Two lanes  ``spare_81_a22o``   ``port_reset_in``  port buffer to A1              new        193.8
+                               ``net9865``        main reset, to A2              276.3      331.7
+                               ``net11633``       front end reset synchronizer   244.9      82.5
+=========  ==================  =================  =============================  =========  =========
+
+The worst recovery slack at ss_100C_1v60 through the driver of each
+joined net and through the spare, on the base and on the changed layout,
+is given in the following table (``make change-paths``, flow extraction of
+run r87). Both inputs are bounded by one ``clk`` period, as every reset
+and crossing path is. Removal from the ports is not timed, and removal
+from the main reset net moved by at most 0.03 ns, with at least 0.544 ns
+left.
+
+=========  =====================  ========  ========
+Layout     Driver                 Base      Change
+=========  =====================  ========  ========
+One lane   ``port_reg_rst_n/X``   11.965    11.520
+           ``rebuffer5325/X``     9.514     9.372
+           ``spare_33_a22o/X``    new       9.372
+Two lanes  ``load_slew12070/X``   12.109    11.649
+           ``load_slew9873/X``    7.699     7.581
+           ``spare_81_a22o/X``    new       7.581
+=========  =====================  ========  ========
+

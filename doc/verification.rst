@@ -831,8 +831,9 @@ peak at code phase 64 and the mutant at code phase 0.
 
 The fields of release 1.4 (interface, section 5.1) are tested by a patch to
 the testbench and to the register unit bench, ``eco/flag_tb.patch``, which
-``make flag-sources`` applies with the RTL patch to copies under
-``build/flag/src``. The frozen bench keeps testing release 1.3.
+``make change-sources CHANGE=flag`` applies with the RTL patch to copies
+under ``build/flag/src``, after the patches of the register port change
+(section 8). The frozen bench keeps testing release 1.3.
 
 7.1 Checks and cases
 --------------------
@@ -855,7 +856,8 @@ Run                         Check
                             it either; fails unless the edge before, in and
                             after the window are each hit
 ``main_reset``              a main reset in mid-search clears the flag, read
-                            in the first cycle after the reset; ``ID``
+                            in the first cycle after the reset; ``ID``, also
+                            in ``main_reset_transfer`` (section 8)
 ``reg_reset``               a register-port reset alone keeps the flag, read
                             in the first cycle after it; a later clear works
 ==========================  ===================================================
@@ -876,7 +878,7 @@ On the patched RTL, ``signoff run --only design,bench,coverage,mutants`` of
 passed every run, with 98.9% and 98.4% of lines and branches on one lane
 and 99.1% and 98.6% on two. The mutant draw caught 29 of 30 and 19 of 20
 on each lane count, with the survivors of release 1.3 (section 3). No
-mutant was drawn in the new logic. ``make flag-unit`` passed 11 of 11. The
+mutant was drawn in the new logic. ``make change-unit CHANGE=flag`` passed 11 of 11. The
 same checks ran again in the sign-off runs of run r86, with the same
 figures.
 
@@ -905,3 +907,78 @@ release 1.3 RTL                              fails 5 runs                       
 
 The last two faults pass the top bench and are caught only by the unit
 bench. This is listed as a weakness of the top bench.
+
+8 Register port change bench
+============================
+
+The register port change (specification, section 17) is tested by a patch
+to the testbench, ``eco/port_reset_tb.patch``, which ``make
+change-sources`` applies with the RTL patch to copies under
+``build/port_reset/src``. The design files of the change run the test
+``main_reset_transfer`` after ``main_reset`` in one run, since the design
+file allows twelve runs. Each test of a run starts from a reset of both
+domains.
+
+8.1 Checks and cases
+--------------------
+
+The test takes three transfers (a read of ``ID``, a read of ``THRESHOLD``
+holding 0x1001, and a write of 0x1002 to it) with the ``reg_clk`` edge
+that takes the request in each third of the ``clk`` period. For each it
+lowers ``rst_n`` 1 to 10 ``clk`` edges after that edge, for 1 to 5
+``clk`` cycles, so 450 sequences in all. Each is followed at once by a
+write of 0x59 to ``POWER_SHIFT`` (0x33 before the reset) and reads of
+``ID``, ``POWER_SHIFT`` and ``THRESHOLD``, the last three holding their
+request 0 to 2 cycles past the acknowledge. The checks are the following.
+
+- ``ID`` always reads its value, and the ``THRESHOLD`` transfer returns
+  0x1001 (taken before the reset) or 0xFFFF (performed again after it),
+  and 0x1001 when its acknowledge was seen before ``rst_n`` fell.
+- A write that returned 0xFFFF leaves 0x1002, and a read, or a write whose
+  acknowledge was seen before the reset, leaves 0xFFFF.
+- The ``POWER_SHIFT`` write returns exactly 0x20, and the reads return the
+  ``ID`` value, 0x59 and the ``THRESHOLD`` value above.
+- ``reg_ack`` never rises while ``reg_req`` is low, never falls while
+  ``reg_req`` is high except within 3 ``reg_clk`` cycles of ``rst_n``
+  falling, and ``reg_rdata`` holds while ``reg_ack`` is high.
+- Each transfer and phase has sequences with the reset first and with the
+  acknowledge seen first, and the taking edge lies in its third.
+
+8.2 Results
+-----------
+
+On the release 1.3 RTL the test failed 152 of 450 sequences alone and 151
+of 450 in the run after ``main_reset``, on both lane counts, with resets 4
+to 7 ``clk`` edges after the request was taken. Reads returned 0, and 8
+sequences had the ``POWER_SHIFT`` write answered with another access's
+data and ``reg_ack`` falling while ``reg_req`` was high, for example:
+
+.. code-block:: text
+
+   read of 0e (rst_n low 4 clk edges after it is taken, for 1 cycles, phase 0) returned 00000000, expected 534f0001
+   reg_ack fell while reg_req was high in the read of 0e (...)
+
+On the patched RTL every sequence passed on both lane counts, alone and
+after ``main_reset``. Of the 150 writes, 41 were answered with the value
+before the reset and 109 were performed again after it. The twelve runs
+passed, and ``signoff run --only lock,design,bench`` of
+``signoff/sorsogon_acq_port_reset.toml`` passed 16 of 16 bench items. With
+the release 1.4 patches applied after it, all twelve runs and the test
+passed on both lane counts, and the same patched bench failed 146 of 450
+sequences with the release 1.3 top level. Each check was seen to fail on a
+copy of the bench with the port forced or the sweep cut short.
+
+8.3 Weaknesses
+--------------
+
+The bench sees only ports. It places the reset by ``clk`` edges after the
+taking edge, and that some resets fall between the access and the
+acknowledge follows from the two synchronizer stages and the sweep check,
+not from an observation. A write answered with the value before the
+reset, whose acknowledge was seen only after ``rst_n`` fell, may leave
+either value, and the bench accepts both. ``reg_rdata`` is compared only
+at ``reg_clk`` edges. The engine is idle during the sweep, only
+``THRESHOLD``, ``POWER_SHIFT`` and ``ID`` are accessed, ``rst_n`` and
+``reg_rst_n`` are never low together, ``rst_n`` moves 1.3 ns and 1.7 ns
+after a ``clk`` edge only, and synchronizer metastability is not modelled.
+
