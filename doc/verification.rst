@@ -966,7 +966,12 @@ passed, and ``signoff run --only lock,design,bench`` of
 the release 1.4 patches applied after it, all twelve runs and the test
 passed on both lane counts, and the same patched bench failed 146 of 450
 sequences with the release 1.3 top level. Each check was seen to fail on a
-copy of the bench with the port forced or the sweep cut short.
+copy of the bench with the port forced or the sweep cut short. In the
+sign-off runs of run r87 the patched bench passed on the patched RTL and
+on the synthesized and changed netlists of all four layouts, with 98.9%
+and 98.4% of lines and branches on one lane and 99.1% and 98.6% on two,
+and the mutant draw caught 29 of 30 and 19 of 20 on each, with the
+survivors of section 3.
 
 8.3 Weaknesses
 --------------

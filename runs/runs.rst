@@ -92,6 +92,10 @@ r83    two-lane ECO on r82         sign-off         +0.241     0.0          +0.1
 r84    metal-only trial, spares    sign-off         +0.748     0.0          +0.133  0         0      0.645 mm2
 r85    fresh clone, four layouts   release          +0.748     0.0          +0.133  0         0      0.645 mm2
 r86    release 1.4 in metal        sign-off         +0.748     0.0          +0.134  0         0      0.645 mm2
+r87a   port reset, 1 lane, anew    final            +0.508     0.0          +0.153  0         0      n/a
+r87a   port reset, 2 lanes, anew   global route     n/a        n/a          n/a     1         n/a    n/a
+r87b   rst_n variant, 2 lanes      global route     n/a        n/a          n/a     3         n/a    n/a
+r87    register port in metal      sign-off         +0.748     0.0          +0.133  0         0      0.645 mm2
 =====  ==========================  ===============  =========  ===========  ======  ========  =====  =============
 
 Cell area is the standard-cell area, with taps from placement on. From
@@ -117,7 +121,11 @@ run's slack, the ECO revisions r81 and r83 at the ECO's budgets. Run r84
 is the metal-only trial on the final one-lane base r80. Run r85 built all
 four layouts of release 1.3 from a fresh clone, byte for byte those of r80
 to r83; its row gives the one-lane figures, and the two-lane figures are
-r82's.
+r82's. Runs r87a and r87b laid the register port change out anew from
+the patched RTL and were not kept; r87a's one-lane figures are the
+route repair stage's. Run r87 made the change in metal on the four
+release 1.3 layouts; its row gives the one-lane figures, and the two-lane
+ones (+0.381 ns, +0.147 ns) are in its record.
 
 2 Records
 =========
@@ -150,4 +158,5 @@ Record                              Runs
 ``r84_metal_eco_trial.rst``         r84: metal-only stage on the spare base
 ``r85_release_1_3.rst``             r85: release 1.3 from a fresh clone
 ``r86_release_1_4_change.rst``      r86: release 1.4 change in metal
+``r87_register_port_change.rst``    r87: register port change in metal
 ==================================  ========================================

@@ -56,6 +56,20 @@ sorsogon_acq_dual_eco_flag,setup_slack_ns,0.240874
 sorsogon_acq_dual_eco_flag,synth_cells,64056
 sorsogon_acq_dual_eco_flag,timed_endpoints,45829
 sorsogon_acq_dual_eco_flag,wire_length_um,3.93674e+06
+sorsogon_acq_dual_eco_port_reset,bench_search_cycles,5208
+sorsogon_acq_dual_eco_port_reset,cell_area_um2,774010
+sorsogon_acq_dual_eco_port_reset,core_area_um2,4.33075e+06
+sorsogon_acq_dual_eco_port_reset,die_area_um2,4.41741e+06
+sorsogon_acq_dual_eco_port_reset,excepted_endpoints,542
+sorsogon_acq_dual_eco_port_reset,exceptions,16
+sorsogon_acq_dual_eco_port_reset,hold_slack_ns,0.146967
+sorsogon_acq_dual_eco_port_reset,max_delays_ns,12.218
+sorsogon_acq_dual_eco_port_reset,period_ns,12.218
+sorsogon_acq_dual_eco_port_reset,power_mw,113.028
+sorsogon_acq_dual_eco_port_reset,setup_slack_ns,0.241029
+sorsogon_acq_dual_eco_port_reset,synth_cells,64377
+sorsogon_acq_dual_eco_port_reset,timed_endpoints,45826
+sorsogon_acq_dual_eco_port_reset,wire_length_um,3.9362e+06
 sorsogon_acq_dual_flag,bench_search_cycles,5208
 sorsogon_acq_dual_flag,cell_area_um2,774010
 sorsogon_acq_dual_flag,core_area_um2,4.33075e+06
@@ -70,6 +84,20 @@ sorsogon_acq_dual_flag,setup_slack_ns,0.381458
 sorsogon_acq_dual_flag,synth_cells,64056
 sorsogon_acq_dual_flag,timed_endpoints,45829
 sorsogon_acq_dual_flag,wire_length_um,3.9378e+06
+sorsogon_acq_dual_port_reset,bench_search_cycles,5208
+sorsogon_acq_dual_port_reset,cell_area_um2,774010
+sorsogon_acq_dual_port_reset,core_area_um2,4.33075e+06
+sorsogon_acq_dual_port_reset,die_area_um2,4.41741e+06
+sorsogon_acq_dual_port_reset,excepted_endpoints,542
+sorsogon_acq_dual_port_reset,exceptions,16
+sorsogon_acq_dual_port_reset,hold_slack_ns,0.146967
+sorsogon_acq_dual_port_reset,max_delays_ns,12.218
+sorsogon_acq_dual_port_reset,period_ns,12.218
+sorsogon_acq_dual_port_reset,power_mw,113.028
+sorsogon_acq_dual_port_reset,setup_slack_ns,0.381269
+sorsogon_acq_dual_port_reset,synth_cells,64377
+sorsogon_acq_dual_port_reset,timed_endpoints,45826
+sorsogon_acq_dual_port_reset,wire_length_um,3.93726e+06
 sorsogon_acq_eco,bench_search_cycles,5208
 sorsogon_acq_eco,cell_area_um2,644905
 sorsogon_acq_eco,core_area_um2,3.46426e+06
@@ -99,6 +127,20 @@ sorsogon_acq_eco_flag,setup_slack_ns,0.748246
 sorsogon_acq_eco_flag,synth_cells,52569
 sorsogon_acq_eco_flag,timed_endpoints,39129
 sorsogon_acq_eco_flag,wire_length_um,3.27499e+06
+sorsogon_acq_eco_port_reset,bench_search_cycles,5208
+sorsogon_acq_eco_port_reset,cell_area_um2,644905
+sorsogon_acq_eco_port_reset,core_area_um2,3.46426e+06
+sorsogon_acq_eco_port_reset,die_area_um2,3.54181e+06
+sorsogon_acq_eco_port_reset,excepted_endpoints,482
+sorsogon_acq_eco_port_reset,exceptions,16
+sorsogon_acq_eco_port_reset,hold_slack_ns,0.133215
+sorsogon_acq_eco_port_reset,max_delays_ns,12.218
+sorsogon_acq_eco_port_reset,period_ns,12.218
+sorsogon_acq_eco_port_reset,power_mw,99.7211
+sorsogon_acq_eco_port_reset,setup_slack_ns,0.747963
+sorsogon_acq_eco_port_reset,synth_cells,52071
+sorsogon_acq_eco_port_reset,timed_endpoints,39126
+sorsogon_acq_eco_port_reset,wire_length_um,3.27347e+06
 sorsogon_acq_flag,bench_search_cycles,5208
 sorsogon_acq_flag,cell_area_um2,644905
 sorsogon_acq_flag,core_area_um2,3.46426e+06
@@ -127,3 +169,17 @@ sorsogon_acq_metal,setup_slack_ns,0.747963
 sorsogon_acq_metal,synth_cells,52497
 sorsogon_acq_metal,timed_endpoints,39126
 sorsogon_acq_metal,wire_length_um,3.26999e+06
+sorsogon_acq_port_reset,bench_search_cycles,5208
+sorsogon_acq_port_reset,cell_area_um2,644905
+sorsogon_acq_port_reset,core_area_um2,3.46426e+06
+sorsogon_acq_port_reset,die_area_um2,3.54181e+06
+sorsogon_acq_port_reset,excepted_endpoints,482
+sorsogon_acq_port_reset,exceptions,16
+sorsogon_acq_port_reset,hold_slack_ns,0.133204
+sorsogon_acq_port_reset,max_delays_ns,12.218
+sorsogon_acq_port_reset,period_ns,12.218
+sorsogon_acq_port_reset,power_mw,99.7197
+sorsogon_acq_port_reset,setup_slack_ns,0.747963
+sorsogon_acq_port_reset,synth_cells,52071
+sorsogon_acq_port_reset,timed_endpoints,39126
+sorsogon_acq_port_reset,wire_length_um,3.27015e+06

@@ -12,53 +12,54 @@ sky130 (sky130hd cells and the kit's SRAM macros) at 81.84 MHz.
 
 ![Routed layout with spare clusters, run r80](runs/r80_final.png)
 
-This README declares release 1.3, commit `ec6b3e2`: the one-lane product
-`sorsogon_acq` and its two-lane derivative `sorsogon_acq_dual`, each in
-two revisions (the first revision with the result bus on the east edge,
-and the ECO revision with the result bus on the north edge), on new bases
-that carry spare clusters for metal-only changes (specification, section
-15). Run r85 built all four layouts from a fresh clone of commit
-`42f4312` with the locked limits beside it and an empty `HOME`: `make
-signoff` exited 0 with `SIGNOFF PASS` on all four configurations and every
-project check passing on each layout, and its final and ECO DEFs are byte
-for byte those of runs r80 to r83. `signoff run --release` gave `SIGNOFF
-PASS` on all four configurations at `ec6b3e2`, whose only change to a
-sign-off input rebased one planted fault's patch that no longer applied;
-the first release run at `42f4312` had stopped on it (run record r85).
-Later commits change only documents and records.
-
-Release 1.4 is in progress and not declared. It adds `FLAGS[1]`
-`INTERVAL_LOST`, an event bit that every lost interval sets and software
-clears by writing 1, and `ID[7:4]` `REVISION`, which reads 1, made in metal
-alone on all four release 1.3 layouts with the spare cells that they hold
-(specification, section 16; interface, section 5.1). The base layers stay
-those of release 1.3 (commit `ec6b3e2`), which `make signoff` checks by
-each base's DEF digest before it applies the change. The RTL and testbench
-of release 1.3 are unchanged; the change is a patch in `eco/` that make
-applies to copies of them. What stands, from run r86 on the working build:
+The delivered layouts are the four layouts of release 1.3 (commit
+`ec6b3e2`), the one-lane product `sorsogon_acq` and its two-lane
+derivative `sorsogon_acq_dual`, each in two revisions (the first revision
+with the result bus on the east edge, and the ECO revision with the result
+bus on the north edge), with the register port change made in metal
+(specification, section 17). The change resets the register port's
+`reg_clk` front end with the main reset, so that a transfer in flight
+across `rst_n` is never answered with read data that the reset cleared or
+with another access's data (interface, section 4.2). It takes one spare
+`a22o` a layout and adds, removes, resizes and moves no cell. The RTL and
+testbench stay those of release 1.3; the change is a patch in `eco/` that
+make applies to copies of them, and the changed layouts are proven against
+the patched copies. `make signoff` builds the four release 1.3 bases,
+stops unless each base's final DEF carries its release 1.3 digest, applies
+the change and signs off the four changed layouts with every project
+check. What stands, from run r87:
 
 | Target | Limit | One lane | Two lanes | One-lane ECO | Two-lane ECO |
 |---|---|---|---|---|---|
 | Sign-off of the changed layout | `SIGNOFF PASS` | `SIGNOFF PASS`, 31 checks, faults 3 of 3 | `SIGNOFF PASS`, 31 checks, faults 3 of 3 | `SIGNOFF PASS`, 31 checks, faults 3 of 3 | `SIGNOFF PASS`, 31 checks, faults 3 of 3 |
-| Frozen base layers | 0 cells added, removed, resized or moved | 0, 0, 0, 0; 90 nets rerouted | 0, 0, 0, 0; 43 nets rerouted | 0, 0, 0, 0; 90 nets rerouted | 0, 0, 0, 0; 43 nets rerouted |
+| Frozen base layers | 0 cells added, removed, resized or moved | 0, 0, 0, 0; 4 nets rerouted | 0, 0, 0, 0; 15 nets rerouted | 0, 0, 0, 0; 4 nets rerouted | 0, 0, 0, 0; 15 nets rerouted |
 | Setup at ss_100C_1v60, 370 ps and 5% OCV | positive | +0.748 ns | +0.381 ns | +0.748 ns | +0.241 ns at the ECO budgets |
-| Hold, every corner and mode | positive | +0.134 ns | +0.147 ns | +0.134 ns | +0.147 ns |
-| Least slack of a changed path | positive | +1.012 ns (read data bit 4) | +3.737 ns (read data bit 1) | not timed apart | not timed apart |
+| Hold, every corner and mode | positive | +0.133 ns | +0.147 ns | +0.133 ns | +0.147 ns |
+| Recovery slack through the change's gate | positive | +9.372 ns | +7.581 ns | not timed apart | not timed apart |
 | Clock insertion delay | at most 3.5 ns | 3.123 ns | 3.276 ns | 3.123 ns | 3.276 ns |
 | Scan shift, unknown outputs after reset | pass | pass | pass | pass | pass |
-| Idle standard-cell power | at most 15% of full load | 12.33% | 12.64% | 12.33% | 12.64% |
+| Idle standard-cell power | at most 15% of full load | 12.32% | 12.64% | 12.33% | 12.64% |
 | ECO constraint and cell checks | pass, at most 3% | | | 34 of 1,574 cells | 34 of 1,911 cells |
 
-All four changed layouts passed sign-off in run r86 (1,759 s, 2,053 s,
-2,058 s and 2,335 s, up to three side by side) with every project check
-passing on each. Still open for release 1.4: `make signoff` has not been
-run as one target from a fresh clone, no `signoff run --release` has been run on the four
-new configurations, the project's own equivalence chain to the patched
-RTL is not built (equivalence rests on the sign-off's `equiv` and `rtl`
-checks of each changed layout), and no layer comparison of the GDS is
-made. Run record r86 gives what was run.
+The four sign-off runs took 2,028 s, 2,267 s, 1,871 s and 2,049 s, two
+side by side. The bench of the change fails 152 of its 450 sequences on
+the release 1.3 RTL and passes on the patched RTL on both lane counts
+(verification, section 8). The change was first laid out as a new
+release, but the two-lane placement went over its 60% region limit and
+global routing overflowed (run record r87, section 2), so it is made in
+metal on the delivered layouts. Route repair now reads the router's report
+after every route of every pass and stops on any violation, and the four
+bases that it builds are byte for byte those of release 1.3.
 
-Release 1.3 changes no RTL, constraint, outline, pin or macro place. What
+Release 1.4, which adds `FLAGS[1]` `INTERVAL_LOST` and `ID[7:4]`
+`REVISION` in metal (specification, section 16; interface, section 5.1),
+is deferred. Its patches and change lists stay in `eco/` and are applied
+after the register port change's (`make change CHANGE=flag`); its
+patched bench runs in CI, and its stacked layouts route, but they are not
+signed off. Its sign-off figures of run r86 were taken on the release 1.3
+layouts without the register port change, at commit `084edef`.
+
+Release 1.3 changed no RTL, constraint, outline, pin or macro place. What
 moved from release 1.2 and why:
 
 - Every layout holds spare clusters of 15 cells (two inverters, two
@@ -95,8 +96,10 @@ tools' versions and the step that each runs are in `tools/README.rst`.
 
 ## Targets and results
 
-The targets of the specification are listed against the measured results in
-the following table, with the run that gave each figure. Runs are recorded in
+The targets of the specification are listed against the measured results
+of the release 1.3 bases in the following table, with the run that gave
+each figure. The changed layouts keep these figures except where the
+table above gives their own. Runs are recorded in
 `runs/` (`runs/runs.rst` lists them; `runs/r80_spare_bases.rst` and
 `runs/r85_release_1_3.rst` hold excerpts of the reports of release 1.3).
 
@@ -126,6 +129,19 @@ typical only. The sign-off DRC does not check density. The layouts of the
 fresh-clone run r85 are byte for byte those of r80 to r83.
 
 The following items are still open. None of them fails a check.
+
+- `ID.REVISION` reads the same on the changed layouts as on those of
+  release 1.3, since the register port change adds no field, so software
+  cannot tell them apart.
+- `rst_n` clears `reg_ack` and `reg_rdata` asynchronously to `reg_clk`,
+  so a requester that samples within a few nanoseconds after `rst_n` falls
+  can see either value (design review, J3). The bench does not model that
+  window, and its other weaknesses are listed in the verification
+  document, section 8.3.
+- No `signoff run --release` has been run on the four configurations of
+  the register port change, and the project's own equivalence chain to
+  the patched RTL is not built; equivalence of the changed layouts rests
+  on the sign-off's `equiv` and `rtl` checks.
 
 - Three areas hold no spare cluster: the row 1 gap and the column east of
   the code spectrum on both layouts, where global routing overflowed with
@@ -173,18 +189,20 @@ The test command, which CI runs on every landing, is:
 It checks the model and its generated files, runs the unit testbenches
 (`make unit`) and their planted faults, runs the formal proofs of the
 mutants that no test reaches (`make formal`, about 70 s) and their
-planted faults (`make formal-faults`), runs the unit testbenches and the
-testbench on the release 1.4 patched RTL (`make flag-unit`, and `signoff
-run --only lock,design,bench` of both release 1.4 configurations), checks the fault input check on
-its cases and that every planted fault's patch applies to the checkout,
+planted faults (`make formal-faults`), runs the testbench on the RTL with
+the register port change and the unit testbenches and testbench on the
+RTL with release 1.4 made after it (`make change-sources`, `make
+change-unit CHANGE=flag`, and `signoff run --only lock,design,bench` of
+both configurations of each), checks the fault input check on its cases
+and that every planted fault's patch applies to the checkout,
 runs `signoff run --only
 lock,design,bench,coverage,mutants` for both configurations, takes the flow
 of each configuration through global placement with its floorplan and
-scan checks and their planted faults, proves each placed netlist
-equivalent to the RTL, and runs `signoff run --early` on each placed DEF.
-CI passed 20 of 20 steps in 1,456 s from a clean clone of commit
-`edce49b` with an empty `HOME`, beside three sign-off runs (run r86), and
-17 of 17 in 829 s at commit `ec6b3e2` (run r85).
+scan checks and their planted faults (those of route repair among them),
+proves each placed netlist equivalent to the RTL, and runs `signoff run
+--early` on each placed DEF. CI passed 23 of 23 steps in 1,522 s from a
+clean clone of commit `909e167` with an empty `HOME`, beside two sign-off
+runs (run r87).
 
 Every flow and check target builds the one-lane first revision by
 default, and the two-lane derivative with `DESIGN=sorsogon_acq_dual`
@@ -198,20 +216,23 @@ with its `_eco` revision).
 revisions of each from a clean checkout (synthesis, floorplan, placement,
 clock tree, routing, the repair on routes, GDS, then the ECO stage and its
 GDS), stops unless each base's final DEF carries its release 1.3 digest,
-applies the release 1.4 change in metal to the four layouts, and runs the
-whole sign-off of each changed layout with `--record` and the project's
-own checks on it: clock insertion delay and balance, scan shift, unknown
-outputs after reset and idle power, and for the ECO revisions also their
-constraint and cell count checks. The bases' own sign-off stands on
-release 1.3 and is run by `make signoff-bases`, which took 8,930 s from a
-fresh clone (run r85); `make signoff` in its release 1.4 form has not yet
-been timed as one target. `make signoff-flag DESIGN=...` and `make
-signoff-design DESIGN=...` run one configuration. The planted faults of these checks are registered with the
+applies the register port change in metal to the four layouts, and runs
+the whole sign-off of each changed layout with `--record` and the
+project's own checks on it: clock insertion delay and balance, scan
+shift, unknown outputs after reset and idle power, and for the ECO
+revisions also their constraint and cell count checks. Its two
+configurations (`make signoff-change`) exited 0 after 4,548 s and 5,092 s
+side by side on the working build (run r87). The
+bases' own sign-off stands on release 1.3 and is run by `make
+signoff-bases`, which took 8,930 s from a fresh clone (run r85). `make
+signoff-change DESIGN=...` and `make signoff-design DESIGN=...` run one
+configuration, and `CHANGE=flag` takes release 1.4 in place of the
+register port change (`eco/change.mk`). The planted faults of these checks are registered with the
 sign-off run (`[[fault]]`), and `make check-faults` and `make
 check-eco-faults` run them by hand. `make handoff` then writes the
 hand-off views of the four changed layouts (GDS, LEF, Liberty and SPEF by
-corner, netlist, constraints by mode) into `flag/handoff` and
-`eco_flag/handoff` under each build folder, and `make handoff-bases` those
+corner, netlist, constraints by mode) into `port_reset/handoff` and
+`eco_port_reset/handoff` under each build folder, and `make handoff-bases` those
 of the bases. Each stage keeps a database, and runs again only when the
 content of its inputs changes.
 
