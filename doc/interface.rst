@@ -256,9 +256,8 @@ dwell starts                                    A write reaches the dwell whose 
                                                 takes effect (section 4.1) or later, that is
                                                 on E1 + 1 or later, or E1 + 2 or later when
                                                 the first synchronizer stage misses E1.
-``REPLICA_LOAD`` outside idle                   Refused, ``FLAGS.REPLICA_REFUSED`` set, nothing
-                                                else changes. The ``ENABLE`` bit of that write
-                                                is written as in any ``CTRL`` write.
+``REPLICA_LOAD`` outside idle                   Refused, ``FLAGS.REPLICA_REFUSED`` set
+                                                (specification, section 2.5).
 ``REPLICA_LOAD`` and ``ENABLE`` in one write    In idle, the load runs first, then the engine
                                                 arms.
 ``FLAGS`` write of 1 in the cycle a refusal     The flag stays set.
