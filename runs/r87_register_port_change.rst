@@ -173,13 +173,39 @@ lane and 1 on two, and the four DEFs are byte for byte those of release
 previous stage script.
 
 CI passed 23 of 23 steps in 1,522 s from a clean clone of commit
-``909e167`` with an empty ``HOME``, beside the two sign-off runs.
+``909e167`` with an empty ``HOME``, beside the two sign-off runs, and in
+1,358 s at commit ``c85735d``.
 
-7 Not run or open
+7 Fresh clone and release runs
+==============================
+
+A fresh clone of commit ``7c37dc2``, with the locked limits beside it and
+an empty ``HOME``, built the four bases (``make final eco`` for both
+configurations, about 8 minutes side by side), whose DEFs carry the
+release 1.3 digests, and then ran ``make signoff`` as one target. It
+exited 0 after 7,882 s, beside the release runs below, with ``SIGNOFF
+PASS`` on all four configurations and every project check passing. Its
+changed DEFs and patched netlists are byte for byte those of the working
+build, and the figures that it recorded equal the working build's.
+
+``signoff run --release`` on the four configurations of the change, at
+commit ``c85735d`` on the working build, one after another, gave the
+following.
+
+.. code-block:: text
+
+   SIGNOFF PASS sorsogon_acq_port_reset: 32 passed; not applicable: rebuilt, levels        1622 s
+   SIGNOFF PASS sorsogon_acq_dual_port_reset: 32 passed; not applicable: rebuilt, levels   1641 s
+   SIGNOFF PASS sorsogon_acq_eco_port_reset: 32 passed; not applicable: rebuilt, levels    1459 s
+   SIGNOFF PASS sorsogon_acq_dual_eco_port_reset: 32 passed; not applicable: rebuilt, levels  1806 s
+
+Each caught its 3 of 3 planted faults. The faults of the project's own
+checks are registered in the bases' configurations, whose release runs
+stand on release 1.3 (run r85).
+
+8 Not run or open
 =================
 
-- No ``signoff run --release`` was run on the four configurations of the
-  change.
 - The project's own equivalence chain to the patched RTL was not built.
   Equivalence rests on the sign-off's ``equiv`` (the resynthesized
   patched RTL against each changed netlist) and ``rtl`` (the patched RTL)

@@ -42,7 +42,12 @@ check. What stands, from run r87:
 | ECO constraint and cell checks | pass, at most 3% | | | 34 of 1,574 cells | 34 of 1,911 cells |
 
 The four sign-off runs took 2,028 s, 2,267 s, 1,871 s and 2,049 s, two
-side by side. The bench of the change fails 152 of its 450 sequences on
+side by side. A fresh clone of commit `7c37dc2` with the locked limits
+beside it and an empty `HOME` built the bases and ran `make signoff` as
+one target, which exited 0 after 7,882 s with the same layouts byte for
+byte and the same figures, and `signoff run --release` gave `SIGNOFF
+PASS` (32 checks) on all four configurations at commit `c85735d` (run
+record r87, section 7). The bench of the change fails 152 of its 450 sequences on
 the release 1.3 RTL and passes on the patched RTL on both lane counts
 (verification, section 8). The change was first laid out as a new
 release, but the two-lane placement went over its 60% region limit and
@@ -138,10 +143,9 @@ The following items are still open. None of them fails a check.
   can see either value (design review, J3). The bench does not model that
   window, and its other weaknesses are listed in the verification
   document, section 8.3.
-- No `signoff run --release` has been run on the four configurations of
-  the register port change, and the project's own equivalence chain to
-  the patched RTL is not built; equivalence of the changed layouts rests
-  on the sign-off's `equiv` and `rtl` checks.
+- The project's own equivalence chain to the patched RTL is not built;
+  equivalence of the changed layouts rests on the sign-off's `equiv` and
+  `rtl` checks.
 
 - Three areas hold no spare cluster: the row 1 gap and the column east of
   the code spectrum on both layouts, where global routing overflowed with
@@ -200,8 +204,8 @@ lock,design,bench,coverage,mutants` for both configurations, takes the flow
 of each configuration through global placement with its floorplan and
 scan checks and their planted faults (those of route repair among them),
 proves each placed netlist equivalent to the RTL, and runs `signoff run
---early` on each placed DEF. CI passed 23 of 23 steps in 1,522 s from a
-clean clone of commit `909e167` with an empty `HOME`, beside two sign-off
+--early` on each placed DEF. CI passed 23 of 23 steps in 1,358 s from a
+clean clone of commit `c85735d` with an empty `HOME`, beside two sign-off
 runs (run r87).
 
 Every flow and check target builds the one-lane first revision by
@@ -220,9 +224,8 @@ applies the register port change in metal to the four layouts, and runs
 the whole sign-off of each changed layout with `--record` and the
 project's own checks on it: clock insertion delay and balance, scan
 shift, unknown outputs after reset and idle power, and for the ECO
-revisions also their constraint and cell count checks. Its two
-configurations (`make signoff-change`) exited 0 after 4,548 s and 5,092 s
-side by side on the working build (run r87). The
+revisions also their constraint and cell count checks. From a fresh clone
+with the bases built it exited 0 after 7,882 s (run r87). The
 bases' own sign-off stands on release 1.3 and is run by `make
 signoff-bases`, which took 8,930 s from a fresh clone (run r85). `make
 signoff-change DESIGN=...` and `make signoff-design DESIGN=...` run one
