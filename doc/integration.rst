@@ -270,7 +270,8 @@ The register port change (specification, section 17) resets the register
 front end with the main reset, so a transfer in flight across ``rst_n``
 is either answered with its own read data or performed again after the
 reset (interface, section 4.2). It changes no port, register or timing
-budget, and the views change only in the three nets that it joins. The
+budget, and the views change only in the nets that it joins and the
+spare's tie net. The
 release 1.3 layouts without it answer such a transfer with read data that
 the reset cleared, and can perform it twice, so a requester there must
 not access the port from the fall of ``rst_n`` until the main domain is
