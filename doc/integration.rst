@@ -271,11 +271,11 @@ front end with the main reset, so a transfer in flight across ``rst_n``
 is either answered with its own read data or performed again after the
 reset (interface, section 4.2). It changes no port, register or timing
 budget, and the views change only in the nets that it joins and the
-spare's tie net. The
-release 1.3 layouts without it answer such a transfer with read data that
-the reset cleared, and can perform it twice, so a requester there must
-not access the port from the fall of ``rst_n`` until the main domain is
-out of reset and every transfer in flight has been acknowledged.
+spare's tie net. The release 1.3 layouts without it answer such a
+transfer with read data that the reset cleared, and can perform it twice,
+so a requester there must not access the port from the fall of ``rst_n``
+until the main domain is out of reset and every transfer in flight has
+been acknowledged.
 
 ``make change`` and ``make change-eco`` apply the change list of the
 configuration (``eco/port_reset_sorsogon_acq.txt`` or
