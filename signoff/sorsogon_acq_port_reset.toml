@@ -76,7 +76,7 @@ reason = "the register port is 32 bits wide by the interface, and no register ha
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_reg_port.req_q", "u_regs.ack"]
-reason = "the four-phase request and acknowledge of the register port, each through two stages"
+reason = "the four-phase request and acknowledge of the register port, each through two stages; a request stays raised until its acknowledge has come, also when reg_req falls first"
 
 [[crossing]]
 scheme = "reset"
@@ -103,14 +103,14 @@ reason = "the main synchronizer's reset also resets the register front end, asse
 scheme   = "qualified"
 from     = ["u_reg_port.addr_q", "u_reg_port.wdata_q", "u_reg_port.we_q"]
 gated_by = ["u_regs.u_req_sync.sync_stage2"]
-reason   = "held from acceptance until the acknowledge has returned low, and read in clk only while the synchronized request is high; the main reset clears the request in both domains at once"
+reason   = "held from acceptance until the acknowledge has returned low, since the request stays raised until its acknowledge has come and the next is taken only when that acknowledge is low, and read in clk only while the synchronized request is high; the main reset clears the request in both domains at once"
 
 [[crossing]]
 scheme   = "qualified"
 from     = ["u_regs.rdata"]
 to       = ["u_reg_port.reg_rdata"]
 gated_by = ["u_reg_port.u_ack_sync.sync_stage2"]
-reason   = "held in clk from the access until the request falls, and captured in reg_clk when the synchronized acknowledge rises; the main reset clears the front end with the register bank, so an acknowledge of an access before the reset answers no request"
+reason   = "held in clk from the access until the request falls, and captured in reg_clk when the synchronized acknowledge rises; the main reset clears the front end with the register bank, so an acknowledge of an access before the reset answers no request, and an acknowledge answers only a request that reg_req has held since it was taken"
 
 # ------------------------------------------------------------------------------
 # Faults of the change in metal
