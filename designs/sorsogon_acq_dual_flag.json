@@ -71,7 +71,7 @@
       "+test=idle",
       "+test=registers",
       "+test=replica",
-      "+test=main_reset,main_reset_transfer",
+      "+test=main_reset,main_reset_transfer,main_reset_withdraw",
       "+test=reg_reset",
       "+test=cap",
       "+test=backpressure",

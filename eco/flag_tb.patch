@@ -26,7 +26,7 @@
        default:     return 32'h0000_0000;
      endcase
    endfunction
-@@ -859,7 +862,7 @@
+@@ -903,7 +906,7 @@
    endtask
  
    // A case from its replica load to its last record
@@ -35,7 +35,7 @@
      watchdog_arm(case_spacing * total_samples + 80000);
      expect_records(record_count);
      load_replica();
-@@ -869,7 +872,11 @@
+@@ -913,7 +916,11 @@
        reg_expect(DWELL_LEN, dwell_len, "read-back");
      end
      enable_capture();
@@ -48,7 +48,7 @@
      finish_case(dropped_extra);
    endtask
  
-@@ -884,6 +891,96 @@
+@@ -928,6 +935,96 @@
    endtask
  
    // ========================================================================
@@ -145,7 +145,7 @@
    // Tests
    // ========================================================================
  
-@@ -1155,6 +1252,25 @@
+@@ -1199,6 +1296,25 @@
  
      // Clean run
      run_case();
@@ -171,7 +171,7 @@
    endtask
  
    task automatic test_reg_reset();
-@@ -1236,6 +1352,29 @@
+@@ -1280,6 +1396,29 @@
        end
      join
      finish_case();
@@ -201,7 +201,7 @@
    endtask
  
    task automatic test_disable();
-@@ -1511,6 +1650,26 @@
+@@ -1761,6 +1900,26 @@
      load_case(name);
      trace_active = 1'b1;
      run_case();
@@ -228,7 +228,7 @@
    endtask
  
    // ========================================================================
-@@ -1548,7 +1707,7 @@
+@@ -1799,7 +1958,7 @@
        "scale":               test_case("scale");
        "disable":             test_disable();
        "long_dwell":          test_case("long_dwell");
