@@ -967,12 +967,14 @@ the following table.
 The register port's reset outcomes (specification, sections 6.2 and 6.4,
 and interface, sections 4.1 and 4.2), as first rewritten for the register
 port change of section 17, were reviewed by a reviewer who had only the
-requirements, the specification and the interface, and gave J1 to J7.
-The reviewer worked main resets before, at and after the edge that raises
+requirements, the specification and the interface, and gave J1 to J7. The
+reviewer worked main resets before, at and after the edge that raises
 ``reg_ack``, resets of one to five ``clk`` cycles at each step of a
 transfer, both resets together and overlapping, and the scan-mode bypass,
-and found no stale acknowledge or repeated access in them. The findings
-and their cover are given in the following table.
+and found no stale acknowledge or repeated access in them. J8 was found
+later, in a simulation of the patched RTL of run r87, with requests held
+longer than the reviewer's cases held them. The findings and their cover
+are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -1055,4 +1057,23 @@ and their cover are given in the following table.
      - minor
      - Section 2.6 refers to them.
      - Specification, section 2.6.
+   * - J8
+     - Found after the review, by a sweep that lowers ``reg_req`` 1 to 20
+       ``reg_clk`` cycles after ``reg_ack``. After a main reset the front
+       end takes again a request that was answered before the reset and
+       is still high. If the requester lowers it before that repeated
+       access is answered, the front end drops its request, takes the
+       next one while the old acknowledge is on its way, and answers it
+       with that acknowledge and its read data. ``reg_ack`` can then fall
+       under a held request. The reviewer's cases held each request at
+       most 2 cycles past its acknowledge.
+     - major
+     - A taken request stays raised to the main domain until its
+       acknowledge has come, and only a request that ``reg_req`` has held
+       since it was taken is answered (``held_q``). The mend is part of
+       the register port change, in metal with five spares of the
+       ``reg_clk`` cluster.
+     - Specification, sections 6.4 and 17; interface, section 4.2. The
+       bench's ``main_reset_withdraw`` test, and the sign-off runs of run
+       r88.
 

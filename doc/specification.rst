@@ -520,8 +520,8 @@ directly. A reset of one domain alone does the following.
   is out of reset, and no register transfer is accepted while the logic
   behind it is in reset. An access performed before the reset is not
   answered unless its acknowledge was already high, and a request that is
-  pending across the reset is performed after it (interface, section
-  4.2).
+  still high across the reset is performed after it, even one that was
+  answered before the reset (interface, section 4.2).
 - ``reg_rst_n`` resets only the front end. It loses the acknowledge of a
   transfer in flight. A request that the main domain has already sampled
   completes there with the address and data of that request, because the
@@ -550,13 +550,23 @@ are stable whenever they are used. Read data is held in ``clk`` from the
 access until the request falls, and is captured in ``reg_clk`` when the
 synchronized acknowledge rises. With the register port change, the main
 reset clears the request, the acknowledge and the read data in both
-domains at once, and after it the
-front end takes no request until the synchronized acknowledge is low, so
-neither half is left holding a step of the handshake that the other has
-lost. The main synchronizer's reset reaches the front end's reset
-synchronizer as a further crossing, released through its two stages.
-Every crossing is bounded in the
-constraints by one ``clk`` period with the clock latency ignored.
+domains at once, and after it the front end takes no request until the
+synchronized acknowledge is low.
+
+With the register port change, a request that the front end has taken also
+stays raised to the main domain until its acknowledge has come, even when
+``reg_req`` falls first. A requester lowers a request before it is
+answered only when the front end was reset after answering it and took it
+again. The front end then answers only a request that ``reg_req`` has held
+since it was taken, so the access is performed without an answer, and the
+next request is taken once its acknowledge has returned low. The wait
+always ends, because the main domain acknowledges every request that it
+sees while out of reset, and the main reset resets the front end too.
+Neither half is therefore left holding a step of the handshake that the
+other has lost. The main synchronizer's reset reaches the front end's
+reset synchronizer as a further crossing, released through its two stages.
+Every crossing is bounded in the constraints by one ``clk`` period with
+the clock latency ignored.
 
 7 Units
 =======
@@ -1841,66 +1851,131 @@ made.
 17 Register port change in metal
 ================================
 
-The register port change makes the front end's reset follow the main
-reset (sections 6.2 and 6.4) on all four layouts of release 1.3, in the
-metal layers alone, with one spare cell a layout. The RTL and testbench
-of release 1.3 are kept as they are. The change is a patch that make
-applies to copies of them, and the changed layouts are proven against the
-patched copies.
+The register port change mends two faults of the register port across a
+main reset on all four layouts of release 1.3, in the metal layers alone.
+The front end's reset follows the main reset (sections 6.2 and 6.4), and
+a request that the front end has taken stays raised to the main domain
+until its acknowledge has come, and is answered only if ``reg_req`` has
+held it since it was taken (section 6.4). The RTL and testbench of
+release 1.3 are kept as they are. The change is a patch that make applies
+to copies of them, and the changed layouts are proven against the patched
+copies.
 
 17.1 Logic
 ----------
 
 The patch feeds the front end's reset synchronizer with the register-port
-reset ANDed with the main synchronizer's output.
+reset ANDed with the main synchronizer's output, and gives the front end
+a register ``held_q`` beside its request ``req_q``. Their next states and
+the answer are given below. The acceptance is unchanged.
 
 .. code-block:: text
 
    reg_rst_in_n = reg_rst_n and rst_sync_n
+   accept       = reg_req and not req_q and not ack_sync
+   held_q'      = reg_req and (held_q or accept)
+   req_q'       = reg_req and held_q     when ack_sync
+                  req_q or reg_req       otherwise
+   answer       = reg_req and held_q and ack_sync and not reg_ack
 
-On the layout the AND is a spare ``a22o``, whose B inputs stay on its
-cluster's tie low. The port buffer of ``reg_rst_n`` drives a new net to
-its A1 input, and A2 takes the net of the main synchronizer's buffer tree
-that resets the register bank's handshake registers beside it. Its output
-drives the net that the port buffer drove, which reaches both
-synchronizer stages and the scan-mode bypass multiplexer. No reset pin
-moves, and no cell is added, removed, resized or moved.
+On each layout the change takes one spare ``a22o`` for the reset and five
+cells of the cluster on ``reg_clk`` (section 15.4) for the request. The
+reset AND is the first ``a22o``, whose B inputs stay on its cluster's tie
+low. The port buffer of ``reg_rst_n`` drives a new net to its A1 input,
+and A2 takes the net of the main synchronizer's buffer tree that resets
+the register bank's handshake registers beside it. Its output drives the
+net that the port buffer drove, which reaches both synchronizer stages
+and the scan-mode bypass multiplexer.
+
+``held_q`` is the cluster's register ``reg_a``, whose reset pin moves from
+the tie to the front end's reset net. Its Q net keeps its name and its
+scan chain load. A ``nor2`` gives not (``req_q`` or ``ack_sync``), and the
+cluster's ``a22o``, with A1 and B1 on ``reg_req``, gives ``held_q``'s next
+state. The answer gate and the acknowledge's ``o21ai`` take ``held_q`` in
+place of ``req_q``. The ``o21a`` that gave ``req_q``'s next state also
+takes ``held_q`` in place of ``req_q``, so it gives ``reg_req`` and
+(``held_q`` or not ``ack_sync``), and an ``a21oi`` and an inverter add
+``req_q`` and not ``ack_sync`` to it at ``req_q``'s D pin. No cell is
+added, removed, resized or moved.
 
 17.2 Layouts
 ------------
 
-The spare taken and the nets joined on each base, with their routed
-length on the base and on the changed layout of run r87, are given in the
+The spares taken and the nets joined on each base, with their routed
+length on the base and on the changed layout of run r88, are given in the
 following table. The ECO revisions hold the same cells and nets, with the
 same lengths.
 
-=========  ==================  =================  =============================  =========  =========
-Layout     Spare               Net                Role                           Base (um)  Change (um)
-=========  ==================  =================  =============================  =========  =========
-One lane   ``spare_33_a22o``   ``port_reset_in``  port buffer to A1              new        106.0
-                               ``net5325``        main reset, to A2              371.9      431.1
-                               ``net7632``        front end reset synchronizer   56.4       58.6
-Two lanes  ``spare_81_a22o``   ``port_reset_in``  port buffer to A1              new        193.8
-                               ``net9865``        main reset, to A2              276.3      331.7
-                               ``net11633``       front end reset synchronizer   244.9      82.5
-=========  ==================  =================  =============================  =========  =========
+=========  ======================  =========================================  ===================================  =========  =========
+Layout     Spare                   Net                                        Role                                 Base (um)  Change (um)
+=========  ======================  =========================================  ===================================  =========  =========
+One lane   ``spare_33_a22o``       ``port_reset_in``                          port buffer to A1                    new        106.0
+                                   ``net5325``                                main reset, to A2                    371.9      432.3
+                                   ``net7632``                                front end reset synchronizer         56.4       58.6
+           ``spare_72_nor2_a``     ``port_free``                              not (req_q or ack_sync)              new        18.0
+           ``spare_72_a22o``       ``port_held_next``                         ``held_q``'s next state              new        2.7
+           ``spare_72_reg_a``      ``scan_chain_7_47``                        ``held_q``                           16.4       204.3
+           ``spare_72_a21oi``      ``port_request_next_n``                    ``req_q``'s next state, inverted     new        16.6
+           ``spare_72_inv_a``      ``port_request_next``                      ``req_q``'s next state               new        184.9
+                                   ``u_reg_port.req_q``                       ``req_q``                            55.4       204.9
+                                   ``u_reg_port.u_ack_sync.sync_stage2``      ``ack_sync``                         81.3       216.8
+                                   ``net7631``                                ``reg_req`` from its port buffer     27.6       203.0
+                                   ``_002702_``                               not ``ack_sync``                     4.3        175.6
+                                   ``_003258_``                               ``o21a`` output                      6.6        178.6
+                                   ``_012023_``                               front end reset                      269.1      355.4
+Two lanes  ``spare_81_a22o``       ``port_reset_in``                          port buffer to A1                    new        194.6
+                                   ``net9865``                                main reset, to A2                    276.3      339.4
+                                   ``net11633``                               front end reset synchronizer         244.9      83.5
+           ``spare_79_nor2_a``     ``port_free``                              not (req_q or ack_sync)              new        14.4
+           ``spare_79_a22o``       ``port_held_next``                         ``held_q``'s next state              new        11.2
+           ``spare_79_reg_a``      ``scan_chain_7_2``                         ``held_q``                           28.6       67.5
+           ``spare_79_a21oi``      ``port_request_next_n``                    ``req_q``'s next state, inverted     new        14.4
+           ``spare_79_inv_a``      ``port_request_next``                      ``req_q``'s next state               new        29.4
+                                   ``u_reg_port.req_q``                       ``req_q``                            50.2       86.2
+                                   ``u_reg_port.u_ack_sync.sync_stage2``      ``ack_sync``                         46.8       74.6
+                                   ``net12920``                               ``reg_req`` from its buffer          15.7       46.0
+                                   ``_000930_``                               not ``ack_sync``                     6.7        48.9
+                                   ``_022975_``                               ``o21a`` output                      1.5        41.5
+                                   ``net1230``                                front end reset                      196.2      216.6
+=========  ======================  =========================================  ===================================  =========  =========
 
-The worst recovery slack at ss_100C_1v60 through the driver of each
-joined net and through the spare, on the base and on the changed layout,
-is given in the following table (``make change-paths``, flow extraction of
-run r87). Both inputs are bounded by one ``clk`` period, as every reset
-and crossing path is. Removal from the ports is not timed, and removal
-from the main reset net moved by at most 0.03 ns, with at least 0.544 ns
-left.
+The worst setup and hold slack over both corners through the driver of
+each joined net and through each spare, on the base and on the changed
+layout, is given in nanoseconds in the following table (``make
+change-paths``, flow extraction of run r88). The reset inputs are bounded
+by one ``clk`` period, as every reset and crossing path is, and the front
+end's paths by the ``reg_clk`` period. Removal from the ports is not
+timed.
 
-=========  =====================  ========  ========
-Layout     Driver                 Base      Change
-=========  =====================  ========  ========
-One lane   ``port_reg_rst_n/X``   11.965    11.520
-           ``rebuffer5325/X``     9.514     9.372
-           ``spare_33_a22o/X``    new       9.372
-Two lanes  ``load_slew12070/X``   12.109    11.649
-           ``load_slew9873/X``    7.699     7.581
-           ``spare_81_a22o/X``    new       7.581
-=========  =====================  ========  ========
-
+=========  =================================================  ===============  ===============  ===============  ===============
+Layout     Driver                                             Setup, base      Setup, change    Hold, base       Hold, change
+=========  =================================================  ===============  ===============  ===============  ===============
+One lane   ``port_reg_rst_n/X``                               11.965           11.518           none             none
+           ``rebuffer5325/X``                                 9.514            9.364            0.532            0.544
+           ``port_reg_req/X``                                 7.394            6.879            0.199            0.333
+           ``_049293_/Y``                                     17.489           15.795           0.385            0.620
+           ``_049845_/X``                                     9.239            7.922            0.199            0.585
+           ``_058251_/X``                                     16.834           16.773           0.166            0.180
+           ``u_reg_port.req_q$_DFFE_PP0P_/Q``                 10.612           10.263           0.346            0.504
+           ``u_reg_port.u_ack_sync.sync_stage2$_DFF_PP1_/Q``  15.973           15.658           0.356            0.443
+           ``spare_33_a22o/X``                                new              9.364            new              none
+           ``spare_72_nor2_a/Y``                              new              17.057           new              0.505
+           ``spare_72_a22o/X``                                new              8.543            new              0.333
+           ``spare_72_reg_a/Q``                               new              15.576           new              0.472
+           ``spare_72_a21oi/Y``                               new              7.922            new              0.558
+           ``spare_72_inv_a/Y``                               new              7.922            new              0.558
+Two lanes  ``load_slew12070/X``                               12.109           11.635           none             none
+           ``load_slew9873/X``                                7.699            7.551            1.045            1.063
+           ``rebuffer14242/X``                                8.775            8.308            0.303            0.360
+           ``_058234_/Y``                                     17.596           16.781           0.365            0.476
+           ``_079768_/X``                                     8.951            8.308            0.303            0.461
+           ``rebuffer1230/X``                                 17.191           17.156           0.593            0.598
+           ``u_reg_port.req_q$_DFFE_PP0P_/Q``                 10.614           10.511           0.343            0.383
+           ``u_reg_port.u_ack_sync.sync_stage2$_DFF_PP1_/Q``  15.605           15.505           0.331            0.368
+           ``spare_81_a22o/X``                                new              7.551            new              none
+           ``spare_79_nor2_a/Y``                              new              17.364           new              0.428
+           ``spare_79_a22o/X``                                new              8.503            new              0.360
+           ``spare_79_reg_a/Q``                               new              15.777           new              0.352
+           ``spare_79_a21oi/Y``                               new              8.308            new              0.383
+           ``spare_79_inv_a/Y``                               new              8.308            new              0.383
+=========  =================================================  ===============  ===============  ===============  ===============

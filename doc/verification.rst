@@ -914,15 +914,15 @@ bench. This is listed as a weakness of the top bench.
 The register port change (specification, section 17) is tested by a patch
 to the testbench, ``eco/port_reset_tb.patch``, which ``make
 change-sources`` applies with the RTL patch to copies under
-``build/port_reset/src``. The design files of the change run the test
-``main_reset_transfer`` after ``main_reset`` in one run, since the design
-file allows twelve runs. Each test of a run starts from a reset of both
-domains.
+``build/port_reset/src``. The design files of the change run the tests
+``main_reset_transfer`` and ``main_reset_withdraw`` after ``main_reset``
+in one run, since the design file allows twelve runs. Each test of a run
+starts from a reset of both domains.
 
-8.1 Checks and cases
---------------------
+8.1 Transfers across a main reset
+---------------------------------
 
-The test takes three transfers (a read of ``ID``, a read of ``THRESHOLD``
+``main_reset_transfer`` takes three transfers (a read of ``ID``, a read of ``THRESHOLD``
 holding 0x1001, and a write of 0x1002 to it) with the ``reg_clk`` edge
 that takes the request in each third of the ``clk`` period. For each it
 lowers ``rst_n`` 1 to 10 ``clk`` edges after that edge, for 1 to 5
@@ -944,7 +944,35 @@ request 0 to 2 cycles past the acknowledge. The checks are the following.
 - Each transfer and phase has sequences with the reset first and with the
   acknowledge seen first, and the taking edge lies in its third.
 
-8.2 Results
+8.2 Requests lowered late
+-------------------------
+
+``main_reset_withdraw`` answers a read of ``ID`` or a write of
+``THRESHOLD``, and the requester then holds ``reg_req`` for 1 to 20
+``reg_clk`` cycles before lowering it. ``rst_n`` falls between the answer
+and the lowering, for 1 to 6 ``clk`` cycles, at four points of the first
+``reg_clk`` cycle after the answer with every reset length, and at one
+point of every later cycle. At once after the lowering a read or write of
+``POWER_SHIFT`` follows, held 0 to 3 cycles past its answer, and then
+reads of ``POWER_SHIFT``, ``ID`` and ``THRESHOLD``. With three clock
+phases as in section 8.1 this gives 2,010 sequences. The checks are the
+following, besides the handshake checks of section 8.1.
+
+- Every access returns the value of its register before the access, and
+  a request held across the reset and answered again returns the value
+  after the reset.
+- ``THRESHOLD`` holds the withdrawn write exactly when the write was taken
+  again, which it never is when lowered less than 5 cycles after ``rst_n``
+  rises and always is when held past 8. Either value is accepted between.
+- ``reg_ack`` rises at most once for a request between resets, and never
+  within 4 ``reg_clk`` cycles of the request or of the end of a reset that
+  it was held across.
+- The next request is answered within 12 ``reg_clk`` edges of the later of
+  the lowering and the rise of ``rst_n`` (interface, section 4.2).
+- Every phase holds at least one write taken again after the reset and
+  lowered before its answer.
+
+8.3 Results
 -----------
 
 On the release 1.3 RTL the test failed 152 of 450 sequences alone and 151
@@ -958,8 +986,8 @@ data and ``reg_ack`` falling while ``reg_req`` was high, for example:
    read of 0e (rst_n low 4 clk edges after it is taken, for 1 cycles, phase 0) returned 00000000, expected 534f0001
    reg_ack fell while reg_req was high in the read of 0e (...)
 
-On the patched RTL every sequence passed on both lane counts, alone and
-after ``main_reset``. Of the 150 writes, 41 were answered with the value
+On the patched RTL of run r87 every sequence passed on both lane counts,
+alone and after ``main_reset``. Of the 150 writes, 41 were answered with the value
 before the reset and 109 were performed again after it. The twelve runs
 passed, and ``signoff run --only lock,design,bench`` of
 ``signoff/sorsogon_acq_port_reset.toml`` passed 16 of 16 bench items. With
@@ -973,7 +1001,35 @@ and 98.4% of lines and branches on one lane and 99.1% and 98.6% on two,
 and the mutant draw caught 29 of 30 and 19 of 20 on each, with the
 survivors of section 3.
 
-8.3 Weaknesses
+``main_reset_withdraw`` failed on the patched RTL of run r87, which lacks
+the mend of the request, in 207 of 2,010 sequences alone and 205 in the
+run after ``main_reset`` and ``main_reset_transfer``, on both lane counts
+(67, 72 and 66 by phase in the chained run). With the fall in the first
+cycle after the answer, the failing sequences had held the request 6 to
+12 cycles, most of them 7 to 11. Of the 205, every one had ``reg_ack``
+rise too soon after the next request, 128 had ``reg_ack`` fall under a
+held request, 105 had the ``POWER_SHIFT`` access answered with another
+access's data and 78 had a request answered twice. On the mended RTL none
+failed, on both lane counts, alone and chained, and
+``main_reset_transfer`` still passed all 450 sequences. With the release
+1.4 patches after it, the four design files' bench checks
+(``signoff run --only design,bench``) passed 16 of 16 items.
+
+The worst wait was measured once with a probe of the front end that the
+bench does not keep: over 408 withdrawn requests, the next request was
+taken by the 8th rising ``reg_clk`` edge after the lowering and answered
+by the 12th, the values that follow from the synchronizer stages. A bound
+of 11 in a trial copy failed 100 sequences. The bench asserts 12. Each new
+check was seen to fail, on the RTL of run r87, on a mutant of the front
+end that never takes a held request again, or on copies of the bench with
+the bound lowered, the holds cut short or ``reg_rdata`` forced. The twelve
+runs took 12.6 s and 13.3 s of simulation on one and two lanes and 15.9 s
+with the release 1.4 patches, against the limit of 40 s.
+In the sign-off runs of run r88 the bench passed on the mended RTL and on
+the synthesized and changed netlists of all four layouts, with the
+coverage and mutant figures of run r87.
+
+8.4 Weaknesses
 --------------
 
 The bench sees only ports. It places the reset by ``clk`` edges after the
@@ -986,4 +1042,12 @@ at ``reg_clk`` edges. The engine is idle during the sweep, only
 ``THRESHOLD``, ``POWER_SHIFT`` and ``ID`` are accessed, ``rst_n`` and
 ``reg_rst_n`` are never low together, ``rst_n`` moves 1.3 ns and 1.7 ns
 after a ``clk`` edge only, and synchronizer metastability is not modelled.
+
+In ``main_reset_withdraw`` the taking of the next request is not seen at
+the ports, so only its answer is bounded, and whether a read of ``ID`` was
+taken again cannot be seen, so only writes of ``THRESHOLD`` count as
+withdrawn. The bound of 12 edges, the 4-cycle minimum and the 5 and 8
+cycle limits follow from the synchronizer stages at the nominal clock
+periods and leave no margin. Falls after the first cycle have one reset
+length each, and ``rst_n`` rises 1.7 ns after a ``clk`` edge only.
 
