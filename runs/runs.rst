@@ -96,6 +96,7 @@ r87a   port reset, 1 lane, anew    final            +0.508     0.0          +0.1
 r87a   port reset, 2 lanes, anew   global route     n/a        n/a          n/a     1         n/a    n/a
 r87b   rst_n variant, 2 lanes      global route     n/a        n/a          n/a     3         n/a    n/a
 r87    register port in metal      sign-off         +0.748     0.0          +0.133  0         0      0.645 mm2
+r88    withdrawn request, metal    sign-off         +0.748     0.0          +0.133  0         0      0.645 mm2
 =====  ==========================  ===============  =========  ===========  ======  ========  =====  =============
 
 Cell area is the standard-cell area, with taps from placement on. From
@@ -125,7 +126,9 @@ r82's. Runs r87a and r87b laid the register port change out anew from
 the patched RTL and were not kept; r87a's one-lane figures are the
 route repair stage's. Run r87 made the change in metal on the four
 release 1.3 layouts; its row gives the one-lane figures, and the two-lane
-ones (+0.381 ns, +0.147 ns) are in its record.
+ones (+0.381 ns, +0.147 ns) are in its record. Run r88 mended the change for
+requests lowered early and signed the four layouts off again, with the
+same figures.
 
 2 Records
 =========
@@ -159,4 +162,5 @@ Record                              Runs
 ``r85_release_1_3.rst``             r85: release 1.3 from a fresh clone
 ``r86_release_1_4_change.rst``      r86: release 1.4 change in metal
 ``r87_register_port_change.rst``    r87: register port change in metal
+``r88_withdrawn_request.rst``       r88: requests lowered early, in metal
 ==================================  ========================================

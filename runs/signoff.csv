@@ -65,11 +65,11 @@ sorsogon_acq_dual_eco_port_reset,exceptions,16
 sorsogon_acq_dual_eco_port_reset,hold_slack_ns,0.146967
 sorsogon_acq_dual_eco_port_reset,max_delays_ns,12.218
 sorsogon_acq_dual_eco_port_reset,period_ns,12.218
-sorsogon_acq_dual_eco_port_reset,power_mw,113.028
+sorsogon_acq_dual_eco_port_reset,power_mw,113.031
 sorsogon_acq_dual_eco_port_reset,setup_slack_ns,0.241029
-sorsogon_acq_dual_eco_port_reset,synth_cells,64377
-sorsogon_acq_dual_eco_port_reset,timed_endpoints,45826
-sorsogon_acq_dual_eco_port_reset,wire_length_um,3.9362e+06
+sorsogon_acq_dual_eco_port_reset,synth_cells,64650
+sorsogon_acq_dual_eco_port_reset,timed_endpoints,45829
+sorsogon_acq_dual_eco_port_reset,wire_length_um,3.93652e+06
 sorsogon_acq_dual_flag,bench_search_cycles,5208
 sorsogon_acq_dual_flag,cell_area_um2,774010
 sorsogon_acq_dual_flag,core_area_um2,4.33075e+06
@@ -93,11 +93,11 @@ sorsogon_acq_dual_port_reset,exceptions,16
 sorsogon_acq_dual_port_reset,hold_slack_ns,0.146967
 sorsogon_acq_dual_port_reset,max_delays_ns,12.218
 sorsogon_acq_dual_port_reset,period_ns,12.218
-sorsogon_acq_dual_port_reset,power_mw,113.028
+sorsogon_acq_dual_port_reset,power_mw,113.03
 sorsogon_acq_dual_port_reset,setup_slack_ns,0.381269
-sorsogon_acq_dual_port_reset,synth_cells,64377
-sorsogon_acq_dual_port_reset,timed_endpoints,45826
-sorsogon_acq_dual_port_reset,wire_length_um,3.93726e+06
+sorsogon_acq_dual_port_reset,synth_cells,64650
+sorsogon_acq_dual_port_reset,timed_endpoints,45829
+sorsogon_acq_dual_port_reset,wire_length_um,3.93757e+06
 sorsogon_acq_eco,bench_search_cycles,5208
 sorsogon_acq_eco,cell_area_um2,644905
 sorsogon_acq_eco,core_area_um2,3.46426e+06
@@ -136,11 +136,11 @@ sorsogon_acq_eco_port_reset,exceptions,16
 sorsogon_acq_eco_port_reset,hold_slack_ns,0.133215
 sorsogon_acq_eco_port_reset,max_delays_ns,12.218
 sorsogon_acq_eco_port_reset,period_ns,12.218
-sorsogon_acq_eco_port_reset,power_mw,99.7211
+sorsogon_acq_eco_port_reset,power_mw,99.7262
 sorsogon_acq_eco_port_reset,setup_slack_ns,0.747963
-sorsogon_acq_eco_port_reset,synth_cells,52071
-sorsogon_acq_eco_port_reset,timed_endpoints,39126
-sorsogon_acq_eco_port_reset,wire_length_um,3.27347e+06
+sorsogon_acq_eco_port_reset,synth_cells,52328
+sorsogon_acq_eco_port_reset,timed_endpoints,39129
+sorsogon_acq_eco_port_reset,wire_length_um,3.27476e+06
 sorsogon_acq_flag,bench_search_cycles,5208
 sorsogon_acq_flag,cell_area_um2,644905
 sorsogon_acq_flag,core_area_um2,3.46426e+06
@@ -178,8 +178,8 @@ sorsogon_acq_port_reset,exceptions,16
 sorsogon_acq_port_reset,hold_slack_ns,0.133204
 sorsogon_acq_port_reset,max_delays_ns,12.218
 sorsogon_acq_port_reset,period_ns,12.218
-sorsogon_acq_port_reset,power_mw,99.7197
+sorsogon_acq_port_reset,power_mw,99.7248
 sorsogon_acq_port_reset,setup_slack_ns,0.747963
-sorsogon_acq_port_reset,synth_cells,52071
-sorsogon_acq_port_reset,timed_endpoints,39126
-sorsogon_acq_port_reset,wire_length_um,3.27015e+06
+sorsogon_acq_port_reset,synth_cells,52328
+sorsogon_acq_port_reset,timed_endpoints,39129
+sorsogon_acq_port_reset,wire_length_um,3.27144e+06

@@ -18,43 +18,48 @@ derivative `sorsogon_acq_dual`, each in two revisions (the first revision
 with the result bus on the east edge, and the ECO revision with the result
 bus on the north edge), with the register port change made in metal
 (specification, section 17). The change resets the register port's
-`reg_clk` front end with the main reset, so that a transfer in flight
-across `rst_n` is never answered with read data that the reset cleared or
-with another access's data (interface, section 4.2). It takes one spare
-`a22o` a layout and adds, removes, resizes and moves no cell. The RTL and
-testbench stay those of release 1.3; the change is a patch in `eco/` that
-make applies to copies of them, and the changed layouts are proven against
-the patched copies. `make signoff` builds the four release 1.3 bases,
-stops unless each base's final DEF carries its release 1.3 digest, applies
-the change and signs off the four changed layouts with every project
-check. What stands, from run r87:
+`reg_clk` front end with the main reset, and keeps a request that the
+front end has taken raised to the main domain until its acknowledge has
+come, answering it only if `reg_req` has held it since. A transfer in
+flight across `rst_n` is therefore never answered with read data that the
+reset cleared or with another access's acknowledge and data, also when the
+requester lowers an answered request late (interface, section 4.2). It
+takes six spare cells a layout (an `a22o` for the reset, and a register,
+`nor2`, `a22o`, `a21oi` and inverter of the `reg_clk` cluster) and adds,
+removes, resizes and moves no cell. The RTL and testbench stay those of
+release 1.3; the change is a patch in `eco/` that make applies to copies
+of them, and the changed layouts are proven against the patched copies.
+`make signoff` builds the four release 1.3 bases, stops unless each
+base's final DEF carries its release 1.3 digest, applies the change and
+signs off the four changed layouts with every project check. What stands,
+from run r88:
 
 | Target | Limit | One lane | Two lanes | One-lane ECO | Two-lane ECO |
 |---|---|---|---|---|---|
 | Sign-off of the changed layout | `SIGNOFF PASS` | `SIGNOFF PASS`, 31 checks, faults 3 of 3 | `SIGNOFF PASS`, 31 checks, faults 3 of 3 | `SIGNOFF PASS`, 31 checks, faults 3 of 3 | `SIGNOFF PASS`, 31 checks, faults 3 of 3 |
-| Frozen base layers | 0 cells added, removed, resized or moved | 0, 0, 0, 0; 4 nets rerouted | 0, 0, 0, 0; 15 nets rerouted | 0, 0, 0, 0; 4 nets rerouted | 0, 0, 0, 0; 15 nets rerouted |
+| Frozen base layers | 0 cells added, removed, resized or moved | 0, 0, 0, 0; 19 nets rerouted | 0, 0, 0, 0; 34 nets rerouted | 0, 0, 0, 0; 19 nets rerouted | 0, 0, 0, 0; 34 nets rerouted |
 | Setup at ss_100C_1v60, 370 ps and 5% OCV | positive | +0.748 ns | +0.381 ns | +0.748 ns | +0.241 ns at the ECO budgets |
 | Hold, every corner and mode | positive | +0.133 ns | +0.147 ns | +0.133 ns | +0.147 ns |
-| Recovery slack through the change's gate | positive | +9.372 ns | +7.581 ns | not timed apart | not timed apart |
+| Recovery slack through the reset gate (flow) | positive | +9.364 ns | +7.551 ns | not timed apart | not timed apart |
+| Setup and hold through the request's spares (flow) | positive | +7.922 ns, +0.333 ns | +8.308 ns, +0.352 ns | not timed apart | not timed apart |
 | Clock insertion delay | at most 3.5 ns | 3.123 ns | 3.276 ns | 3.123 ns | 3.276 ns |
 | Scan shift, unknown outputs after reset | pass | pass | pass | pass | pass |
-| Idle standard-cell power | at most 15% of full load | 12.32% | 12.64% | 12.33% | 12.64% |
+| Idle standard-cell power | at most 15% of full load | 12.34% | 12.64% | 12.34% | 12.64% |
 | ECO constraint and cell checks | pass, at most 3% | | | 34 of 1,574 cells | 34 of 1,911 cells |
 
-The four sign-off runs took 2,028 s, 2,267 s, 1,871 s and 2,049 s, two
-side by side. A fresh clone of commit `7c37dc2` with the locked limits
-beside it and an empty `HOME` built the bases and ran `make signoff` as
-one target, which exited 0 after 7,882 s with the same layouts byte for
-byte and the same figures, and `signoff run --release` gave `SIGNOFF
-PASS` (32 checks) on all four configurations at commit `c85735d` (run
-record r87, section 7). The bench of the change fails 152 of its 450 sequences on
-the release 1.3 RTL and passes on the patched RTL on both lane counts
-(verification, section 8). The change was first laid out as a new
-release, but the two-lane placement went over its 60% region limit and
-global routing overflowed (run record r87, section 2), so it is made in
-metal on the delivered layouts. Route repair now reads the router's report
-after every route of every pass and stops on any violation, and the four
-bases that it builds are byte for byte those of release 1.3.
+The four sign-off runs took 1,621 s, 1,873 s, 1,350 s and 1,532 s, two
+side by side, and `make signoff-change` of each configuration exited 0
+after 3,373 s (one lane) and 3,966 s (two lanes). The bench of the change
+fails 152 of the 450 sequences of `main_reset_transfer` on the release
+1.3 RTL, and 207 of the 2,010 sequences of `main_reset_withdraw` on the
+RTL of run r87, which lacked the mend of the request; both pass on the
+patched RTL on both lane counts (verification, section 8). The change was
+first laid out as a new release, but the two-lane placement went over its
+60% region limit and global routing overflowed (run record r87, section
+2), so it is made in metal on the delivered layouts. Route repair reads
+the router's report after every route of every pass and stops on any
+violation, and the four bases that it builds are byte for byte those of
+release 1.3.
 
 Release 1.4, which adds `FLAGS[1]` `INTERVAL_LOST` and `ID[7:4]`
 `REVISION` in metal (specification, section 16; interface, section 5.1),
@@ -136,13 +141,18 @@ fresh-clone run r85 are byte for byte those of r80 to r83.
 The following items are still open. None of them fails a check.
 
 - `ID.REVISION` reads the same on the changed layouts as on those of
-  release 1.3, since the register port change adds no field, so software
-  cannot tell them apart.
+  release 1.3 and of run r87, since the register port change adds no
+  field, so software cannot tell them apart.
+- The register port change takes one of the two spare registers on
+  `reg_clk`, which sit in one cluster on each layout, so a later change
+  in that domain has one spare register left.
+- No `signoff run --release` and no fresh-clone build have been run on the
+  layouts of run r88; those of run r87 passed both.
 - `rst_n` clears `reg_ack` and `reg_rdata` asynchronously to `reg_clk`,
   so a requester that samples within a few nanoseconds after `rst_n` falls
   can see either value (design review, J3). The bench does not model that
   window, and its other weaknesses are listed in the verification
-  document, section 8.3.
+  document, section 8.4.
 - The project's own equivalence chain to the patched RTL is not built;
   equivalence of the changed layouts rests on the sign-off's `equiv` and
   `rtl` checks.
@@ -225,7 +235,8 @@ the whole sign-off of each changed layout with `--record` and the
 project's own checks on it: clock insertion delay and balance, scan
 shift, unknown outputs after reset and idle power, and for the ECO
 revisions also their constraint and cell count checks. From a fresh clone
-with the bases built it exited 0 after 7,882 s (run r87). The
+with the bases built it exited 0 after 7,882 s on the layouts of run r87,
+before the mend of run r88, which has not been run from a fresh clone. The
 bases' own sign-off stands on release 1.3 and is run by `make
 signoff-bases`, which took 8,930 s from a fresh clone (run r85). `make
 signoff-change DESIGN=...` and `make signoff-design DESIGN=...` run one
