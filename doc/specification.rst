@@ -1880,8 +1880,9 @@ the answer are given below. The acceptance is unchanged.
 
 On each layout the change takes one spare ``a22o`` for the reset and five
 cells of the cluster on ``reg_clk`` (section 15.4) for the request. The
-reset AND is the first ``a22o``, whose B inputs stay on its cluster's tie
-low. The port buffer of ``reg_rst_n`` drives a new net to its A1 input,
+reset AND is the ``a22o`` of a cluster beside the front end's reset
+synchronizer (cluster 33 on one lane, 81 on two), whose B inputs stay on
+its cluster's tie low. The port buffer of ``reg_rst_n`` drives a new net to its A1 input,
 and A2 takes the net of the main synchronizer's buffer tree that resets
 the register bank's handshake registers beside it. Its output drives the
 net that the port buffer drove, which reaches both synchronizer stages
