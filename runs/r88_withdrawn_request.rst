@@ -180,14 +180,39 @@ router violation, at flow setup slacks of +0.646 ns and +0.402 ns and hold
 slacks of +0.160 ns and +0.165 ns. Those stacked layouts were not signed
 off.
 
-8 Not run or open
+8 Release runs and CI
+=====================
+
+``signoff run --release`` on the four configurations of the change, at
+commit ``288f9a6`` on the working build (the layouts of section 4), two at
+a time, gave the following.
+
+.. code-block:: text
+
+   SIGNOFF PASS sorsogon_acq_port_reset: 32 passed; not applicable: rebuilt, levels            1665 s
+   SIGNOFF PASS sorsogon_acq_dual_port_reset: 32 passed; not applicable: rebuilt, levels       1884 s
+   SIGNOFF PASS sorsogon_acq_eco_port_reset: 32 passed; not applicable: rebuilt, levels        1263 s
+   SIGNOFF PASS sorsogon_acq_dual_eco_port_reset: 32 passed; not applicable: rebuilt, levels   1664 s
+
+Each caught its 3 of 3 planted faults.
+
+CI from a clean clone of commit ``288f9a6`` with an empty ``HOME``, beside
+the first two release runs, failed 1 of 23 steps: the mutant check of the
+release 1.3 two-lane configuration stopped with ``the bench did not start:
+prlimit: failed to execute ... test=cap.sh: Text file busy``, an error
+of the sign-off command in starting a bench script that it had just
+written, and the other 22 passed. The cause was not found further. A clean clone of commit ``81ae237`` (a wording change of
+the specification since) passed 23 of 23 steps in 1,152 s, beside two
+sign-off runs.
+
+9 Not run or open
 =================
 
 - The project's own equivalence chain to the patched RTL was not built.
   Equivalence rests on the sign-off's ``equiv`` and ``rtl`` checks, both
   passing.
-- No fresh clone and no ``signoff run --release`` were run on the mended
-  layouts.
+- No fresh clone was built for the mended layouts when this record was
+  written.
 - The bench bounds the answer of the next request but does not see when
   it is taken, and its limits follow from the synchronizer stages at the
   nominal clock periods (verification, section 8.4).

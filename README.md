@@ -49,7 +49,9 @@ from run r88:
 
 The four sign-off runs took 1,621 s, 1,873 s, 1,350 s and 1,532 s, two
 side by side, and `make signoff-change` of each configuration exited 0
-after 3,373 s (one lane) and 3,966 s (two lanes). The bench of the change
+after 3,373 s (one lane) and 3,966 s (two lanes). `signoff run --release`
+gave `SIGNOFF PASS` (32 checks, faults 3 of 3) on all four configurations
+at commit `288f9a6` (run record r88, section 8). The bench of the change
 fails 152 of the 450 sequences of `main_reset_transfer` on the release
 1.3 RTL, and 207 of the 2,010 sequences of `main_reset_withdraw` on the
 RTL of run r87, which lacked the mend of the request; both pass on the
@@ -146,8 +148,8 @@ The following items are still open. None of them fails a check.
 - The register port change takes one of the two spare registers on
   `reg_clk`, which sit in one cluster on each layout, so a later change
   in that domain has one spare register left.
-- No `signoff run --release` and no fresh-clone build have been run on the
-  layouts of run r88; those of run r87 passed both.
+- No fresh-clone build has been run on the layouts of run r88; those of
+  run r87 passed one.
 - `rst_n` clears `reg_ack` and `reg_rdata` asynchronously to `reg_clk`,
   so a requester that samples within a few nanoseconds after `rst_n` falls
   can see either value (design review, J3). The bench does not model that
@@ -214,9 +216,9 @@ lock,design,bench,coverage,mutants` for both configurations, takes the flow
 of each configuration through global placement with its floorplan and
 scan checks and their planted faults (those of route repair among them),
 proves each placed netlist equivalent to the RTL, and runs `signoff run
---early` on each placed DEF. CI passed 23 of 23 steps in 1,358 s from a
-clean clone of commit `c85735d` with an empty `HOME`, beside two sign-off
-runs (run r87).
+--early` on each placed DEF. CI passed 23 of 23 steps in 1,152 s from a
+clean clone of commit `81ae237` with an empty `HOME`, beside two sign-off
+runs (run r88).
 
 Every flow and check target builds the one-lane first revision by
 default, and the two-lane derivative with `DESIGN=sorsogon_acq_dual`
