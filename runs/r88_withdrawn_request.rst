@@ -180,8 +180,8 @@ router violation, at flow setup slacks of +0.646 ns and +0.402 ns and hold
 slacks of +0.160 ns and +0.165 ns. Those stacked layouts were not signed
 off.
 
-8 Release runs and CI
-=====================
+8 Release runs, CI and fresh clone
+==================================
 
 ``signoff run --release`` on the four configurations of the change, at
 commit ``288f9a6`` on the working build (the layouts of section 4), two at
@@ -205,14 +205,21 @@ written, and the other 22 passed. The cause was not found further. A clean clone
 the specification since) passed 23 of 23 steps in 1,152 s, beside two
 sign-off runs.
 
+A fresh clone of commit ``81ae237``, with the locked limits beside it
+and an empty ``HOME``, built the four bases in 358 s (``make final eco``
+for both configurations side by side), whose DEFs carry the release 1.3
+digests, and then ran ``make signoff`` as one target. It exited 0 after
+6,281 s, with ``SIGNOFF PASS`` on all four configurations and every
+project check passing. Its changed DEFs and patched netlists are byte for
+byte those of the working build, and the figures that it recorded equal
+the working build's.
+
 9 Not run or open
 =================
 
 - The project's own equivalence chain to the patched RTL was not built.
   Equivalence rests on the sign-off's ``equiv`` and ``rtl`` checks, both
   passing.
-- No fresh clone was built for the mended layouts when this record was
-  written.
 - The bench bounds the answer of the next request but does not see when
   it is taken, and its limits follow from the synchronizer stages at the
   nominal clock periods (verification, section 8.4).

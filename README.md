@@ -51,7 +51,10 @@ The four sign-off runs took 1,621 s, 1,873 s, 1,350 s and 1,532 s, two
 side by side, and `make signoff-change` of each configuration exited 0
 after 3,373 s (one lane) and 3,966 s (two lanes). `signoff run --release`
 gave `SIGNOFF PASS` (32 checks, faults 3 of 3) on all four configurations
-at commit `288f9a6` (run record r88, section 8). The bench of the change
+at commit `288f9a6`, and a fresh clone of commit `81ae237` with the locked
+limits beside it and an empty `HOME` built the bases and ran `make
+signoff` as one target, which exited 0 with the same layouts byte for
+byte and the same figures (run record r88, section 8). The bench of the change
 fails 152 of the 450 sequences of `main_reset_transfer` on the release
 1.3 RTL, and 207 of the 2,010 sequences of `main_reset_withdraw` on the
 RTL of run r87, which lacked the mend of the request; both pass on the
@@ -148,8 +151,6 @@ The following items are still open. None of them fails a check.
 - The register port change takes one of the two spare registers on
   `reg_clk`, which sit in one cluster on each layout, so a later change
   in that domain has one spare register left.
-- No fresh-clone build has been run on the layouts of run r88; those of
-  run r87 passed one.
 - `rst_n` clears `reg_ack` and `reg_rdata` asynchronously to `reg_clk`,
   so a requester that samples within a few nanoseconds after `rst_n` falls
   can see either value (design review, J3). The bench does not model that
@@ -237,8 +238,8 @@ the whole sign-off of each changed layout with `--record` and the
 project's own checks on it: clock insertion delay and balance, scan
 shift, unknown outputs after reset and idle power, and for the ECO
 revisions also their constraint and cell count checks. From a fresh clone
-with the bases built it exited 0 after 7,882 s on the layouts of run r87,
-before the mend of run r88, which has not been run from a fresh clone. The
+with the bases built it exited 0 after 6,281 s, with the same layouts
+byte for byte and the same figures (commit `81ae237`, run r88). The
 bases' own sign-off stands on release 1.3 and is run by `make
 signoff-bases`, which took 8,930 s from a fresh clone (run r85). `make
 signoff-change DESIGN=...` and `make signoff-design DESIGN=...` run one
