@@ -268,13 +268,13 @@ into ``build/flag/src``, from the patches of both changes.
 
 The register port change (specification, section 17) resets the register
 front end with the main reset, so a transfer in flight across ``rst_n``
-is either answered with its own read data or performed again after the
-reset (interface, section 4.2). It also keeps a request raised to the
-main domain until its acknowledge has come, so a request that was
-answered before the reset and is lowered early after it is performed
-again without an answer, and its acknowledge answers no other request.
-It changes no port, register or timing budget, and the views change only
-in the nets that it joins and the spares' tie nets. The release 1.3 layouts without it answer such a
+is never answered with read data that the reset cleared or with another
+access's. It also keeps a request raised to the main domain until its
+acknowledge has come, so that acknowledge answers no other request.
+Interface, section 4.2, gives which of these transfers are answered and
+which are performed after the reset. The change alters no port, register
+or timing budget, and the views change only in the nets that it joins and
+the spares' tie nets. The release 1.3 layouts without it answer such a
 transfer with read data that the reset cleared, and can perform it twice,
 so a requester there must not access the port from the fall of ``rst_n``
 until the main domain is out of reset and every transfer in flight has

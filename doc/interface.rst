@@ -131,16 +131,21 @@ Case                               Outcome
                                    performed before the reset is answered only if
                                    ``reg_ack`` was sampled high on a ``reg_clk``
                                    edge before ``rst_n`` fell. A request held
-                                   across the reset is performed after it and
+                                   across the reset is performed after it, and
                                    returns the register's value after the reset,
-                                   even if it was answered before the reset. It
-                                   is answered only if ``reg_req`` is still high
-                                   when its acknowledge arrives. If ``reg_req``
-                                   falls first, the access is performed without
-                                   an answer. A request raised after the fall is
-                                   taken at most 8 ``reg_clk`` cycles, and
-                                   answered within 12, after the later of the
-                                   fall and the rise of ``rst_n``.
+                                   if ``reg_req`` is still high 8 ``reg_clk``
+                                   cycles after ``rst_n`` rises, even if it was
+                                   answered before the reset. If ``reg_req``
+                                   falls sooner, the request may or may not be
+                                   performed after the reset. A request taken
+                                   after the reset is answered only if
+                                   ``reg_req`` is still high when its acknowledge
+                                   arrives. If ``reg_req`` falls first, the
+                                   access is performed without an answer. A
+                                   request raised after the fall is taken at most
+                                   8 ``reg_clk`` cycles, and answered within 12,
+                                   after the later of the fall and the rise of
+                                   ``rst_n``.
 ``reg_rst_n`` low before E1        The request is lost, with no effect.
 ``reg_rst_n`` low after E1 + 1     The access completes in the main domain with
                                    its own address and data. Its acknowledge is

@@ -516,12 +516,11 @@ directly. A reset of one domain alone does the following.
   sample count, so interval alignment restarts with it. Memory contents
   are kept, but ``STATUS.CODE_LOADED`` is cleared. With the register
   port change it also resets the register front end, so both halves of
-  the handshake are cleared together. The acknowledge of the register port is held low until the main domain
-  is out of reset, and no register transfer is accepted while the logic
-  behind it is in reset. An access performed before the reset is not
-  answered unless its acknowledge was already high, and a request that is
-  still high across the reset is performed after it, even one that was
-  answered before the reset (interface, section 4.2).
+  the handshake are cleared together. The acknowledge of the register
+  port is held low until the main domain is out of reset, and no register
+  transfer is accepted while the logic behind it is in reset. Interface,
+  section 4.2, gives which transfers in flight across the reset are
+  answered and which are performed after it.
 - ``reg_rst_n`` resets only the front end. It loses the acknowledge of a
   transfer in flight. A request that the main domain has already sampled
   completes there with the address and data of that request, because the

@@ -182,8 +182,8 @@ The following items are still open. None of them fails a check.
   cure relies on layer jumpers, since a diode would add a cell, and no
   change so far has needed one (runs r84 and r86).
 - The derivative's clock insertion delay is 3.276 ns, within 3.5 ns but
-  over the 3.2 ns aim. The one-lane idle power, 12.32%, is over its 11%
-  aim.
+  over the 3.2 ns aim. The one-lane idle power, 12.34% (run r88), is over
+  its 11% aim.
 - The `reg_clk` tree is not delayed to `clk`'s mean, so a capture cycle
   with one tester clock on both ports must mask the register port's
   crossings (specification, section 11). Capture is not a sign-off mode
